@@ -273,6 +273,7 @@ export MACROS
 export CLOCK_LAYERS := Metal2-Metal5
 export SETUP_MARGIN := 0.0
 export HOLD_MARGIN  := 0.04
+export CLOCK_SKEW_TARGET := 0.15
 
 # Repair after the functional setup repair, one session each, as
 # mode:corner:kind
@@ -281,7 +282,7 @@ REPAIR_PASSES := shift:slow:setup capture:slow:setup func:fast:outputs \
                  func:fast:hold shift:fast:hold capture:fast:hold
 
 # routing: capacity kept back per layer, antenna repair, router passes
-export ROUTE_ADJUSTMENTS  := Metal1 0.8 Metal2 0.4 Metal3 0.3 Metal4 0.0 Metal5 0.0
+export ROUTE_ADJUSTMENTS  := Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ANTENNA_ITERATIONS := 3
 export ANTENNA_MARGIN     := 10
 export ROUTE_ITERATIONS   := 64
@@ -294,7 +295,7 @@ TIMING_CORNERS := slow fast
 VIEW_CORNERS   := slow typ fast
 ROUTE_SETTINGS := $(ROUTE_ADJUSTMENTS) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) \
                   $(ROUTE_ITERATIONS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
-CTS_SETTINGS   := $(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SIGNAL_LAYERS) \
+CTS_SETTINGS   := $(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CLOCK_SKEW_TARGET) $(SIGNAL_LAYERS) \
                   $(REPAIR_PASSES)
 
 # --------------------------------------------------------------------
@@ -309,7 +310,7 @@ cts: $(BUILD)/cts/$(TOP).odb \
 
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/place/$(TOP).odb scripts/clock_tree.py flow/corners.tcl \
-	  flow/clock_report.tcl flow/cts.tcl flow/repair.tcl flow/output_delay.tcl \
+	  flow/clock_report.tcl flow/clock_balance.tcl flow/cts.tcl flow/repair.tcl flow/output_delay.tcl \
 	  $(SDC_ALL),$(CTS_SETTINGS))
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256

@@ -26,7 +26,21 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 report_clock_domains $stage_dir/clock_tree.rpt \
-  "func, slow corner, derated late arrival, placement parasitics, before repair"
+  "func, slow corner, derated late arrival, placement parasitics, before balancing"
+
+# --------------------------------------------------------------------
+# Balance
+# --------------------------------------------------------------------
+
+# The tree's own delay model misses the wires around the SRAMs, so early
+# leaves get delay cells toward the latest sink of their domain.
+source flow/clock_balance.tcl
+balance_clock_leaves $stage_dir/clock_balance.rpt {clk_core clk_mod clk_in clk_ring} \
+  $::env(CLOCK_SKEW_TARGET)
+detailed_placement
+estimate_parasitics -placement
+report_clock_domains $stage_dir/clock_balanced.rpt \
+  "func, slow corner, derated late arrival, placement parasitics, balanced"
 
 # --------------------------------------------------------------------
 # Setup repair

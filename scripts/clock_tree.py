@@ -68,8 +68,13 @@ ROOT_LOAD = 0.015
 WIRE_RES = 1.30e-3   # kohm per um, Metal2 to Metal5
 WIRE_CAP = 1.50e-4   # pF per um
 
-# Registers under one leaf buffer lie within this span (um).
+# Registers under one leaf buffer lie within this span (um), and the
+# inputs under one upper buffer within the second. Global routing makes
+# longer clock nets twice as long as their estimate.
 LEAF_SPAN = 350.0
+TRUNK_SPAN = 700.0
+# The root drives no input farther than this (um).
+ROOT_REACH = 400.0
 
 # Wires cannot cross an SRAM upright, so no group spans one.
 MACRO_HALO = 10.0
@@ -78,8 +83,9 @@ MACRO_HALO = 10.0
 WINDOW = 0.08
 # SRAM clock pins join the tree this much earlier than the flops.
 SRAM_LEAD = 0.25
-# A lone node that waits for the others steps this far to its root.
-CHAIN_STEP = 150.0
+# A lone node that waits for the others steps this far to its root,
+# through a trunk buffer.
+CHAIN_STEP = 400.0
 
 SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl[lh])")
 
@@ -126,7 +132,18 @@ class Builder:
     # Buffers
     # ----------------------------------------------------------------
 
+    def outside_macros(self, x, y):
+        """Moves a point inside a macro's halo to the nearest halo edge."""
+        for x0, y0, x1, y1 in self.macros:
+            if x0 < x < x1 and y0 < y < y1:
+                moves = [(x - x0, x0 - 1.0, y), (x1 - x, x1 + 1.0, y),
+                         (y - y0, x, y0 - 4.0), (y1 - y, x, y1 + 1.0)]
+                _, x, y = min(moves)
+        return x, y
+
     def new_buffer(self, master_name, x, y, driver_net):
+        # Legalization would move a buffer dropped on an SRAM far away.
+        x, y = self.outside_macros(x, y)
         self.count += 1
         name = f"clock_tree_buffer_{self.count}"
         inst = odb.dbInst.create(self.block, self.db.findMaster(master_name), name)
@@ -153,9 +170,10 @@ class Builder:
             worst = max(worst, wire + node.latency)
         return worst
 
-    def buffer_group(self, net, nodes, x, y):
+    def buffer_group(self, net, nodes, x, y, master=None):
         load = self.load_of(x, y, nodes)
-        master = TRUNK_BUFFER if load > TRUNK_LOAD else LEAF_BUFFER
+        if master is None:
+            master = TRUNK_BUFFER if load > TRUNK_LOAD else LEAF_BUFFER
         inst, out_net = self.new_buffer(master, x, y, net)
         for node in nodes:
             node.iterm.disconnect()
@@ -186,8 +204,8 @@ class Builder:
             return (self.partition(upper, math.ceil(len(upper) / FANOUT))
                     + self.partition(lower, math.ceil(len(lower) / FANOUT)))
         span = max(xs) - min(xs) + max(ys) - min(ys)
-        if groups <= 1 and (span <= LEAF_SPAN or len(nodes) == 1
-                            or any(node.latency > 0 for node in nodes)):
+        limit = TRUNK_SPAN if any(node.latency > 0 for node in nodes) else LEAF_SPAN
+        if groups <= 1 and (span <= limit or len(nodes) == 1):
             return [nodes]
         groups = max(groups, 2)
         if max(xs) - min(xs) >= max(ys) - min(ys):
@@ -228,10 +246,11 @@ class Builder:
         nodes = [self.sink_node(iterm, domain) for iterm in sinks]
         before = self.count
 
-        while True:
+        for _ in range(100000):
             low = min(node.latency for node in nodes)
             high = max(node.latency for node in nodes)
-            if len(nodes) <= FANOUT and high - low <= WINDOW:
+            reach = max(abs(node.x - rx) + abs(node.y - ry) for node in nodes)
+            if len(nodes) <= FANOUT and high - low <= WINDOW and reach <= ROOT_REACH:
                 break
             ready = [node for node in nodes if node.latency <= low + WINDOW]
             waiting = [node for node in nodes if node.latency > low + WINDOW]
@@ -244,11 +263,14 @@ class Builder:
                     distance = abs(dx) + abs(dy)
                     step = min(1.0, CHAIN_STEP / distance) if distance > 0 else 0.0
                     x, y = node.x + dx * step, node.y + dy * step
-                else:
-                    x = sum(node.x for node in group) / len(group)
-                    y = sum(node.y for node in group) / len(group)
+                    merged.append(self.buffer_group(net, group, x, y, TRUNK_BUFFER))
+                    continue
+                x = sum(node.x for node in group) / len(group)
+                y = sum(node.y for node in group) / len(group)
                 merged.append(self.buffer_group(net, group, x, y))
             nodes = waiting + merged
+        else:
+            sys.exit(f"FAIL: the tree below {driver.getName()} does not converge")
 
         # Weak drivers get a root buffer beside them.
         master = driver.getMaster().getName()
@@ -300,6 +322,11 @@ def place_roots(block, dbu):
 
 
 def main():
+    # --roots-only: place the roots and the forwarding buffer, and leave
+    # the buffer trees below the roots to the tree builder
+    global roots_only
+    roots_only = "--roots-only" in sys.argv
+    sys.argv = [arg for arg in sys.argv if arg != "--roots-only"]
     db = odb.dbDatabase.create()
     odb.read_db(db, sys.argv[1])
     block = db.getChip().getBlock()
@@ -324,7 +351,8 @@ def main():
         if inst is None:
             sys.exit(f"FAIL: tree root {root} not found")
         builder.keep.append(inst)
-        builder.build(inst, domain)
+        if not roots_only:
+            builder.build(inst, domain)
 
     # Timing repair leaves the clock cells alone, not the OCC flops.
     builder.keep.append(gate)
