@@ -18,7 +18,7 @@ import numpy as np  # noqa: E402
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 CASE_NAMES = ("small", "workload", "rows3", "edges", "band_ok", "band_over", "band_pass2", "abut", "stress",
-              "lanes", "gaps")
+              "lanes", "gaps", "spacing")
 ONE = 1 << 16
 
 

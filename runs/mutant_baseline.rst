@@ -43,3 +43,33 @@ change the mutant check ran its baseline on all twelve runs.
 
 The survivors are listed in signoff/pending until the bench has a run in
 test mode.
+
+Two later checks in existing runs caught two more survivors. The
+test_mode run now switches into test mode and back with host_valid high
+and every clock pin low, and expects no host byte, which catches the
+inverted clk_in test mux. The workload run now also strokes the spacing
+case (every row in the band before START, copies 50 groups apart) and
+expects PERF_CYCLES within 24 cycles of one cycle per group plus two per
+touched row, which catches the empty-group decision held back. The 24
+cycles are the bench's allowance for START and the pipeline's fill and
+drain, not a figure of the specification.
+
+.. table:: Mutant check after the two checks
+
+   ==================================  ==================
+   Item                                Figure
+   ==================================  ==================
+   Mutants caught, all modules         26 of 30
+   Mutants caught, control logic       20 of 20
+   Bench runs                          12, 21.8 s in all
+   ==================================  ==================
+
+Four survivors change nothing at the ports that the specification
+states. The soft-reset sequence of the ring applies its reset in the same
+step as the FIFO clear, when every FIFO side is already stopped, so only
+the response time changes, and it is not specified. An inverted test
+enable on the clock gate of one lane's pick stage keeps the gate open,
+and the next stage takes those registers only in passes that serve the
+lane. Lane 14's S6a enable on every valid pass recomputes the same value
+from held inputs. The register-access term of the core's activity flag
+is covered by the ring port's pending flag, which spans the whole access.

@@ -519,6 +519,73 @@ package sre_tb_env;
 
       stroke_wait("workload");
       stroke_check("workload");
+
+      test_spacing();
+    endtask
+
+    // Panel rows that some copy of the table touches.
+    function automatic int unsigned touched_rows();
+      logic [15:0] y_start;
+      logic [15:0] y_end;
+      int unsigned count;
+      int unsigned height;
+      height = setting[REG_PANEL][31:16];
+      count  = 0;
+      for (int unsigned row = 0; row < height; row++)
+        for (int c = 0; c < int'(setting[REG_COPIES][7:0]); c++) begin
+          y_start = table_word[4 * c][47:32];
+          y_end   = table_word[4 * c][63:48];
+          if (row >= y_start && row < y_end) begin
+            count++;
+            break;
+          end
+        end
+      return count;
+    endfunction
+
+    // Every group of the spacing case takes one pass, all of its rows are
+    // in the band before START and its copies start at least 50 groups
+    // apart, beyond the prefetch time. Empty groups need no lane values, so
+    // the stroke takes one cycle per group and two per touched row, plus at
+    // most FILL_DRAIN for START and the fill and drain of the pipeline.
+    task automatic test_spacing();
+      localparam int unsigned FILL_DRAIN = 24;
+      logic [31:0] value;
+      logic [31:0] cycles;
+      logic [31:0] words;
+      int unsigned passes;
+      int unsigned settle;
+      int          tries;
+
+      load_case("spacing");
+      send_frames();
+      load_command(load_start, "spacing");
+      stream_rows(0, case_rows);
+
+      // every row in the band
+      tries = 0;
+      do begin
+        reg_read(REG_LOAD, value);
+        tries++;
+      end while (value[15:0] != load_start + 16'(case_rows) && tries < 8);
+      if (value[15:0] != load_start + 16'(case_rows))
+        bench_fail($sformatf("spacing: LOADED %0d before START, expected %0d", value[15:0],
+                             load_start + 16'(case_rows)));
+
+      start_command("spacing");
+      stroke_wait("spacing");
+      stroke_check("spacing");
+      reg_expect(REG_UNDERRUNS, 32'h0, "spacing");
+
+      // cycle budget
+      perf_sample(cycles, words);
+      passes = case_lines * line_words;
+      settle = 2 * touched_rows();
+      $display("info: spacing: %0d cycles for %0d passes and %0d settle cycles", cycles, passes, settle);
+      if (cycles < passes + settle || cycles > passes + settle + FILL_DRAIN)
+        bench_fail($sformatf("spacing: PERF_CYCLES %0d, expected %0d to %0d with empty groups at one a cycle",
+                             cycles, passes + settle, passes + settle + FILL_DRAIN));
+      bench_ok($sformatf("spacing: %0d cycles, empty groups issued at full rate", cycles));
     endtask
 
     task automatic test_idle();
@@ -1325,6 +1392,46 @@ package sre_tb_env;
       if (!on) wait (vif.clk_scan == 1'b0);
     endtask
 
+    // Waits for a point with clk_ring and clk_in low for at least 5 ns
+    // more. The two clocks keep their phase, so a clk_in fall in the last
+    // 5 ns of the clk_ring low half means that clk_in is low for 5 ns after
+    // the next clk_ring fall.
+    task automatic both_low();
+      real ring_fall;
+      @(negedge vif.clk_ring);
+      ring_fall = $realtime;
+      if (vif.clk_in) begin
+        @(negedge vif.clk_in);
+      end else begin
+        @(negedge vif.clk_in);
+        if ($realtime - ring_fall > RING_PERIOD / 2.0 - 5.0) @(negedge vif.clk_ring);
+      end
+    endtask
+
+    // In test mode the host port runs on clk_scan, held low here. With
+    // host_valid high across both mode switches, neither clk_in nor
+    // clk_scan has an edge, so no byte may reach the receiver.
+    task automatic mode_switch_bytes();
+      logic [31:0] dropped;
+
+      reg_read(REG_HOST_DROP, dropped);
+      ring.lock.get();
+      both_low();
+      vif.drive_host_data  = 8'($urandom);
+      vif.drive_host_valid = 1'b1;
+      #1;
+      test_pins(1'b1, 1'b0);
+      #(4.0 * IN_PERIOD);
+      both_low();
+      test_pins(1'b0, 1'b0);
+      vif.drive_host_valid = 1'b0;
+      ring.lock.put();
+
+      reg_expect(REG_HOST_DROP, dropped, "test_mode: host_valid high across the mode switches");
+      reg_expect(REG_HOST_STATUS, 32'h0, "test_mode: host_valid high across the mode switches");
+      bench_ok("test_mode: no host byte without a host clock edge");
+    endtask
+
     // One scan_en pulse with clk_scan held low. The clk_mod OCC must give
     // mod_clk_out pulses at the fourth and fifth clk_mod edges after the
     // fall and none after them. Without the pulse the timing is the same.
@@ -1435,6 +1542,8 @@ package sre_tb_env;
       int unsigned sent;
       logic        chains;
       logic [31:0] all_resets;
+
+      mode_switch_bytes();
 
       // stroke held by a missing row, so every core cycle counts
       load_case("small");

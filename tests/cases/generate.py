@@ -288,6 +288,28 @@ def case_gaps():
     return build("gaps", settings, copies, stream(image, 1), load_start=0)
 
 
+def case_spacing():
+    rng = np.random.default_rng(21)
+    image = noise_image(rng, 256, 12)
+    settings = Settings(image_w=256, image_h=12, panel_w=2624, panel_h=9, copy_count=3)
+
+    # Row 0 touches no copy. A wide copy, a 64-pixel one against it, 60
+    # empty groups and another wide copy fill every later row, with every
+    # copy edge on a group edge and C = 0, so that each group takes one pass.
+    copies = [
+        make_copy(0, 800, 1, 9, 0, e=3.3, f=1.5, a=0.3, c=0.0, d=1.0),
+        make_copy(800, 864, 1, 9, 0, e=100.6, f=2.25, a=1.0, c=0.0, d=0.5),
+        make_copy(1824, 2624, 1, 9, 0, e=7.1, f=0.75, a=0.25, c=0.0, d=1.0),
+    ]
+    case = build("spacing", settings, copies, stream(image, 1), load_start=0)
+    stroke = case.stroke
+    if stroke.three_row_groups or stroke.split_groups or stroke.passes != stroke.groups:
+        raise ModelError("spacing has a group with more than one pass")
+    if case.source.rows > BAND_ROWS:
+        raise ModelError("spacing does not fit the band before START")
+    return case
+
+
 def case_stress():
     rng = np.random.default_rng(17)
     for _ in range(200):
@@ -348,6 +370,7 @@ CASES = {
     "stress": case_stress,
     "lanes": case_lanes,
     "gaps": case_gaps,
+    "spacing": case_spacing,
 }
 
 
