@@ -282,7 +282,7 @@ REPAIR_PASSES := shift:slow:setup capture:slow:setup func:fast:outputs \
                  func:fast:hold shift:fast:hold capture:fast:hold
 
 # routing: capacity kept back per layer, antenna repair, router passes
-export ROUTE_ADJUSTMENTS  := Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ROUTE_ADJUSTMENTS  := Metal1 0.8 Metal2 0.4 Metal3 0.3 Metal4 0.0 Metal5 0.0
 export ANTENNA_ITERATIONS := 3
 export ANTENNA_MARGIN     := 10
 export ROUTE_ITERATIONS   := 64
@@ -423,8 +423,25 @@ $(foreach c,$(TIMING_CORNERS),$(eval $(call stage_timing,final,$(c),$(BUILD)/fin
 # Hand-off views
 # --------------------------------------------------------------------
 
-views: $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP).v \
-       $(foreach c,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(c).lib $(BUILD)/views/$(TOP)_$(c).spef)
+views: $(BUILD)/views/$(TOP).gds $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP).v \
+       $(foreach c,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(c).lib $(BUILD)/views/$(TOP)_$(c).spef) \
+       $(foreach m,$(MODES),$(BUILD)/views/$(TOP)_$(m).sdc) $(BUILD)/views/$(TOP)_pads.csv
+	@ls -l $(BUILD)/views
+
+$(BUILD)/views/$(TOP).gds: $(BUILD)/final/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The SDC of each mode as the tool reads it, with the port budgets inline
+$(BUILD)/views/$(TOP)_%.sdc: $(BUILD)/final/$(TOP).odb $(SDC_DIR)/$(TOP)_%.sdc $(SDC_ALL) \
+                              flow/write_sdc.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$< CORNERS=slow SDC_FILE=$(SDC_DIR)/$(TOP)_$*.sdc OUTPUT_SDC=$@ \
+	  $(OPENROAD) -log $(@D)/write_sdc_$*.log flow/write_sdc.tcl
+
+$(BUILD)/views/$(TOP)_pads.csv: $(BUILD)/final/$(TOP).odb scripts/pad_order.py
+	@mkdir -p $(@D)
+	$(ODBPY) scripts/pad_order.py $< $@
 
 $(BUILD)/views/$(TOP).v: $(BUILD)/final/$(TOP).v
 	@mkdir -p $(@D)
@@ -448,8 +465,19 @@ $(BUILD)/views/$(TOP).lef: $(BUILD)/views/$(TOP)_typ.lib
 # Sign-off
 # --------------------------------------------------------------------
 
-signoff: $(BUILD)/synth/$(TOP).v $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).gds
-	signoff run signoff/$(TOP).toml
+# The whole sign-off run first, since the own checks read its extracted
+# parasitics, then every own check on the final database. Each part runs
+# even when another fails, and the target fails if any did.
+FINAL_DB     := $(BUILD)/final/$(TOP).odb
+FINAL_CHECKS := scan-checks own-checks own-checks-fault
+
+signoff: $(BUILD)/synth/$(TOP).v $(FINAL_DB) $(BUILD)/final/$(TOP).gds
+	@status=0; \
+	 signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	 $(MAKE) -k $(FINAL_CHECKS) SCAN_DB=$(FINAL_DB) CLOCK_TREE_DB=$(FINAL_DB) \
+	   POWER_DB=$(FINAL_DB) || status=1; \
+	 tail -1 $(BUILD)/signoff/$(TOP)/summary.txt 2>/dev/null; \
+	 exit $$status
 
 # --------------------------------------------------------------------
 # Project checks

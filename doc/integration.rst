@@ -19,14 +19,21 @@ The Makefile builds the views below from a clean checkout.
    =================================  ==========================================
    View                               Make target
    =================================  ==========================================
-   GDS with seal ring and fill        ``make gds``
-   LEF abstract of the die            ``make views``
-   Liberty of the die, per corner     ``make views``
-   Scan-inserted netlist              ``make views``
-   SPEF, per corner                   ``make views``
-   SDC of func, shift and capture     constraints/ (committed)
-   Pad order                          Starflower-SRE specification, section 13
+   GDS with seal ring and fill        ``make views`` (sre_chip.gds)
+   LEF abstract of the die            ``make views`` (sre_chip.lef)
+   Liberty of the die, per corner     ``make views`` (sre_chip_CORNER.lib)
+   Scan-inserted netlist              ``make views`` (sre_chip.v)
+   SPEF, per corner                   ``make views`` (sre_chip_CORNER.spef)
+   SDC of func, shift and capture     ``make views`` (sre_chip_MODE.sdc)
+   Pad order                          ``make views`` (sre_chip_pads.csv)
    =================================  ==========================================
+
+The views are written to build/views. The SDC files are written by the
+timing tool from the committed constraints, one mode each, with the port
+budgets inline. The pad order is read from the final database, edge by
+edge, and follows the Starflower-SRE specification, section 13. Each
+Liberty view is written in a session of its own, because with several
+corners loaded the fast view takes the slow clock-to-output.
 
 2 Board
 =======
