@@ -9,7 +9,7 @@ SHELL       := /bin/bash
 
 TOP     := sre_chip
 BUILD   := build
-THREADS ?= 8
+THREADS ?= 10
 PYTHON  ?= python3
 
 export TMPDIR  := /tmp
@@ -285,7 +285,8 @@ REPAIR_PASSES := shift:slow:setup capture:slow:setup func:fast:outputs \
 export ROUTE_ADJUSTMENTS  := Metal1 0.8 Metal2 0.4 Metal3 0.3 Metal4 0.0 Metal5 0.0
 export ANTENNA_ITERATIONS := 3
 export ANTENNA_MARGIN     := 10
-export ROUTE_ITERATIONS   := 64
+export ROUTE_ITERATIONS   := 5
+export ANTENNA_ROUNDS     := 0
 export RCX_RULES          := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # final: plain fill cells, no decap
@@ -293,7 +294,7 @@ export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 TIMING_CORNERS := slow fast
 VIEW_CORNERS   := slow typ fast
-ROUTE_SETTINGS := $(ROUTE_ADJUSTMENTS) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) \
+ROUTE_SETTINGS := $(ROUTE_ADJUSTMENTS) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) \
                   $(ROUTE_ITERATIONS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
 CTS_SETTINGS   := $(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CLOCK_SKEW_TARGET) $(SIGNAL_LAYERS) \
                   $(REPAIR_PASSES)

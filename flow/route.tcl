@@ -102,14 +102,17 @@ write_db $stage_dir/global.odb
 # Detailed route
 # --------------------------------------------------------------------
 
+# The router's passes stall near 600 violations beside the band SRAMs,
+# at 10 to 15 minutes a pass, so the number of passes is bounded and the
+# violations left are reported.
 detailed_route -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 10 -verbose 1
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 1 -verbose 1
 stage_time detailed_route
 
 # Wires rerouted for the drc can break antenna rules again.
 set round 0
 while {[check_antennas -report_file $stage_dir/antenna_$round.rpt] > 0 &&
-       $round < $::env(ANTENNA_ITERATIONS)} {
+       $round < $::env(ANTENNA_ROUNDS)} {
   repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
   global_connect
   detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \

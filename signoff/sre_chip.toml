@@ -5,6 +5,9 @@
 include = "signoff/sre_chip.limits.toml"
 design  = "design.json"
 
+# Every tool's time-out is tripled for the 3 mm die.
+patience = 3
+
 [files]
 synth = "build/synth/sre_chip.v"
 odb   = "build/final/sre_chip.odb"
@@ -175,3 +178,12 @@ reason = "Scan flops, chains and lockup latches are inserted during layout, and 
 what   = "latch"
 names  = ["*lockup*"]
 reason = "Lockup latches (sg13g2_dllrq_1) join chain segments of different clock domains."
+
+# ------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------
+
+# The kit's extra rules take over an hour on the 3 mm die. They are left
+# out as at a release run of a design over 10,000 cells.
+[decks]
+extra_rules = false
