@@ -215,14 +215,14 @@ marked open.
      - bench ``reset_core``, ``reset_mod``, ``reset_in``
      - pass at several pointer values and both parities
    * - R3
-     - ``make capture-pulses``
-     - passes: two pulses per capture in 64 phases, narrowest pulse equal to the half period
+     - ``make capture-pulses`` on the final netlist
+     - passes: two pulses per capture with scan_en falling in each of 64 phases of each pad clock, in clk_core and clk_mod and at mod_clk_out, narrowest pulse equal to the half period
    * - R4, V3
-     - ``make ci-early`` (``signoff run --early``)
-     - passes sdc, constrained and exceptions in every mode and corner
+     - ``make ci-early``, and the full sign-off run on the routed database
+     - sdc, constrained and exceptions pass in func, shift and capture at every corner, on the placed and on the routed database
    * - R5
-     - full sign-off crossings check
-     - open, because it needs the routed database
+     - full sign-off crossings check on the routed database, all modes
+     - the reset entries (func, and the test modes apart) pass; 18 of 19 items pass, and the 19th is the tool row for scan_en in signoff/pending
    * - R6, V9
      - bench ``workload``
      - passes, 15.07 pixels per cycle, no lost word
@@ -236,8 +236,8 @@ marked open.
      - bench ``band`` (band_ok, band_over, band_pass2)
      - passes, BAND_ERROR at the model's row
    * - R10, V4
-     - ``make clock-tree-report``
-     - 2.72 ns and 0.33 ns for clk_core on the clock tree stage with estimated wires; the routed figure is open
+     - ``make clock-tree-report`` on the final database with extracted parasitics, every register and SRAM clock pin behind each OCC output
+     - clk_mod passes (2.737 ns, 0.229 ns slow); clk_core misses with 4.668 ns and 1.484 ns at the slow corner and 0.796 ns of skew at the fast corner, and stays open
    * - R11
      - runs/ first synthesis record
      - LANES stays 16, planned size corrected

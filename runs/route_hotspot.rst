@@ -69,3 +69,24 @@ settings and bounds detailed routing to five passes, which end near
 sign-off run can read a routed layout. The violations left stand in
 signoff/pending under drc. Closing them needs the read-multiplexer
 region spread before routing, not the whole core.
+
+The routed database comes from that bounded detailed route, started from
+the flow's global route and guides (10 threads, 72 minutes):
+
+.. table:: Bounded detailed route, violations after each pass
+
+   =========  ==========
+   Iteration  Violations
+   =========  ==========
+   0          36,926
+   1          13,920
+   2          2,142
+   3          1,049
+   4          809
+   =========  ==========
+
+Of the 809 violations left, 552 are shorts and 257 spacing violations,
+547 of them on Metal2, and 768 lie in the same 200 um square beside the
+band SRAMs (x 1,500 to 1,700 um, y 2,000 to 2,100 um). The router's own
+antenna check then found 80 nets over the ratio. Neither was repaired
+further.

@@ -23,6 +23,14 @@ count are empty until the design is routed.
    fd66d6b  placement  0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         -0.581                  1,783,612     placement_timing.rst
    6b6b7d0  cts        -0.205 / -0.235     0.000 / 0.0         -0.205 / -0.235     +0.040                                backend_first_pass.rst
    6b6b7d0  groute     -7.537 / -1796.9                                            -1.699   26 tiles                     backend_first_pass.rst
+   e836394  cts        0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.040                                clock_tree.rst
+   e836394  groute     -0.131 / -1.15                                              +0.041   0                            clock_tree.rst
+   4b580cd  routed     -7.275 / -3160      -1.693 / -51.8      -3.374 / -1581      -0.651   0         809  1,859,811     route_hotspot.rst
    =======  =========  ==================  ==================  ==================  =======  ========  ===  ============  ===========================
 
 (1) Standard-cell area only, as that run's report gave it.
+
+The global-route rows of e836394 are after the repair at global route.
+The routed row is the sign-off run on the final database with extracted
+parasitics (hold at the fast corner), and its DRC count is the detailed
+router's after five passes.

@@ -11,14 +11,23 @@ serial register ring carries the settings and the warp table of 128
 copies. The chip has seven SRAMs, a pad ring on all four sides, and three
 timing modes (func, shift, capture).
 
-![Placed layout](runs/sre_chip_place.png)
+![Routed layout](runs/sre_chip_route.png)
 
-The design is **not signed off**. It is placed on its floorplan with scan
-chains stitched and has a clock tree; global and detailed routing have
-not converged yet, so no GDS and no full sign-off run exist. Placement
-figures come from commit fd66d6b, clock-tree figures from 6b6b7d0, and
-bench, mutant and gate-level figures from the current head, unless a row
-names another run.
+The design is **not signed off**. It is routed to a GDS with seal ring
+and fill, and `signoff run signoff/sre_chip.toml` has judged it whole:
+the verdict is SIGNOFF FAIL, with every miss listed in signoff/pending.
+The routed figures come from the layout built at commit 4b580cd (the
+flow of that commit, detailed route bounded to five passes, 10 threads)
+and the sign-off run and own checks on it; bench, coverage and mutant
+figures come from the same commit.
+
+**RTL freeze.** The RTL is frozen as of this commit. rtl/ has not
+changed since fd66d6b, and no run of the back end has called for a
+change. With the frozen netlist (31,584 cells, 578,001 um2, and 997,429
+um2 of SRAMs) a core utilization of 53% gives a core of 1,724.16 x
+1,727.46 um (2,978,417 um2 of rows, 52.89%), and the right edge's pads
+set the die at 3,080 x 3,080 um (9,486,400 um2). Later RTL changes need
+a reason from a report, a review or a failing test.
 
 ## Targets
 
@@ -29,37 +38,53 @@ measured figure.
 |------------------------------------------|------------------|----------------------------------|----------------------------------|
 | Sustained throughput (workload)          | >= 13.6 px/cycle | 15.07 px/cycle                   | bench `+test=workload`           |
 | Bench runs on RTL                        | all pass         | 12 of 12 (19 of 19 items)        | `signoff --only bench`           |
-| Synthesized cells                        | <= 93,000        | 31,632                           | `signoff --only size`            |
-| Line and branch coverage                 | >= 90%           | pass (3 of 3 items)              | `signoff --only coverage`        |
-| Mutants caught, all / control            | 85% / 70%        | 24 of 30 (80%) / 20 of 20        | `signoff --only mutants` (open)  |
+| Synthesized cells                        | <= 93,000        | 31,632                           | `signoff` size                   |
+| Line and branch coverage                 | >= 90%           | 99.6% / 99.4%                    | `signoff` coverage (in CI)       |
+| Mutants caught, all / control            | 85% / 70%        | 26 of 30 (86.7%) / 20 of 20      | `signoff` mutants (in CI)        |
 | Placed WNS, func / shift / capture       | >= -0.42 ns      | 0.000 / 0.000 / 0.000 ns         | `make place`, slow corner, OCV   |
 | Early sign-off (sdc, constrained, exc.)  | pass             | pass in every mode and corner    | `make ci-early`                  |
-| Gate simulation, synthesized and placed  | all runs pass    | 24 of 24 items                   | `signoff --only gatesim` on the placed database |
-| Equivalence, placed against synthesized  | proved           | 6 of 6 items                     | `signoff --only equiv` on the placed database |
-| Clock tree stage WNS, func slow / hold   | >= 0             | -0.205 ns / +0.040 ns (fast)     | cts stage, placement parasitics  |
-| Core utilization at floorplan            | 53%              | 52.94%                           | `make utilization`               |
-| Scan chains                              | 4, balanced +-1  | 1583 / 1582 / 1582 / 1582        | `make scan-flush` (pass)         |
-| Capture pulses per domain                | exactly 2        | 2, narrowest = half period       | `make capture-pulses` (pass)     |
+| Setup WNS, routed, func slow             | >= 0             | -7.275 ns, 1,855 endpoints       | `make signoff` slack             |
+| Hold WNS, routed, func fast              | >= 0             | -0.651 ns, 775 endpoints         | `make signoff` slack             |
+| sdc, constrained, exceptions (routed)    | pass             | pass in all three modes          | `make signoff`                   |
+| Crossings                                | pass             | 18 of 19 (scan_en: tool row)     | `make signoff`                   |
+| Equivalence, routed against synthesized  | proved           | pass                             | `make signoff`                   |
+| Detailed-route violations                | 0                | 809 (768 in one 200 um square)   | route stage, runs/route_hotspot.rst |
+| Antenna                                  | 0 nets           | 80 nets                          | `make signoff` antenna           |
+| Clock insertion / skew, clk_core, slow   | 3.5 / 0.6 ns     | 4.668 / 1.484 ns                 | `make clock-tree-report`, extracted |
+| Clock insertion / skew, clk_core, fast   | 3.5 / 0.6 ns     | 2.110 / 0.796 ns                 | `make clock-tree-report`, extracted |
+| Clock insertion / skew, clk_mod, slow    | 3.5 / 0.6 ns     | 2.737 / 0.229 ns                 | `make clock-tree-report`, extracted |
+| Idle over full-load cell power           | <= 15%           | 5.25%                            | `make idle-power`, extracted, typical |
+| Core utilization at floorplan            | 53%              | 52.89% (final 62.44%)            | `make utilization`               |
+| TopMetal2 spacing                        | 0 violations     | 0 in 356 shapes                  | `make tm2-spacing`, final GDS    |
+| Scan chains                              | 4, balanced +-1  | 1583 / 1582 / 1582 / 1582        | `make scan-flush` on the final netlist (pass) |
+| Capture pulses per domain                | exactly 2        | 2, narrowest = half period       | `make capture-pulses` on the final netlist (pass) |
 | Control outputs known after reset        | no X             | none unknown                     | `make xcheck` (pass)             |
-| Insertion delay / skew, clk_core         | 3.5 / 0.6 ns     | 2.72 / 0.33 ns (estimate); 5.17 / 2.56 ns after global route | cts and global-route stages |
-| Idle over full-load cell power           | <= 15%           | 4.9% (estimate, not final)       | clock tree stage netlist         |
-| Setup and hold, slow and fast, all modes | >= 0             | not yet run (no routed layout)   |                                  |
-| Static IR drop                           | <= 3%            | not yet run                      |                                  |
-| DRC and LVS                              | clean            | not yet run                      |                                  |
+| Static IR drop                           | <= 3%            | @@IR@@                           | `make signoff` ir                |
+| DRC and LVS                              | clean            | @@DRCLVS@@                       | `make signoff` drc, lvs          |
 
 The placed size is 39,237 instances (38,829 standard cells), above the
 estimate of about 31,000. LANES stays 16, because fewer lanes cannot
 reach the throughput target; runs/first_synthesis.rst gives the counts.
+The slew limit of the clock paths is not set apart in the SDC
+(set_max_transition -clock_path is not used), so that check does not
+apply.
 
 ## Open items
 
 Every miss stands in signoff/pending with its figure and reason. The
-main open items are the mutant score (six survivors that change nothing
-seen at the ports, listed with their reasons), the clk_core tree, whose
-skew grows to 2.56 ns with global-route parasitics (runs/
-backend_first_pass.rst), and every check that needs the routed database:
-timing at both corners, clocks, power, IR drop, DRC and LVS. The RTL is
-not frozen yet.
+routed layout does not close. Detailed routing stalls near 600
+violations in the read-multiplexer logic beside the band SRAMs (runs/
+route_hotspot.rst), and was bounded to five passes, which leave 809.
+The same region holds the long reset and data nets whose extracted
+loads break the slew and capacitance limits, and the clk_core tree's
+latest branches; setup at the slow corner misses by 7.3 ns and hold by
+0.8 ns. The next run must spread that region before routing (a
+placement blockage or a lower density there, not in the whole core) and
+replace the tree's chains of root-side buffers, which set its insertion
+delay (runs/clock_tree.rst). The kit's extra DRC rules are left out of
+the sign-off run, as at a release of this size, because they take over
+an hour on the 3 mm die. No simultaneous-switching simulation of the
+right-edge pads was run.
 
 ## Use
 
@@ -72,7 +97,8 @@ NumPy runs the reference model.
 |------------------------|-----------------------------------------------------------------|
 | `make ci`              | the test command: function checks, model tests, flow through global placement, early sign-off and the own checks |
 | `make place`           | synthesis, floorplan, scan, power grid, placement and timing    |
-| `make signoff`         | the whole flow to GDS and `signoff run signoff/sre_chip.toml`    |
+| `make signoff`         | the whole flow to GDS, `signoff run signoff/sre_chip.toml` and every own check on the final database |
+| `make views`           | hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pad order |
 | `make own-checks`      | clock tree, utilization, TopMetal2 spacing and idle power       |
 | `make scan-checks`     | scan flush, capture pulses and four-state run, with their faults |
 
