@@ -14,14 +14,22 @@ timing modes (func, shift, capture).
 ![Routed layout](runs/sre_chip_route.png)
 
 The design is **not signed off**. It is routed to a GDS with seal ring
-and fill, and `signoff run signoff/sre_chip.toml` has judged it whole:
-the verdict is SIGNOFF FAIL, with every miss listed in signoff/pending.
-The routed figures come from the layout built at commit 4b580cd (the
-flow of that commit, detailed route bounded to five passes, 10 threads)
-and the sign-off run and own checks on it; bench, coverage and mutant
-figures come from the same commit.
+and fill, and `signoff run signoff/sre_chip.toml` has judged it whole.
+That run gave SIGNOFF FAIL: the misses below, and pending rows left over
+from before routing for checks that now pass. Those rows are removed and
+every miss stands in signoff/pending with its figure.
 
-**RTL freeze.** The RTL is frozen as of this commit. rtl/ has not
+The routed figures come from the layout of commit 4b580cd and from the
+sign-off run and own checks on it; bench, coverage and mutant figures
+come from the same commit. Its stages were run one by one with make
+(10 threads). The flow's own detailed route was stopped at its tenth
+pass near 600 violations, so the routed database comes from a session
+that read the flow's global route and guides and ran the five passes
+that the flow now sets; `make route` runs the same commands in one
+session. `make signoff` was not run from a clean checkout in one piece.
+`make views` wrote every hand-off view from that final database.
+
+**RTL freeze.** RTL freeze is declared at commit 4b580cd. rtl/ has not
 changed since fd66d6b, and no run of the back end has called for a
 change. With the frozen netlist (31,584 cells, 578,001 um2, and 997,429
 um2 of SRAMs) a core utilization of 53% gives a core of 1,724.16 x
@@ -59,8 +67,10 @@ measured figure.
 | Scan chains                              | 4, balanced +-1  | 1583 / 1582 / 1582 / 1582        | `make scan-flush` on the final netlist (pass) |
 | Capture pulses per domain                | exactly 2        | 2, narrowest = half period       | `make capture-pulses` on the final netlist (pass) |
 | Control outputs known after reset        | no X             | none unknown                     | `make xcheck` (pass)             |
-| Static IR drop                           | <= 3%            | @@IR@@                           | `make signoff` ir                |
-| DRC and LVS                              | clean            | @@DRCLVS@@                       | `make signoff` drc, lvs          |
+| Static IR drop                           | <= 3%            | 0.08% (0.9 mV)                   | `make signoff` ir                |
+| DRC and LVS                              | clean            | DRC 169 markers; LVS 33 shorts   | `make signoff` drc, lvs          |
+| Gate simulation and equivalence (routed) | pass             | pass (bench on the final netlist, proved equal) | `make signoff` gatesim, equiv |
+| Power grid, placement, macros, parasitics | pass            | pass (grid: I/O supplies listed) | `make signoff`                   |
 
 The placed size is 39,237 instances (38,829 standard cells), above the
 estimate of about 31,000. LANES stays 16, because fewer lanes cannot
@@ -81,7 +91,11 @@ latest branches; setup at the slow corner misses by 7.3 ns and hold by
 0.8 ns. The next run must spread that region before routing (a
 placement blockage or a lower density there, not in the whole core) and
 replace the tree's chains of root-side buffers, which set its insertion
-delay (runs/clock_tree.rst). The kit's extra DRC rules are left out of
+delay (runs/clock_tree.rst). The DRC markers are spacing errors of the
+same region and metal-density windows that the fill leaves under 25%,
+because its 3.5 um boxes do not fit between routed wires; the LVS
+shorts, one of them between VDD and VSS, come from the unfinished route
+(runs/signoff_routed.rst). The kit's extra DRC rules are left out of
 the sign-off run, as at a release of this size, because they take over
 an hour on the 3 mm die. No simultaneous-switching simulation of the
 right-edge pads was run.
