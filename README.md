@@ -52,7 +52,7 @@ measured figure.
 | Placed WNS, func / shift / capture       | >= -0.42 ns      | 0.000 / 0.000 / 0.000 ns         | `make place`, slow corner, OCV   |
 | Early sign-off (sdc, constrained, exc.)  | pass             | pass in every mode and corner    | `make ci-early`                  |
 | Setup WNS, routed, func slow             | >= 0             | -7.275 ns, 1,855 endpoints       | `make signoff` slack             |
-| Hold WNS, routed, func fast              | >= 0             | -0.651 ns, 775 endpoints         | `make signoff` slack             |
+| Hold WNS, routed, slow / fast            | >= 0             | -0.817 / -0.651 ns               | `make signoff` slack             |
 | sdc, constrained, exceptions (routed)    | pass             | pass in all three modes          | `make signoff`                   |
 | Crossings                                | pass             | 18 of 19 (scan_en: tool row)     | `make signoff`                   |
 | Equivalence, routed against synthesized  | proved           | pass                             | `make signoff`                   |
@@ -70,7 +70,8 @@ measured figure.
 | Static IR drop                           | <= 3%            | 0.08% (0.9 mV)                   | `make signoff` ir                |
 | DRC and LVS                              | clean            | DRC 169 markers; LVS 33 shorts   | `make signoff` drc, lvs          |
 | Gate simulation and equivalence (routed) | pass             | pass (bench on the final netlist, proved equal) | `make signoff` gatesim, equiv |
-| Power grid, placement, macros, parasitics | pass            | pass (grid: I/O supplies listed) | `make signoff`                   |
+| Placement, macros, parasitics            | pass             | pass                             | `make signoff`                   |
+| Power grid                               | pass             | VDD, VSS pass; IOVDD, IOVSS open | `make signoff` grid              |
 
 The placed size is 39,237 instances (38,829 standard cells), above the
 estimate of about 31,000. LANES stays 16, because fewer lanes cannot
