@@ -20,7 +20,15 @@ Run record: first sign-off of the routed layout
 Every check in the failed group failed only on its own pending row,
 written before a routed layout existed ("nothing fails under the pending
 row ... remove the row"), so these checks pass on the routed layout and
-their rows were removed. The open group holds the real misses:
+their rows were removed. A second whole run on the same layout with the
+new list (26 minutes) ended on:
+
+::
+
+   SIGNOFF OPEN sre_chip (not signed off): 20 passed; open: crossings,
+   grid, routing, antenna, drc, lvs, slack, clocks, electrical, record
+
+The open group holds the real misses:
 
 .. table:: Misses of the routed layout
 

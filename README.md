@@ -17,7 +17,11 @@ The design is **not signed off**. It is routed to a GDS with seal ring
 and fill, and `signoff run signoff/sre_chip.toml` has judged it whole.
 That run gave SIGNOFF FAIL: the misses below, and pending rows left over
 from before routing for checks that now pass. Those rows are removed and
-every miss stands in signoff/pending with its figure.
+every miss stands in signoff/pending with its figure. A second whole run
+on the same layout with that list ends on:
+
+    SIGNOFF OPEN sre_chip (not signed off): 20 passed; open: crossings,
+    grid, routing, antenna, drc, lvs, slack, clocks, electrical, record
 
 The routed figures come from the layout of commit 4b580cd and from the
 sign-off run and own checks on it; bench, coverage and mutant figures
