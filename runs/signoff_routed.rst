@@ -21,7 +21,7 @@ Every check in the failed group failed only on its own pending row,
 written before a routed layout existed ("nothing fails under the pending
 row ... remove the row"), so these checks pass on the routed layout and
 their rows were removed. A second whole run on the same layout with the
-new list (26 minutes) ended on:
+new list (24 minutes) ended on:
 
 ::
 
