@@ -66,7 +66,7 @@ export HALO_OTHER_SIDE  := 10
 export SIGNAL_LAYERS    := Metal1-Metal5
 
 # placement
-export PLACE_DENSITY    := 0.60
+export PLACE_DENSITY    := 0.52
 
 SYNTH_SETTINGS     := $(CLOCK_PERIOD_PS) $(DONT_USE_CELLS)
 FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(STRIP_HEIGHT) $(HALO_PIN_SIDE) \
@@ -283,10 +283,13 @@ REPAIR_PASSES := shift:slow:setup capture:slow:setup func:fast:outputs \
 
 # routing: capacity kept back per layer, antenna repair, router passes
 export ROUTE_ADJUSTMENTS  := Metal1 0.8 Metal2 0.4 Metal3 0.3 Metal4 0.0 Metal5 0.0
+export DENSE_PINS         := 0.14
+export DENSE_AREA         := 0.55
 export ANTENNA_ITERATIONS := 3
-export ANTENNA_MARGIN     := 10
+export ANTENNA_MARGIN     := 30
 export ROUTE_ITERATIONS   := 5
 export ANTENNA_ROUNDS     := 0
+export ECO_ANTENNA_ROUNDS := 1
 export RCX_RULES          := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # final: plain fill cells, no decap
@@ -294,7 +297,7 @@ export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 TIMING_CORNERS := slow fast
 VIEW_CORNERS   := slow typ fast
-ROUTE_SETTINGS := $(ROUTE_ADJUSTMENTS) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) \
+ROUTE_SETTINGS := $(ROUTE_ADJUSTMENTS) $(DENSE_PINS) $(DENSE_AREA) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) \
                   $(ROUTE_ITERATIONS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
 CTS_SETTINGS   := $(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CLOCK_SKEW_TARGET) $(SIGNAL_LAYERS) \
                   $(REPAIR_PASSES)
@@ -368,6 +371,57 @@ $(BUILD)/route/%.spef: $(BUILD)/route/$(TOP).odb flow/extract.tcl
 $(foreach c,$(TIMING_CORNERS),$(eval $(call stage_timing,route,$(c),$(BUILD)/route/$(c).spef)))
 
 # --------------------------------------------------------------------
+# ECO repair of the routed layout
+# --------------------------------------------------------------------
+
+# Repair on the routed layout's extracted parasitics, one session a pass
+# as mode:corner:kind, then the changed nets are routed again.
+ECO_PASSES := func:slow:design func:slow:setup capture:slow:setup shift:slow:setup \
+              func:slow:hold shift:slow:hold capture:slow:hold \
+              func:fast:hold shift:fast:hold capture:fast:hold
+
+.PHONY: eco
+eco: $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/route.rpt
+	@cat $(BUILD)/eco/eco_nets.rpt $(BUILD)/eco/route.rpt
+
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb FORCE
+	$(call stamp,$(BUILD)/route/$(TOP).odb flow/repair.tcl flow/extract.tcl flow/corners.tcl \
+	  flow/eco_route.tcl scripts/eco_nets.py $(SDC_ALL),$(ECO_PASSES) $(ECO_ANTENNA_ROUNDS) $(ROUTE_SETTINGS))
+
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
+	@rm -f $(@D)/time.txt $(@D)/repair_*.rpt
+	for corner in $(TIMING_CORNERS); do \
+	  INPUT_DB=$(BUILD)/route/$(TOP).odb CORNERS=$$corner SPEF_FILE=$(@D)/routed_$$corner.spef \
+	    $(call timed,eco) $(OPENROAD) -log $(@D)/extract_$$corner.log flow/extract.tcl; \
+	done
+	cp $(BUILD)/route/$(TOP).odb $(@D)/repair.odb
+	rm -f $(@D)/eco_nets.log
+	for pass in $(ECO_PASSES); do \
+	  read -r mode corner kind <<< "$${pass//:/ }"; \
+	  $(call timed,eco) $(ODBPY) scripts/eco_nets.py spef $(BUILD)/route/$(TOP).odb $(@D)/repair.odb \
+	    $(@D)/routed_$$corner.spef $(@D)/pass.spef >> $(@D)/eco_nets.log 2>&1 || \
+	    { tail -5 $(@D)/eco_nets.log; exit 1; }; \
+	  STAGE_DIR=$(@D) INPUT_DB=$(@D)/repair.odb SDC_FILE=$(SDC_DIR)/$(TOP)_$$mode.sdc \
+	    MODE=$$mode CORNERS=$$corner REPAIR=$$kind SPEF_FILE=$(@D)/pass.spef \
+	    $(call timed,eco) $(OPENROAD) -log $(@D)/repair_$${mode}_$${corner}_$$kind.log flow/repair.tcl; \
+	done
+	$(call timed,eco) $(ODBPY) scripts/eco_nets.py unroute $(BUILD)/route/$(TOP).odb $(@D)/repair.odb \
+	  $(@D)/unrouted.odb $(@D)/eco_nets.rpt >> $(@D)/eco_nets.log 2>&1 || { tail -5 $(@D)/eco_nets.log; exit 1; }
+	STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$@ CORNERS=slow \
+	  $(call timed,eco) $(OPENROAD) -log $(@D)/route.log flow/eco_route.tcl
+	rm -f $(@D)/repair.odb $(@D)/unrouted.odb $(@D)/pass.spef
+	@cat $(@D)/repair_*.rpt
+
+$(BUILD)/eco/route.rpt: $(BUILD)/eco/$(TOP).odb scripts/route_report.py
+	$(PYTHON) scripts/route_report.py $(@D) > $@.new
+	mv $@.new $@
+
+$(foreach c,$(TIMING_CORNERS),$(eval $(call stage_timing,eco,$(c),$(BUILD)/eco/$(c).spef)))
+
+$(BUILD)/eco/%.spef: $(BUILD)/eco/$(TOP).odb flow/extract.tcl
+	INPUT_DB=$< CORNERS=$* SPEF_FILE=$@ $(OPENROAD) -log $(@D)/extract_$*.log flow/extract.tcl
+
+# --------------------------------------------------------------------
 # Final database, GDS and picture
 # --------------------------------------------------------------------
 
@@ -378,12 +432,12 @@ final: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP)
 
 gds: $(BUILD)/final/$(TOP).gds
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/route/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/route/$(TOP).odb flow/final.tcl,$(FILL_CELLS))
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(TOP).odb FORCE
+	$(call stamp,$(BUILD)/eco/$(TOP).odb flow/final.tcl,$(FILL_CELLS))
 
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha256
 	@rm -f $(@D)/time.txt
-	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/route/$(TOP).odb \
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD)/eco/$(TOP).odb \
 	  $(call timed,final) $(OPENROAD) -log $(@D)/final.log flow/final.tcl
 
 $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v: $(BUILD)/final/$(TOP).odb

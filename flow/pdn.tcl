@@ -70,6 +70,35 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
+# The pad ring's I/O supplies have no core grid. They enter the die at
+# their bond pads, which carry the nets' block pins.
+set block [ord::get_db_block]
+foreach name {IOVDD IOVSS} {
+  set net [$block findNet $name]
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setIoType INOUT
+  $bterm setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match u_bond_* [$inst getName]]} {
+      continue
+    }
+    set top_layer NULL
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$top_layer == "NULL" || [$layer getRoutingLevel] > [$top_layer getRoutingLevel]} {
+          set top_layer $layer
+        }
+      }
+    }
+    set box [$inst getBBox]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $top_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $bpin setPlacementStatus FIRM
+  }
+}
+
 # --------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------
@@ -83,7 +112,6 @@ foreach net {VDD VSS} {
 }
 
 # TopMetal2 lines wider than 5 um, side by side over 50 um, 5 um apart
-set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set wide {}
 foreach net {VDD VSS} {

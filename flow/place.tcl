@@ -80,6 +80,10 @@ foreach mode {capture shift} {
 # Legal placement
 # --------------------------------------------------------------------
 
+# The band read multiplexers pack four-input cells with their select
+# buffers at the SRAM channel mouths, where the router ran out of Metal2
+# for pin access, so those cells keep a free site on each side.
+set_placement_padding -masters {sg13g2_a22oi_1 sg13g2_a221oi_1} -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

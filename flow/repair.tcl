@@ -19,11 +19,51 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
+# On a routed layout the extracted parasitics replace the estimates, and
+# repair estimates only the nets that it changes.
+set routed [info exists ::env(SPEF_FILE)]
+if {$routed} {
+  read_spef $::env(SPEF_FILE)
+  set source "extracted parasitics"
+} else {
+  set source "placement parasitics"
+}
+
+# Cells present before repair stay where they are in a routed layout, so
+# that legalization moves only new and resized cells and few nets lose
+# their wires.
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+proc legalize {} {
+  global routed block masters
+  if {!$routed} {
+    detailed_placement
+    estimate_parasitics -placement
+    return
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+        [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # One corner per session: with two, the forwarded clock mod_clk_out
 # takes the latency of one corner against data of the other.
 set report $stage_dir/repair_${mode}_${corner}_$kind.rpt
 set header [open $report w]
-puts $header "$kind repair, mode $mode, corner $corner, placement parasitics"
+puts $header "$kind repair, mode $mode, corner $corner, $source"
 close $header
 report_worst_slack -max -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report
@@ -31,11 +71,30 @@ report_worst_slack -min -digits 3 >> $report
 if {$kind == "setup"} {
   for {set round 0} {$round < 3} {incr round} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 100
-    detailed_placement
-    estimate_parasitics -placement
+    legalize
     if {[sta::worst_slack -max] >= 0} {
       break
     }
+  }
+} elseif {$kind == "design"} {
+  # The resizer stops on a net that ends at a held clock cell (the clock
+  # gates' enables), so such nets are held for this repair too.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net != "NULL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  foreach net $held {
+    $net setDoNotTouch 0
   }
 } elseif {$kind == "hold"} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
@@ -46,8 +105,7 @@ if {$kind == "setup"} {
 } else {
   error "unknown repair $kind"
 }
-detailed_placement
-estimate_parasitics -placement
+legalize
 
 set header [open $report a]
 puts $header "after repair"

@@ -24,11 +24,11 @@ def main():
 
     # global route: the last congestion table
     tables = re.findall(r"Final congestion report:\n(.*?)\n-+\nTotal\s+(\d+)\s+(\d+)\s+"
-                        r"([\d.]+)%\s+(\d+) / (\d+) / (\d+)", log, re.S)
+                        r"([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)", log, re.S)
     if not tables:
         fail("no global-route congestion table in route.log")
     layers_text, resource, demand, usage, _, _, overflow = tables[-1]
-    layer_rows = re.findall(r"^(\w+)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+) / (\d+) / (\d+)",
+    layer_rows = re.findall(r"^(\w+)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)",
                             layers_text, re.M)
     global_length = re.findall(r"GRT-0018\] Total wirelength: ([\d.]+) um", log)
     if not global_length:

@@ -1,0 +1,61 @@
+# ====================================================================
+# eco_route.tcl   route the nets that ECO repair changed
+# ====================================================================
+
+set stage_dir $::env(STAGE_DIR)
+
+read_db $::env(INPUT_DB)
+source flow/corners.tcl
+source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc stage_time {label} {
+  global stage_dir stage_start
+  set report [open $stage_dir/steps.rpt a]
+  puts $report [format "%-24s %8d s" $label [expr {[clock seconds] - $stage_start}]]
+  close $report
+}
+set stage_start [clock seconds]
+file delete $stage_dir/steps.rpt
+
+# --------------------------------------------------------------------
+# Global route
+# --------------------------------------------------------------------
+
+foreach bterm [[ord::get_db_block] getBTerms] {
+  [$bterm getNet] setSpecial
+}
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_connect
+pin_access
+# The routed wires count as obstructions, so a few edges beside full
+# regions overflow. The detailed router resolves them.
+global_route -congestion_report_file $stage_dir/congestion.rpt -verbose -allow_congestion
+stage_time global_route
+
+# --------------------------------------------------------------------
+# Detailed route
+# --------------------------------------------------------------------
+
+# Nets with wires keep them, so the router's passes work on the
+# unrouted nets and their neighbours.
+detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+  -drc_report_iter_step 1 -verbose 1
+stage_time detailed_route
+
+set round 0
+while {[check_antennas -report_file $stage_dir/antenna_$round.rpt] > 0 &&
+       $round < $::env(ECO_ANTENNA_ROUNDS)} {
+  repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
+  global_connect
+  detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -verbose 1
+  incr round
+  stage_time "antenna_round_$round"
+}
+
+check_antennas -report_file $stage_dir/antenna.rpt
+write_db $::env(OUTPUT_DB)
