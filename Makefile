@@ -283,8 +283,6 @@ REPAIR_PASSES := shift:slow:setup capture:slow:setup func:fast:outputs \
 
 # routing: capacity kept back per layer, antenna repair, router passes
 export ROUTE_ADJUSTMENTS  := Metal1 0.8 Metal2 0.4 Metal3 0.3 Metal4 0.0 Metal5 0.0
-export DENSE_PINS         := 0.14
-export DENSE_AREA         := 0.55
 export ANTENNA_ITERATIONS := 3
 export ANTENNA_MARGIN     := 30
 export ROUTE_ITERATIONS   := 5
@@ -297,7 +295,7 @@ export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 TIMING_CORNERS := slow fast
 VIEW_CORNERS   := slow typ fast
-ROUTE_SETTINGS := $(ROUTE_ADJUSTMENTS) $(DENSE_PINS) $(DENSE_AREA) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) \
+ROUTE_SETTINGS := $(ROUTE_ADJUSTMENTS) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) \
                   $(ROUTE_ITERATIONS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
 CTS_SETTINGS   := $(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CLOCK_SKEW_TARGET) $(SIGNAL_LAYERS) \
                   $(REPAIR_PASSES)

@@ -39,57 +39,6 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Where cells and pins are densest (the band read multiplexers), the
-# detailed router ran out of Metal2 for pin access, so global routing
-# keeps more of Metal2 and Metal3 free over such tiles and half a tile
-# around them, and sends through wires up to Metal4 and Metal5.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
-set tile  [expr {50 * $dbu}]
-set pins  [dict create]
-set area  [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![$master isCore]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set key [list [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $tile}] \
-                [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $tile}]]
-  set count 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      incr count
-    }
-  }
-  dict incr pins $key $count
-  if {![dict exists $area $key]} {
-    dict set area $key 0.0
-  }
-  dict set area $key [expr {[dict get $area $key] + double([$box getDX]) * [$box getDY]}]
-}
-set report [open $stage_dir/dense_tiles.rpt w]
-puts $report [format "%-10s %-10s %10s %10s" x_um y_um pins_um2 cell_area]
-foreach key [dict keys $pins] {
-  set pin_density  [expr {[dict get $pins $key] * $dbu * $dbu / double($tile * $tile)}]
-  set cell_density [expr {[dict get $area $key] / double($tile * $tile)}]
-  if {$pin_density < $::env(DENSE_PINS) || $cell_density < $::env(DENSE_AREA)} {
-    continue
-  }
-  lassign $key column row
-  set x0 [expr {([$core xMin] + $column * $tile) / double($dbu)}]
-  set y0 [expr {([$core yMin] + $row * $tile) / double($dbu)}]
-  set region [list [expr {max($x0 - 25, [$core xMin] / double($dbu))}] \
-                   [expr {max($y0 - 25, [$core yMin] / double($dbu))}] \
-                   [expr {min($x0 + 75, [$core xMax] / double($dbu))}] \
-                   [expr {min($y0 + 75, [$core yMax] / double($dbu))}]]
-  set_global_routing_region_adjustment $region -layer Metal2 -adjustment 0.7
-  set_global_routing_region_adjustment $region -layer Metal3 -adjustment 0.5
-  puts $report [format "%-10.1f %-10.1f %10.3f %10.2f" $x0 $y0 $pin_density $cell_density]
-}
-close $report
-
 pin_access
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 stage_time global_route
