@@ -46,16 +46,21 @@ detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITER
   -drc_report_iter_step 1 -verbose 1
 stage_time detailed_route
 
-set round 0
-while {[check_antennas -report_file $stage_dir/antenna_$round.rpt] > 0 &&
-       $round < $::env(ECO_ANTENNA_ROUNDS)} {
+# Antenna repair after the router changes the guides, and the router
+# can then refuse them as congested (DRT-0352). The database before the
+# round is written first and stands if the round stops.
+set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
+write_db $::env(OUTPUT_DB)
+if {$antenna_nets > 0 && $::env(ECO_ANTENNA_ROUNDS) > 0} {
   repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
   global_connect
-  detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
-    -verbose 1
-  incr round
-  stage_time "antenna_round_$round"
+  if {[catch {detailed_route -output_drc $stage_dir/drc.rpt \
+                -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]} {
+    puts "antenna round stopped: $message"
+    stage_time antenna_round_stopped
+  } else {
+    stage_time antenna_round
+    check_antennas -report_file $stage_dir/antenna.rpt
+    write_db $::env(OUTPUT_DB)
+  }
 }
-
-check_antennas -report_file $stage_dir/antenna.rpt
-write_db $::env(OUTPUT_DB)
