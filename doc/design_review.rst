@@ -237,7 +237,7 @@ marked open.
      - passes, BAND_ERROR at the model's row
    * - R10, V4
      - ``make clock-tree-report`` on the final database with extracted parasitics, every register and SRAM clock pin behind each OCC output
-     - clk_mod passes (2.737 ns, 0.229 ns slow); clk_core misses with 4.668 ns and 1.484 ns at the slow corner and 0.796 ns of skew at the fast corner, and stays open
+     - ``make signoff`` at 4dde993: clk_mod passes (2.753 ns, 0.164 ns slow) and clk_core passes at the fast corner (1.936 ns, 0.528 ns); clk_core misses at the slow corner with 4.295 ns and 0.900 ns after three attempts at the tree, and stays open
    * - R11
      - runs/ first synthesis record
      - LANES stays 16, planned size corrected

@@ -56,3 +56,55 @@ ns before repair and -0.131 ns (TNS -1.15 ns) after it, with hold at
 +0.041 ns. The latest clk_core sink reads 3.85 ns there, over the 3.5 ns
 insertion target. Whether extraction brings it back under is read from
 the routed database.
+
+Third attempt: shallower trees
+==============================
+
+The routed layout of 4b580cd read 4.668 ns of clk_core insertion and
+1.484 ns of skew (signoff_routed.rst). The slow-corner path showed where
+the delay goes. The scan mux output arrives at 0.84 ns and the main gate
+at 1.24 ns, at the bottom core edge, while the sinks' centroid lies near
+(1,790, 1,330) um. Flops sit 14 to 17 cells below the gate and the free
+flops 22, and up to 16 buf_16 stand in a row at the root only to wait
+for the gated branches.
+
+Two changes were built on the placement of 4b580cd and judged after the
+tree and after global routing (one global route each). The first (b1)
+kept the builder but let the root take the last eight nodes within
+400 um without padding them to equal latency, and placed the delay
+cells of the balance as high up a branch as possible, in two passes.
+The second (a region tree) built the tree top-down from regions, hung
+the large sub-gates at the depth of their latency and drove one trunk
+from the root to the sinks' centre.
+
+.. table:: clk_core at the slow corner (ns), derated late arrival
+
+   ===========================  =====  =====  =====  =========  =============  ================
+   Tree                         early  late   skew   fast skew  buffers/delay  func WNS, global
+   ===========================  =====  =====  =====  =========  =============  ================
+   Current, after tree          2.854  3.456  0.251  0.182      1,612 / 117
+   Current, global route        2.905  3.806  0.542  0.386                     -4.358
+   b1, after tree               2.720  3.370  0.311  0.193      1,586 / 387
+   b1, global route             2.821  4.076  0.902  0.687                     -4.950
+   Region tree, after tree      2.947  3.248  0.302             1,287 / 1,279
+   Region tree, global route    2.633  3.998  1.043  0.865                     -3.201
+   ===========================  =====  =====  =====  =========  =============  ================
+
+Both were better after the tree and worse after global routing, so
+neither was kept. Clock wires that cross the lowest band bank
+(u_bank_11) or run through the narrow gap between the band and the warp
+table lost 0.3 to 1.3 ns each at global route. The worst was a leaf net
+that read 0.06 ns with placement estimates and 1.31 ns (2.5 ns slew)
+after global routing. Repeaters every 450 to 600 um and splitting groups
+at the SRAMs still left 1.0 to 1.3 ns of skew. The b1 tree also left
+hold at -0.234 ns on host_data into the clk_in falling-edge flops.
+
+The clk_core insertion and skew targets have now missed in three
+attempts (the first tree, the flow's own tree builder, and these two
+reworks), so they stay open with their best figure, 4.295 ns of
+insertion and 0.900 ns of skew at the slow corner on the layout of the
+clean ``make signoff`` run at 4dde993 (signoff_clean.rst), where the
+fast corner passes with 1.936 and 0.528 ns. What limits them is
+the routing of clock wires across and beside the band SRAMs; a next tree
+must keep its trunk and the large sub-gates to the right of x = 1,560 um
+and feed each band strip from its right end, judged at global route.

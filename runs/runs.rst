@@ -26,11 +26,16 @@ count are empty until the design is routed.
    e836394  cts        0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.040                                clock_tree.rst
    e836394  groute     -0.131 / -1.15                                              +0.041   0                            clock_tree.rst
    4b580cd  routed     -7.275 / -3160      -1.693 / -51.8      -3.374 / -1581      -0.651   0         809  1,859,811     route_hotspot.rst
+   412461d  groute     -1.496 / -36.8                                              +0.039   0                            route_spread.rst
+   4dde993  routed     -6.317 / -1872      -4.550 / -185.1     -6.317 / -1843      -0.013   0         199  1,884,188     eco_stage.rst
    =======  =========  ==================  ==================  ==================  =======  ========  ===  ============  ===========================
 
 (1) Standard-cell area only, as that run's report gave it.
 
-The global-route rows of e836394 are after the repair at global route.
-The routed row is the sign-off run on the final database with extracted
-parasitics (hold at the fast corner), and its DRC count is the detailed
-router's after five passes.
+The global-route rows of e836394 and 412461d are after the repair at global route.
+The routed rows are sign-off runs on the final database with extracted
+parasitics (hold at the fast corner). The DRC count of 4b580cd is the
+detailed router's after five passes; that of 4dde993 is the routing
+check's, after the ECO stage. The row of 4dde993 is the ``make signoff``
+run from a clean checkout, with the area of the sign-off placement check
+(cells and macros, fill cells left out).

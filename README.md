@@ -13,25 +13,26 @@ timing modes (func, shift, capture).
 
 ![Routed layout](runs/sre_chip_route.png)
 
-The design is **not signed off**. It is routed to a GDS with seal ring
-and fill, and `signoff run signoff/sre_chip.toml` has judged it whole.
-That run gave SIGNOFF FAIL: the misses below, and pending rows left over
-from before routing for checks that now pass. Those rows are removed and
-every miss stands in signoff/pending with its figure. A second whole run
-on the same layout with that list ends on:
+The design is **not signed off**. `make signoff` builds it from a
+clean checkout through placement, clock tree, routing, an ECO stage and
+the final stage to a GDS with seal ring and fill, then runs
+`signoff run signoff/sre_chip.toml` and every own check. Its sign-off
+run said SIGNOFF FAIL only because the grid row of signoff/pending had
+become stale (the grid now passes). With that row removed, a second
+sign-off run on the same build ends on:
 
-    SIGNOFF OPEN sre_chip (not signed off): 20 passed; open: crossings,
-    grid, routing, antenna, drc, lvs, slack, clocks, electrical, record
+    SIGNOFF OPEN sre_chip (not signed off): 21 passed; open: crossings,
+    routing, antenna, drc, lvs, slack, clocks, electrical, record
 
-The routed figures come from the layout of commit 4b580cd and from the
-sign-off run and own checks on it; bench, coverage and mutant figures
-come from the same commit. Its stages were run one by one with make
-(10 threads). The flow's own detailed route was stopped at its tenth
-pass near 600 violations, so the routed database comes from a session
-that read the flow's global route and guides and ran the five passes
-that the flow now sets; `make route` runs the same commands in one
-session. `make signoff` was not run from a clean checkout in one piece.
-`make views` wrote every hand-off view from that final database.
+The figures below come from that `make signoff` run, on a clone of
+commit 4dde993 (10 threads, runs/signoff_clean.rst). It was started at
+ea04a46 and stopped in the route stage to drop a routing change
+(runs/route_spread.rst), then started again in the same clone at
+412461d. The stages up to the clock tree read the same files at
+both commits and were kept. The ECO stage's antenna-round fix (4dde993)
+was pulled into the clone before that stage began. A trial build of the
+same flow, whose stage reports match the run's, gave the records in
+runs/. Later commits change documents, records and signoff/pending only.
 
 **RTL freeze.** RTL freeze is declared at commit 4b580cd. rtl/ has not
 changed since fd66d6b, and no run of the back end has called for a
@@ -52,30 +53,30 @@ measured figure.
 | Bench runs on RTL                        | all pass         | 12 of 12 (19 of 19 items)        | `signoff --only bench`           |
 | Synthesized cells                        | <= 93,000        | 31,632                           | `signoff` size                   |
 | Line and branch coverage                 | >= 90%           | 99.6% / 99.4%                    | `signoff` coverage (in CI)       |
-| Mutants caught, all / control            | 85% / 70%        | 26 of 30 (86.7%) / 20 of 20      | `signoff` mutants (in CI)        |
-| Placed WNS, func / shift / capture       | >= -0.42 ns      | 0.000 / 0.000 / 0.000 ns         | `make place`, slow corner, OCV   |
+| Mutants caught, all / control            | 85% / 70%        | 26 of 30 (86.7%) / 100%          | `signoff` mutants (in CI)        |
+| Placed WNS, func / shift / capture       | >= -0.42 ns      | -0.009 / 0.000 / -0.009 ns       | `make place` timing, slow corner, OCV |
 | Early sign-off (sdc, constrained, exc.)  | pass             | pass in every mode and corner    | `make ci-early`                  |
-| Setup WNS, routed, func slow             | >= 0             | -7.275 ns, 1,855 endpoints       | `make signoff` slack             |
-| Hold WNS, routed, slow / fast            | >= 0             | -0.817 / -0.651 ns               | `make signoff` slack             |
+| Setup WNS, routed, func slow             | >= 0             | -6.317 ns, 1,240 endpoints       | `make signoff` slack             |
+| Hold WNS, routed, slow / fast            | >= 0             | +0.137 / -0.013 ns (2 endpoints) | `make signoff` slack             |
 | sdc, constrained, exceptions (routed)    | pass             | pass in all three modes          | `make signoff`                   |
 | Crossings                                | pass             | 18 of 19 (scan_en: tool row)     | `make signoff`                   |
 | Equivalence, routed against synthesized  | proved           | pass                             | `make signoff`                   |
-| Detailed-route violations                | 0                | 809 (768 in one 200 um square)   | route stage, runs/route_hotspot.rst |
-| Antenna                                  | 0 nets           | 80 nets                          | `make signoff` antenna           |
-| Clock insertion / skew, clk_core, slow   | 3.5 / 0.6 ns     | 4.668 / 1.484 ns                 | `make clock-tree-report`, extracted |
-| Clock insertion / skew, clk_core, fast   | 3.5 / 0.6 ns     | 2.110 / 0.796 ns                 | `make clock-tree-report`, extracted |
-| Clock insertion / skew, clk_mod, slow    | 3.5 / 0.6 ns     | 2.737 / 0.229 ns                 | `make clock-tree-report`, extracted |
-| Idle over full-load cell power           | <= 15%           | 5.25%                            | `make idle-power`, extracted, typical |
-| Core utilization at floorplan            | 53%              | 52.89% (final 62.44%)            | `make utilization`               |
+| Detailed-route violations                | 0                | 199 (one 100 um square)          | `make signoff` routing           |
+| Antenna                                  | 0 nets           | 312 nets                         | `make signoff` antenna           |
+| Clock insertion / skew, clk_core, slow   | 3.5 / 0.6 ns     | 4.295 / 0.900 ns                 | `make clock-tree-report`, extracted |
+| Clock insertion / skew, clk_core, fast   | 3.5 / 0.6 ns     | 1.936 / 0.528 ns                 | `make clock-tree-report`, extracted |
+| Clock insertion / skew, clk_mod, slow    | 3.5 / 0.6 ns     | 2.753 / 0.164 ns                 | `make clock-tree-report`, extracted |
+| Idle over full-load cell power           | <= 15%           | 5.10%                            | `make idle-power`, extracted, typical |
+| Core utilization at floorplan            | 53%              | 52.89% (final 63.26%)            | `make utilization`               |
 | TopMetal2 spacing                        | 0 violations     | 0 in 356 shapes                  | `make tm2-spacing`, final GDS    |
-| Scan chains                              | 4, balanced +-1  | 1583 / 1582 / 1582 / 1582        | `make scan-flush` on the final netlist (pass) |
+| Scan chains                              | 4, balanced +-1  | 1598 / 1598 / 1598 / 1598 flops  | `make scan-flush` on the final netlist (pass) |
 | Capture pulses per domain                | exactly 2        | 2, narrowest = half period       | `make capture-pulses` on the final netlist (pass) |
 | Control outputs known after reset        | no X             | none unknown                     | `make xcheck` (pass)             |
-| Static IR drop                           | <= 3%            | 0.08% (0.9 mV)                   | `make signoff` ir                |
-| DRC and LVS                              | clean            | DRC 169 markers; LVS 33 shorts   | `make signoff` drc, lvs          |
+| Static IR drop                           | <= 3%            | 0.07% (0.8 mV)                   | `make signoff` ir                |
+| DRC and LVS                              | clean            | DRC 45 markers; LVS 23 shorts    | `make signoff` drc, lvs          |
 | Gate simulation and equivalence (routed) | pass             | pass (bench on the final netlist, proved equal) | `make signoff` gatesim, equiv |
 | Placement, macros, parasitics            | pass             | pass                             | `make signoff`                   |
-| Power grid                               | pass             | VDD, VSS pass; IOVDD, IOVSS open | `make signoff` grid              |
+| Power grid                               | pass             | pass (VDD, VSS, IOVDD, IOVSS)    | `make signoff` grid              |
 
 The placed size is 39,237 instances (38,829 standard cells), above the
 estimate of about 31,000. LANES stays 16, because fewer lanes cannot
@@ -86,24 +87,35 @@ apply.
 
 ## Open items
 
-Every miss stands in signoff/pending with its figure and reason. The
-routed layout does not close. Detailed routing stalls near 600
-violations in the read-multiplexer logic beside the band SRAMs (runs/
-route_hotspot.rst), and was bounded to five passes, which leave 809.
-The same region holds the long reset and data nets whose extracted
-loads break the slew and capacitance limits, and the clk_core tree's
-latest branches; setup at the slow corner misses by 7.3 ns and hold by
-0.8 ns. The next run must spread that region before routing (a
-placement blockage or a lower density there, not in the whole core) and
-replace the tree's chains of root-side buffers, which set its insertion
-delay (runs/clock_tree.rst). The DRC markers are spacing errors of the
-same region and metal-density windows that the fill leaves under 25%,
-because its 3.5 um boxes do not fit between routed wires; the LVS
-shorts, one of them between VDD and VSS, come from the unfinished route
-(runs/signoff_routed.rst). The kit's extra DRC rules are left out of
-the sign-off run, as at a release of this size, because they take over
-an hour on the 3 mm die. No simultaneous-switching simulation of the
-right-edge pads was run.
+Every miss stands in signoff/pending with its figure and reason.
+
+- Routing. Placement now runs at the core's uniform density, and the
+  read-multiplexer cells keep a free site on each side. The router's
+  violations fell from 809 to 255 after the route stage and to 199
+  after the ECO stage, all in one 100 um square between the band
+  channels, where select-line buffers from the gain buffering after
+  global placement pack a 50 um tile to 92% (runs/route_spread.rst).
+  The 45 DRC markers and the 23 LVS shorts lie in the same square. The
+  next run must spread those buffers, for example by buffering the
+  select lines by location.
+- ECO stage. It repairs the routed layout on its extraction and routes
+  the changed nets again (runs/eco_stage.rst), but its design pass
+  inserted sg13g2_buf_1 chains for fanout that sign-off then reads at
+  620 to 790 fF. They set the worst setup paths (-6.3 ns at the slow
+  corner) and most of the 605 slew and 166 capacitance misses. Its
+  antenna round stops on congested guides, so 312 antenna nets remain.
+- Clock tree. clk_core insertion and skew have missed in three attempts
+  (runs/clock_tree.rst); clock wires that cross or pass beside the band
+  SRAMs lose up to 1.3 ns at global route. clk_in port skew, clk_scan
+  port skew in shift and the clock slew at the clk_mod OCC flops miss
+  too.
+- The 48 signal ports have their block pins on the bond pads, on
+  TopMetal2, which the routing check counts against the Metal5 limit
+  for signal nets.
+- The kit's extra DRC rules are left out of the sign-off run, as at a
+  release of this size, because they take over an hour on the 3 mm
+  die. No simultaneous-switching simulation of the right-edge pads was
+  run.
 
 ## Use
 
@@ -116,6 +128,7 @@ NumPy runs the reference model.
 |------------------------|-----------------------------------------------------------------|
 | `make ci`              | the test command: function checks, model tests, flow through global placement, early sign-off and the own checks |
 | `make place`           | synthesis, floorplan, scan, power grid, placement and timing    |
+| `make eco`             | repair of the routed layout on its extraction, and routing of the changed nets |
 | `make signoff`         | the whole flow to GDS, `signoff run signoff/sre_chip.toml` and every own check on the final database |
 | `make views`           | hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pad order |
 | `make own-checks`      | clock tree, utilization, TopMetal2 spacing and idle power       |
