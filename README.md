@@ -32,7 +32,9 @@ ea04a46 and stopped in the route stage to drop a routing change
 both commits and were kept. The ECO stage's antenna-round fix (4dde993)
 was pulled into the clone before that stage began. A trial build of the
 same flow, whose stage reports match the run's, gave the records in
-runs/. Later commits change documents, records and signoff/pending only.
+runs/. `make views` then wrote every hand-off view from that final
+database in the same clone. Later commits change documents, records and
+signoff/pending only.
 
 **RTL freeze.** RTL freeze is declared at commit 4b580cd. rtl/ has not
 changed since fd66d6b, and no run of the back end has called for a
