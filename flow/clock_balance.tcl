@@ -101,11 +101,14 @@ proc balance_clock_leaves {report_file domains skew_target} {
     }
 
     # Only drivers of registers alone are delayed, so no subtree moves.
+    # A lockup latch on a leaf moves with the leaf's registers: its
+    # half-cycle window is not affected, and a leaf left early for it
+    # set the clk_in port skew.
     dict for {driver arrival} $leaves {
       foreach iterm [[[clock_output $driver] getNet] getITerms] {
         set master [[$iterm getInst] getMaster]
         if {![$iterm isOutputSignal] && ![$master isBlock] &&
-            ![regexp {^sg13g2_s?df} [$master getName]]} {
+            ![regexp {^sg13g2_(s?df|dllrq)} [$master getName]]} {
           dict unset leaves $driver
           break
         }

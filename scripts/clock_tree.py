@@ -25,6 +25,8 @@ ROOT_GROUPS = {
 CORE_PAD = "u_pad_clk_core"
 OUTPUT_FIFO = "u_core.u_out_fifo_ctrl.g_ram.u_ram.u_out_fifo"
 GROUP_WIDTH = 40.0
+OWNED_DEPTH = 4
+SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl[lh]|sdl|s?lgcp)")
 PIN_HALO = 40.0
 
 # Drivers of the balanced trees, one per domain
@@ -307,6 +309,52 @@ def root_places(block, dbu):
     }
 
 
+def only_feeds(inst, members):
+    # True when every load of the cell's outputs is a member
+    loads = 0
+    for iterm in inst.getITerms():
+        if not iterm.isOutputSignal() or iterm.getNet() is None:
+            continue
+        for other in iterm.getNet().getITerms():
+            if other == iterm or not other.isInputSignal():
+                continue
+            if other.getInst().getName() not in members:
+                return False
+            loads += 1
+        if iterm.getNet().getBTerms():
+            return False
+    return loads > 0
+
+
+def owned_logic(cells):
+    # The gates that feed only the root group (the OCC's next-state
+    # logic) go with it; otherwise placement leaves them where the OCC's
+    # registers were before the move, up to a millimetre from their loads.
+    members = {inst.getName() for inst in cells}
+    owned = []
+    for _ in range(OWNED_DEPTH):
+        found = []
+        for inst in cells + owned:
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if not iterm.isInputSignal() or net is None or net.getSigType() != "SIGNAL":
+                    continue
+                for other in net.getITerms():
+                    driver = other.getInst()
+                    master = driver.getMaster()
+                    if (not other.isOutputSignal() or driver.getName() in members
+                            or master.isBlock() or master.isPad() or SEQUENTIAL.match(master.getName())
+                            or driver.isDoNotTouch() or driver.getPlacementStatus() not in ("PLACED",)):
+                        continue
+                    if only_feeds(driver, members):
+                        members.add(driver.getName())
+                        found.append(driver)
+        if not found:
+            break
+        owned.extend(found)
+    return owned
+
+
 def place_roots(block, dbu):
     placed = []
     places = root_places(block, dbu)
@@ -316,6 +364,9 @@ def place_roots(block, dbu):
                  if any(pattern.match(inst.getName()) for pattern in patterns)]
         if not cells:
             sys.exit(f"FAIL: no root cells of {domain}")
+        owned = owned_logic(cells)
+        print(f"{domain}: {len(cells)} root cells, {len(owned)} gates that feed only them")
+        cells += owned
         # rows of cells from the pad entry upward, legalized later
         x0, y0 = places[domain]
         x, y = x0, y0
