@@ -277,6 +277,14 @@ export MACROS
 export CLOCK_LAYERS := Metal4-Metal5
 export SETUP_MARGIN := 0.0
 export HOLD_MARGIN  := 0.04
+# A new hold cell drives at most half the delay cells' 300 fF limit on
+# the estimate, else a buffer follows it (repair.tcl)
+export HOLD_LOAD_FF     := 150
+export HOLD_LOAD_BUFFER := sg13g2_buf_4
+# On a failing path of the routed layout, an x1 or x2 driver of more
+# than BUFFER_LOAD_FF gets a SETUP_BUFFER beside it (repair.tcl)
+export BUFFER_LOAD_FF := 50
+export SETUP_BUFFER   := sg13g2_buf_8
 export CLOCK_SKEW_TARGET := 0.15
 
 # Repair after the functional setup repair, one session each, as
@@ -378,7 +386,7 @@ $(foreach c,$(TIMING_CORNERS),$(eval $(call stage_timing,route,$(c),$(BUILD)/rou
 
 # Repair on the routed layout's extracted parasitics, one session a pass
 # as mode:corner:kind, then the changed nets are routed again.
-ECO_PASSES := func:slow:setup capture:slow:setup shift:slow:setup func:fast:outputs \
+ECO_PASSES := func:slow:buffer capture:slow:buffer shift:slow:setup func:fast:outputs \
               func:slow:hold shift:slow:hold capture:slow:hold \
               func:fast:hold shift:fast:hold capture:fast:hold
 
@@ -388,11 +396,11 @@ eco: $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/route.rpt
 
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/route/$(TOP).odb flow/repair.tcl flow/output_trim.tcl flow/extract.tcl flow/corners.tcl \
-	  flow/eco_route.tcl flow/eco_metrics.tcl scripts/eco_nets.py scripts/eco_accept.py $(SDC_ALL), \
-	  $(ECO_PASSES) $(ECO_ANTENNA_ROUNDS) $(ROUTE_SETTINGS))
+	  flow/eco_route.tcl flow/eco_metrics.tcl flow/eco_electrical.tcl scripts/eco_nets.py scripts/eco_accept.py $(SDC_ALL), \
+	  $(ECO_PASSES) $(ECO_ANTENNA_ROUNDS) $(HOLD_LOAD_FF) $(HOLD_LOAD_BUFFER) $(BUFFER_LOAD_FF) $(SETUP_BUFFER) $(ROUTE_SETTINGS))
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
-	@rm -f $(@D)/time.txt $(@D)/repair_*.rpt
+	@rm -f $(@D)/time.txt $(@D)/repair_*.rpt $(@D)/steps_first.rpt $(@D)/eco_nets_electrical.rpt $(@D)/electrical_round.txt
 	for corner in $(TIMING_CORNERS); do \
 	  INPUT_DB=$(BUILD)/route/$(TOP).odb CORNERS=$$corner SPEF_FILE=$(@D)/routed_$$corner.spef \
 	    $(call timed,eco) $(OPENROAD) -log $(@D)/extract_$$corner.log flow/extract.tcl; \
@@ -404,7 +412,14 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	  $(call timed,eco) $(ODBPY) scripts/eco_nets.py spef $(BUILD)/route/$(TOP).odb $(@D)/repair.odb \
 	    $(@D)/routed_$$corner.spef $(@D)/pass.spef >> $(@D)/eco_nets.log 2>&1 || \
 	    { tail -5 $(@D)/eco_nets.log; exit 1; }; \
-	  STAGE_DIR=$(@D) INPUT_DB=$(@D)/repair.odb SDC_FILE=$(SDC_DIR)/$(TOP)_$$mode.sdc \
+	  guard=; \
+	  if [ $$kind = hold ] && [ $$corner != slow ]; then \
+	    $(call timed,eco) $(ODBPY) scripts/eco_nets.py spef $(BUILD)/route/$(TOP).odb $(@D)/repair.odb \
+	      $(@D)/routed_slow.spef $(@D)/pass_slow.spef >> $(@D)/eco_nets.log 2>&1 || \
+	      { tail -5 $(@D)/eco_nets.log; exit 1; }; \
+	    guard=SETUP_SPEF_FILE=$(@D)/pass_slow.spef; \
+	  fi; \
+	  env $$guard STAGE_DIR=$(@D) INPUT_DB=$(@D)/repair.odb SDC_FILE=$(SDC_DIR)/$(TOP)_$$mode.sdc \
 	    MODE=$$mode CORNERS=$$corner REPAIR=$$kind SPEF_FILE=$(@D)/pass.spef \
 	    $(call timed,eco) $(OPENROAD) -log $(@D)/repair_$${mode}_$${corner}_$$kind.log flow/repair.tcl; \
 	done
@@ -412,8 +427,22 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	  $(@D)/unrouted.odb $(@D)/eco_nets.rpt >> $(@D)/eco_nets.log 2>&1 || { tail -5 $(@D)/eco_nets.log; exit 1; }
 	STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow \
 	  $(call timed,eco) $(OPENROAD) -log $(@D)/route.log flow/eco_route.tcl
-	rm -f $(@D)/repair.odb $(@D)/unrouted.odb $(@D)/pass.spef
+	rm -f $(@D)/repair.odb $(@D)/unrouted.odb $(@D)/pass.spef $(@D)/pass_slow.spef
 	@cat $(@D)/repair_*.rpt
+	INPUT_DB=$(@D)/rerouted.odb CORNERS=slow SPEF_FILE=$(@D)/rerouted_slow.spef \
+	  $(call timed,eco) $(OPENROAD) -log $(@D)/extract_electrical.log flow/extract.tcl
+	STAGE_DIR=$(@D) INPUT_DB=$(@D)/rerouted.odb OUTPUT_DB=$(@D)/electrical.odb CORNERS=slow \
+	  SDC_FILE=$(SDC_FUNC) SPEF_FILE=$(@D)/rerouted_slow.spef \
+	  $(call timed,eco) $(OPENROAD) -log $(@D)/electrical.log flow/eco_electrical.tcl
+	if [ "$$(cat $(@D)/electrical_round.txt)" -gt 0 ]; then \
+	  cp $(@D)/steps.rpt $(@D)/steps_first.rpt; \
+	  $(call timed,eco) $(ODBPY) scripts/eco_nets.py unroute $(@D)/rerouted.odb $(@D)/electrical.odb \
+	    $(@D)/unrouted.odb $(@D)/eco_nets_electrical.rpt >> $(@D)/eco_nets.log 2>&1 || \
+	    { tail -5 $(@D)/eco_nets.log; exit 1; }; \
+	  STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow \
+	    $(call timed,eco) $(OPENROAD) -log $(@D)/route_electrical.log flow/eco_route.tcl; \
+	fi
+	rm -f $(@D)/electrical.odb $(@D)/unrouted.odb
 	for corner in $(TIMING_CORNERS); do \
 	  INPUT_DB=$(@D)/rerouted.odb CORNERS=$$corner SPEF_FILE=$(@D)/rerouted_$$corner.spef \
 	    $(call timed,eco) $(OPENROAD) -log $(@D)/extract_rerouted_$$corner.log flow/extract.tcl; \

@@ -7,6 +7,16 @@ set mode      $::env(MODE)
 set corner    $::env(CORNERS)
 set kind      $::env(REPAIR)
 
+# A hold pass at the fast corner on the routed layout also loads the
+# slow corner (SETUP_SPEF_FILE), so that the hold cells it inserts do
+# not break setup there: alone, the fast corner shows setup slack that
+# the slow corner does not have, and the delay cells went onto paths
+# that then failed setup by up to 0.2 ns.
+set guard_setup [info exists ::env(SETUP_SPEF_FILE)]
+if {$guard_setup} {
+  set ::env(CORNERS) [list $corner slow]
+}
+
 read_db $::env(INPUT_DB)
 source flow/corners.tcl
 source $::env(RC_TCL)
@@ -30,7 +40,12 @@ if {$routed} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -allow_congestion
-  read_spef $::env(SPEF_FILE)
+  if {$guard_setup} {
+    read_spef -corner $corner $::env(SPEF_FILE)
+    read_spef -corner slow $::env(SETUP_SPEF_FILE)
+  } else {
+    read_spef $::env(SPEF_FILE)
+  }
   set source "extracted parasitics"
 } else {
   set source "placement parasitics"
@@ -67,7 +82,13 @@ proc legalize {} {
 }
 
 # One corner per session: with two, the forwarded clock mod_clk_out
-# takes the latency of one corner against data of the other.
+# takes the latency of one corner against data of the other. Where a
+# hold pass loads the slow corner too, the ports timed against
+# mod_clk_out are left to the output trim, which ran alone at the fast
+# corner, and the hold pass does not see them.
+if {$guard_setup && [llength [get_clocks -quiet mod_clk_out]] > 0} {
+  set_false_path -hold -to [get_clocks mod_clk_out]
+}
 set report $stage_dir/repair_${mode}_${corner}_$kind.rpt
 set header [open $report w]
 puts $header "$kind repair, mode $mode, corner $corner, $source"
@@ -89,6 +110,64 @@ if {$routed && $kind == "setup"} {
 if {$kind == "setup"} {
   for {set round 0} {$round < 3} {incr round} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 100 {*}$setup_options
+    legalize
+    if {[sta::worst_slack -max] >= 0} {
+      break
+    }
+  }
+} elseif {$kind == "buffer" && $routed} {
+  # Extraction reads weak gates on long nets at twice the estimate of
+  # the repair at global route, and sizing has no stronger cell for
+  # most of them (a221oi, a22oi and nor4 come in one or two sizes). On
+  # each failing path, a weak driver (x1 or x2) of more than
+  # BUFFER_LOAD_FF gets a strong buffer beside it, which takes over the
+  # wire and every load, so that the gate drives one input.
+  set buffered 0
+  set done {}
+  set path_ends [find_timing_paths -path_delay max -group_path_count 1000 \
+                   -endpoint_path_count 1 -slack_max $::env(SETUP_MARGIN)]
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      set name [get_full_name $pin]
+      # the data part ends at the launching register's clock pin or at a port
+      if {[$pin is_top_level_port] || [regexp {/(CLK|GATE_N|GATE)$} $name]} {
+        break
+      }
+      if {![$pin is_driver]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      if {$inst == "NULL" || [$inst isDoNotTouch]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {_[12]$} $master] || [regexp {^sg13g2_dlygate} $master]} {
+        continue
+      }
+      set net [$pin net]
+      set net_name [get_full_name $net]
+      if {[dict exists $done $net_name]} {
+        continue
+      }
+      dict set done $net_name 1
+      set load [$net capacitance [sta::cmd_scene] max]
+      if {$load <= $::env(BUFFER_LOAD_FF) * 1e-15} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $::env(SETUP_BUFFER) -net $net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name setup_buffer_${mode}_$buffered -net_name setup_buffer_net_${mode}_$buffered
+      puts [format "%s (%s) drives %.1f fF: buffered" $name $master [expr {$load * 1e15}]]
+      incr buffered
+    }
+  }
+  puts "weak drivers buffered: $buffered on [llength $path_ends] failing endpoints"
+  # then sizing, as in the setup pass
+  for {set round 0} {$round < 3} {incr round} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 100 \
+      -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
     legalize
     if {[sta::worst_slack -max] >= 0} {
       break
@@ -116,6 +195,39 @@ if {$kind == "setup"} {
   }
 } elseif {$kind == "hold"} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  # On the routed layout, hold repair can put a delay cell ahead of a
+  # whole branch of a long net, where the extracted wire then loads it
+  # beyond its limit (a sg13g2_dlygate4sd3_1 at 350 fF against 300 fF).
+  # Each new hold cell that drives more than HOLD_LOAD_FF on the
+  # estimate gets a buffer behind it, so that it drives only that
+  # buffer's input; the buffer adds delay to a path that needed more.
+  # Before routing, the repair at global route holds loads to half.
+  set rebuffered 0
+  set load_scene [expr {$guard_setup ? [sta::find_scene slow] : [sta::cmd_scene]}]
+  foreach inst [expr {$routed ? [$block getInsts] : {}}] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] ||
+        ![regexp {^sg13g2_(dlygate|buf_1$|buf_2$)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] == "NULL"} {
+        continue
+      }
+      set net_name [[$iterm getNet] getName]
+      set load [[get_nets $net_name] capacitance $load_scene max]
+      if {$load > $::env(HOLD_LOAD_FF) * 1e-15} {
+        insert_buffer -buffer_cell $::env(HOLD_LOAD_BUFFER) -net [get_nets $net_name] \
+          -buffer_name hold_load_${mode}_${corner}_$rebuffered \
+          -net_name hold_load_net_${mode}_${corner}_$rebuffered
+        puts [format "hold cell %s drives %.1f fF: buffered" $name [expr {$load * 1e15}]]
+        incr rebuffered
+      }
+    }
+  }
+  if {$routed} {
+    puts "hold cells buffered for load: $rebuffered"
+  }
 } elseif {$kind == "outputs" && $routed} {
   sta::redirect_file_begin $stage_dir/output_trim.rpt
   source flow/output_trim.tcl
