@@ -281,10 +281,10 @@ export HOLD_MARGIN  := 0.04
 # the estimate, else a buffer follows it (repair.tcl)
 export HOLD_LOAD_FF     := 150
 export HOLD_LOAD_BUFFER := sg13g2_buf_4
-# On a failing path of the routed layout, an x1 or x2 driver of more
-# than BUFFER_LOAD_FF gets a SETUP_BUFFER beside it (repair.tcl)
-export BUFFER_LOAD_FF := 50
-export SETUP_BUFFER   := sg13g2_buf_8
+# The electrical round after the ECO's rerouting puts this buffer
+# behind each driver of a net over its load or slew limit
+# (eco_electrical.tcl)
+export ECO_LOAD_BUFFER := sg13g2_buf_8
 export CLOCK_SKEW_TARGET := 0.15
 
 # Repair after the functional setup repair, one session each, as
@@ -385,10 +385,13 @@ $(foreach c,$(TIMING_CORNERS),$(eval $(call stage_timing,route,$(c),$(BUILD)/rou
 # --------------------------------------------------------------------
 
 # Repair on the routed layout's extracted parasitics, one session a pass
-# as mode:corner:kind, then the changed nets are routed again.
-ECO_PASSES := func:slow:buffer capture:slow:buffer shift:slow:setup func:fast:outputs \
+# as mode:corner:kind, then the changed nets are routed again. A hold
+# pass at the fast corner also loads the slow one, to keep setup there;
+# residual passes repair hold alone at their corner (repair.tcl).
+ECO_PASSES := func:slow:setup capture:slow:setup shift:slow:setup func:fast:outputs \
               func:slow:hold shift:slow:hold capture:slow:hold \
-              func:fast:hold shift:fast:hold capture:fast:hold
+              func:fast:hold shift:fast:hold capture:fast:hold \
+              func:fast:residual shift:fast:residual capture:fast:residual
 
 .PHONY: eco
 eco: $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/route.rpt
@@ -397,7 +400,7 @@ eco: $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/route.rpt
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/route/$(TOP).odb flow/repair.tcl flow/output_trim.tcl flow/extract.tcl flow/corners.tcl \
 	  flow/eco_route.tcl flow/eco_metrics.tcl flow/eco_electrical.tcl scripts/eco_nets.py scripts/eco_accept.py $(SDC_ALL), \
-	  $(ECO_PASSES) $(ECO_ANTENNA_ROUNDS) $(HOLD_LOAD_FF) $(HOLD_LOAD_BUFFER) $(BUFFER_LOAD_FF) $(SETUP_BUFFER) $(ROUTE_SETTINGS))
+	  $(ECO_PASSES) $(ECO_ANTENNA_ROUNDS) $(HOLD_LOAD_FF) $(HOLD_LOAD_BUFFER) $(ECO_LOAD_BUFFER) $(ROUTE_SETTINGS))
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	@rm -f $(@D)/time.txt $(@D)/repair_*.rpt $(@D)/steps_first.rpt $(@D)/eco_nets_electrical.rpt $(@D)/electrical_round.txt

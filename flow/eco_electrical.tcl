@@ -90,7 +90,7 @@ foreach pin_name $pins {
   }
   dict set drivers_done [$driver getName] 1
   lassign [$driver getLocation] x y
-  insert_buffer -buffer_cell $::env(SETUP_BUFFER) -net $net \
+  insert_buffer -buffer_cell $::env(ECO_LOAD_BUFFER) -net $net \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name eco_load_$buffered -net_name eco_load_net_$buffered
   puts [format "%s on %s (driver %s %s): buffered" $pin_name $net_name \

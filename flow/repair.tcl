@@ -11,7 +11,11 @@ set kind      $::env(REPAIR)
 # slow corner (SETUP_SPEF_FILE), so that the hold cells it inserts do
 # not break setup there: alone, the fast corner shows setup slack that
 # the slow corner does not have, and the delay cells went onto paths
-# that then failed setup by up to 0.2 ns.
+# that then failed setup by up to 0.2 ns. With both corners loaded, the
+# fast corner's clock arrivals behind the clock gates take some of the
+# slow corner's latency, so that session's hold figures are not the fast
+# corner's own: a residual pass, alone at the fast corner, repairs what
+# the guarded passes leave (kind residual).
 set guard_setup [info exists ::env(SETUP_SPEF_FILE)]
 if {$guard_setup} {
   set ::env(CORNERS) [list $corner slow]
@@ -19,6 +23,8 @@ if {$guard_setup} {
 
 read_db $::env(INPUT_DB)
 source flow/corners.tcl
+# corners.tcl loops over the corners with the same variable name
+set corner [lindex $::env(CORNERS) 0]
 source $::env(RC_TCL)
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -87,6 +93,7 @@ proc legalize {} {
 # mod_clk_out are left to the output trim, which ran alone at the fast
 # corner, and the hold pass does not see them.
 if {$guard_setup && [llength [get_clocks -quiet mod_clk_out]] > 0} {
+  set_false_path -setup -to [get_clocks mod_clk_out]
   set_false_path -hold -to [get_clocks mod_clk_out]
 }
 set report $stage_dir/repair_${mode}_${corner}_$kind.rpt
@@ -115,64 +122,6 @@ if {$kind == "setup"} {
       break
     }
   }
-} elseif {$kind == "buffer" && $routed} {
-  # Extraction reads weak gates on long nets at twice the estimate of
-  # the repair at global route, and sizing has no stronger cell for
-  # most of them (a221oi, a22oi and nor4 come in one or two sizes). On
-  # each failing path, a weak driver (x1 or x2) of more than
-  # BUFFER_LOAD_FF gets a strong buffer beside it, which takes over the
-  # wire and every load, so that the gate drives one input.
-  set buffered 0
-  set done {}
-  set path_ends [find_timing_paths -path_delay max -group_path_count 1000 \
-                   -endpoint_path_count 1 -slack_max $::env(SETUP_MARGIN)]
-  foreach path_end $path_ends {
-    foreach pin [[$path_end path] pins] {
-      set name [get_full_name $pin]
-      # the data part ends at the launching register's clock pin or at a port
-      if {[$pin is_top_level_port] || [regexp {/(CLK|GATE_N|GATE)$} $name]} {
-        break
-      }
-      if {![$pin is_driver]} {
-        continue
-      }
-      set inst [$block findInst [get_full_name [$pin instance]]]
-      if {$inst == "NULL" || [$inst isDoNotTouch]} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if {![regexp {_[12]$} $master] || [regexp {^sg13g2_dlygate} $master]} {
-        continue
-      }
-      set net [$pin net]
-      set net_name [get_full_name $net]
-      if {[dict exists $done $net_name]} {
-        continue
-      }
-      dict set done $net_name 1
-      set load [$net capacitance [sta::cmd_scene] max]
-      if {$load <= $::env(BUFFER_LOAD_FF) * 1e-15} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-      insert_buffer -buffer_cell $::env(SETUP_BUFFER) -net $net \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name setup_buffer_${mode}_$buffered -net_name setup_buffer_net_${mode}_$buffered
-      puts [format "%s (%s) drives %.1f fF: buffered" $name $master [expr {$load * 1e15}]]
-      incr buffered
-    }
-  }
-  puts "weak drivers buffered: $buffered on [llength $path_ends] failing endpoints"
-  # then sizing, as in the setup pass
-  for {set round 0} {$round < 3} {incr round} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 100 \
-      -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
-    legalize
-    if {[sta::worst_slack -max] >= 0} {
-      break
-    }
-  }
 } elseif {$kind == "design"} {
   # The resizer stops on a net that ends at a held clock cell (the clock
   # gates' enables), so such nets are held for this repair too.
@@ -193,7 +142,7 @@ if {$kind == "setup"} {
   foreach net $held {
     $net setDoNotTouch 0
   }
-} elseif {$kind == "hold"} {
+} elseif {$kind in {hold residual}} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   # On the routed layout, hold repair can put a delay cell ahead of a
   # whole branch of a long net, where the extracted wire then loads it

@@ -183,3 +183,21 @@ metastability margin. The bound rests on the shift constraints, and the
 clean run's exceptions check matched all 29 exceptions to paths. The
 check was not rerun on the synthesised netlist itself, and the rest of
 sign-off was not rerun.
+
+6. Check repeated
+=================
+
+The tool row was tried again on the release run's final database (make
+signoff at 284a45e) with signoff 1.6d, after the tool's notes on
+closure were corrected: ``signoff run signoff/sre_chip.toml --only
+crossings -j 2`` into a scratch folder, the configuration unchanged.
+The result is the same as in section 2. The check ends open with only
+the scan_en entry failed, it notes again "scan_en is taken as 0, so
+paths along the scan chains are not searched" (and the same for
+scan_in[0] to scan_in[3]), and none of the 13,267 rows of
+crossings.tsv (6,650 crossings in the check's figure) starts at
+scan_en; the 12 rows that name scan_en end on the two synchronizers'
+stages and start at rst_n. The help of this
+version names no setting for the case values of the crossing search
+beyond [[crossing]] modes and the SDC. The row stays, with the bench
+check of section 4 in its place.
