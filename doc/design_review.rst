@@ -239,170 +239,6 @@ marked open.
      - ``make clock-tree-report`` on the final database with extracted parasitics, every register and SRAM clock pin behind each OCC output
      - ``make signoff`` at 284a45e: clk_mod passes (2.659 ns, 0.196 ns slow), clk_core skew passes (0.490 ns slow, 0.209 ns fast) and clk_core insertion passes at the fast corner (1.575 ns); clk_core insertion misses at the slow corner with 3.662 ns after four attempts at the tree, and stays open
    * - R11
-     - Below 16 lanes the 13.6 pixels a cycle of the specification cannot be reached.
-     - high
-     - LANES stays 16. The first synthesis record gives the count and the decision.
-     - runs/ first synthesis record
-   * - R12
-     - Two banks side by side with a channel needed more than the core width, and clk_mod's pad sat under a bank.
-     - medium
-     - Banks in one left column of face-to-face pairs, FIFOs along the bottom edge.
-     - floorplan run and ``make check-floorplan``
-
-2 Second review of the plan
-===========================
-
-A second reading of the plan gave five cases. Each held for the plan and
-was fixed in the specification.
-
-.. list-table:: Cases of the second review
-   :header-rows: 1
-   :widths: 6 34 8 30 22
-
-   * - ID
-     - Failing case
-     - Severity
-     - Fix
-     - Covered by
-   * - S1
-     - Copy rows one above the other with an image of 1,000 rows: rows 992 and 0 of the next pass share slot 0 and the stroke hangs.
-     - high
-     - Rows are numbered by a 16-bit load index that runs across passes, and each copy names its BASE.
-     - bench ``abut_stress`` (height 45, two passes)
-   * - S2
-     - A core soft reset cleared the core's handshake toggle while the ring's stayed set, so the last transfer (the soft reset itself) repeated without end.
-     - high
-     - Both ends of every ring handshake are cleared by rst_n alone, and the ring handles one frame at a time.
-     - bench ``reset_core`` at both toggle parities
-   * - S3
-     - An in-domain soft reset in mid-row left the loader counting the old row, so every later row was shifted.
-     - high
-     - Every flush stops reception and clears the packing and the loader's position. The LOAD command restarts at a stated row.
-     - bench ``reset_in`` in mid-row
-   * - S4
-     - A soft reset could not finish while the neighbouring domain's main gate was closed.
-     - high
-     - The soft-reset sequence holds every main gate open until its release completes.
-     - bench ``reset_core``, ``reset_mod``, ``reset_in`` with the domains idle
-   * - S5
-     - Nineteen 16 mA outputs on one IOVDD and IOVSS pair give about 0.8 V of ground bounce beside the clk_mod input.
-     - medium
-     - Four supply pairs on the right edge, at most five outputs each. The pad frame is widened around the core.
-     - floorplan run and ``make check-floorplan`` (pad order)
-
-3 Review of the changed plan
-============================
-
-The specification that carries the fixes above was reviewed again by a
-reviewer who had only the requirements and the changed plan. Twenty-seven
-candidate faults were examined and seventeen dropped as unproven. The ten
-that held are below, with the fix taken into the specification.
-
-.. list-table:: Findings of the review of the changed plan
-   :header-rows: 1
-   :widths: 6 34 8 30 22
-
-   * - ID
-     - Failing case
-     - Severity
-     - Fix
-     - Covered by
-   * - V1
-     - Copies 64 pixels wide give 4 cycles for a prefetch of about 40, and no issue condition waited for it.
-     - high
-     - Issue waits for the next copy's lane values. Copies of 768 pixels or more run at full rate.
-     - bench ``abut_stress`` (narrow copies) and ``rows3_edges``
-   * - V2
-     - Lanes served by no pass kept stale bits, and a group or row touching no copy got no word.
-     - high
-     - S7 ANDs the word with the OR of the masks, and a group with no copy is one empty pass.
-     - bench ``rows3_edges`` (gaps case) and ``abut_stress``
-   * - V3
-     - With scan_en free, shift mode timed clk_scan against clk_core on every scan path.
-     - medium
-     - Case analysis on the OCC mux select pin in shift mode. scan_en stays a timed input.
-     - ``make ci-early``, shift mode
-   * - V4
-     - The insertion budget summed to 3.37 ns, 3.54 ns with the 5% late derate, over the 3.5 ns limit.
-     - medium
-     - Three buffer levels after the main gate, and the limit is measured on the derated slow corner.
-     - ``make clock-tree-report``
-   * - V5
-     - Two soft resets sharing a FIFO, and a LOAD during CORE_RESET, had no stated outcome and could hang.
-     - medium
-     - Resets are sequenced core, mod, in. A FIFO stays stopped until its last reset is released, and an access to a domain in reset returns at once.
-     - bench reset runs and ``reset_all`` (resets together)
-   * - V6
-     - A stopped clk_in or clk_mod holds every ring access that needs its acknowledge.
-     - medium
-     - Every clock must run while the ring is used. A stopped clock delays the response.
-     - stated in the specification, no test
-   * - V7
-     - LOAD started reception before its response, while the interface said all earlier bytes were dropped.
-     - medium
-     - Bytes before step 3 are dropped. Bytes between step 3 and the response may go either way.
-     - bench ``overrun_underrun`` (LOAD restart)
-   * - V8
-     - The bounce budget called 0.25 V an eighth of 3.3 V and used typical edges.
-     - medium
-     - A budget of 0.3 V at the fast corner, 54 mV per output, five outputs per pair.
-     - floorplan run (pad order), ``make check-floorplan``
-   * - V9
-     - Band writes in cycles held by the FIFO threshold looked free, so the figure could read 15.5.
-     - low
-     - A held cycle is left out only when no band write is made in it.
-     - bench ``workload``
-   * - V10
-     - LINE_WORDS reset to 0 started a line on an empty FIFO, the stroke length after BAND_ERROR disagreed, and clk_in stood on the left edge without a reason.
-     - low
-     - A line starts only on an entry marked first. The BAND_ERROR line count and the clk_in edge are stated.
-     - bench ``ring_regs`` and ``reset_all``
-
-4 Status of the covering runs
-=============================
-
-The table gives the result of each covering run at the commit named in
-the README. A finding whose run belongs to a later stage of the flow is
-marked open.
-
-.. list-table:: Results
-   :header-rows: 1
-   :widths: 10 45 45
-
-   * - ID
-     - Run
-     - Result
-   * - R1
-     - bench ``rows3_edges`` (cases rows3, edges, lanes, gaps)
-     - passes, every word against the model
-   * - R2, S2
-     - bench ``reset_core``, ``reset_mod``, ``reset_in``
-     - pass at several pointer values and both parities
-   * - R3
-     - ``make capture-pulses`` on the final netlist
-     - passes: two pulses per capture with scan_en falling in each of 64 phases of each pad clock, in clk_core and clk_mod and at mod_clk_out, narrowest pulse equal to the half period
-   * - R4, V3
-     - ``make ci-early``, and the full sign-off run on the routed database
-     - sdc, constrained and exceptions pass in func, shift and capture at every corner, on the placed and on the routed database
-   * - R5
-     - full sign-off crossings check on the routed database, all modes
-     - the reset entries (func, and the test modes apart) pass; 18 of 19 items pass, and the 19th is the tool row for scan_en in signoff/pending
-   * - R6, V9
-     - bench ``workload``
-     - passes, 15.07 pixels per cycle, no lost word
-   * - R7
-     - bench ``idle``
-     - passes, host data wakes the core
-   * - R8
-     - bench ``rows3_edges``
-     - passes
-   * - R9
-     - bench ``band`` (band_ok, band_over, band_pass2)
-     - passes, BAND_ERROR at the model's row
-   * - R10, V4
-     - ``make clock-tree-report`` on the final database with extracted parasitics, every register and SRAM clock pin behind each OCC output
-     - ``make signoff`` at 4dde993: clk_mod passes (2.753 ns, 0.164 ns slow) and clk_core passes at the fast corner (1.936 ns, 0.528 ns); clk_core misses at the slow corner with 4.295 ns and 0.900 ns after three attempts at the tree, and stays open
-   * - R11
      - runs/ first synthesis record
      - LANES stays 16, planned size corrected
    * - R12, S5

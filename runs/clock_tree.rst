@@ -129,14 +129,14 @@ same placement, and the own check on the extracted final database.
 
 .. table:: clk_core, slow corner (ns)
 
-   ====================================  =====  =====  =====
-   Tree                                  early  late   skew
-   ====================================  =====  =====  =====
-   Metal2 to Metal5, global route        3.507  4.079  0.572
-   Metal4 and Metal5, global route       3.194  3.543  0.348
-   Final, 4dde993, extracted (own check)        4.295  0.900
-   Final, 284a45e, extracted (own check)        3.662  0.490
-   ====================================  =====  =====  =====
+   ======================================  =====  =====  =====
+   Tree                                    early  late   skew
+   ======================================  =====  =====  =====
+   Metal2 to Metal5, global route          3.507  4.079  0.572
+   Metal4 and Metal5, global route         3.194  3.543  0.348
+   Final, 4dde993, extracted (own check)          4.295  0.900
+   Final, 284a45e, extracted (own check)          3.662  0.490
+   ======================================  =====  =====  =====
 
 The skew now meets its target at both corners and clk_mod meets both
 targets, but the clk_core insertion misses by 0.162 ns at the slow
@@ -148,3 +148,47 @@ below 17 buf_16 in a row, each loaded with about 20 fF, and ends at
 against 0.6) and the clock slew at the clk_mod OCC pins. With four
 well-founded attempts recorded, the insertion target stays on the
 pending list with its best figure, 3.662 ns.
+
+Fifth form: OCC logic and lockup-latch leaves
+=============================================
+
+Two misses of the release run at 284a45e came from the roots and the
+leaf balance, not from the wires.
+
+- Slew: u_core.u_occ_mod.capture_armed_reg/D was driven by its
+  next-state gate _48660_ (sg13g2_o21ai_1) from (1,641, 699) um, about
+  900 um away (2.808 ns against 2.507). clock_tree.py moves each OCC's
+  registers and gates to its pad's entry after placement, and the
+  OCC's next-state logic, synthesised flat, stayed where placement had
+  put the registers before the move.
+- Port skew: one clk_in leaf arrived 0.6 ns before the others (1.53
+  against 2.14 ns in func, slow corner), which set the clk_in port skew
+  (0.582 ns against 0.6) and the clk_scan port skew in shift (1.322 ns
+  against 1.2, u_core.u_host_rx.rise_data[3]_reg at 1.836 against a
+  mean of 3.157). The leaf also drives the lockup latches
+  scan_lockup_1_1 and scan_lockup_1_2, and the leaf balance delayed
+  only leaves that drive flip-flops alone, so it was skipped.
+
+Fixes (bc52c74): clock_tree.py moves with each OCC every gate that
+feeds only the OCC, up to four levels back (nine gates for each OCC,
+among them _48660_); clock_balance.tcl counts lockup latches
+(sg13g2_dllrq) among the registers a delayed leaf may drive, since a
+latch on that leaf moves with its flip-flops and keeps its half-cycle
+window. In a scratch build of that commit (8 threads, the placement of
+284a45e), at the clock-tree stage (func, slow corner, placement
+parasitics, derated late arrival) and after routing (extracted):
+
+.. table:: clk_in at the slow corner before and after (ns)
+
+   ==============================  =========  =========  =========
+   Build                           min        max        skew
+   ==============================  =========  =========  =========
+   284a45e, clock-tree stage       1.697      2.362      0.665
+   bc52c74, clock-tree stage       2.306      2.362      0.055
+   bc52c74, routed, extracted      2.227      2.278      0.051
+   ==============================  =========  =========  =========
+
+_48660_ now stands at (2,365, 937) um, 12 um from its register. The
+clk_core tree at the clock-tree stage ends at 3.500 ns against 3.422 at
+284a45e (placement parasitics), so the insertion target is not nearer.
+The figures of the release run of 1b25ca1 are in signoff_release.rst.

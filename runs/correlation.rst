@@ -93,16 +93,15 @@ factor does elsewhere:
 
 .. table:: Lane coordinate endpoints, slack in ns
 
-   ===============================================  =========  ==========  =========
-   Endpoint                                         Extracted  Global, RC  Global,
-                                                                           RC x1.28
-   ===============================================  =========  ==========  =========
-   u_coord.g_lane[2].u_lane.y[31]_reg/D             +0.080     -0.449      -1.271
-   u_coord.g_lane[9].u_lane.y[30]_reg/D             +0.029     -0.237      -1.051
-   u_coord.end_row[15]_reg/D                        +0.030     -0.258      -1.135
-   u_coord.g_lane[0].u_lane.u_lane_gate.u_cell/GATE +0.255     -0.081      -0.979
-   u_coord.g_lane[9].u_lane.y[16]_reg/D             +0.190     -0.047      -0.752
-   ===============================================  =========  ==========  =========
+   ================================================  =========  ==========  ===============
+   Endpoint                                          Extracted  Global, RC  Global, RC x1.28
+   ================================================  =========  ==========  ===============
+   u_coord.g_lane[2].u_lane.y[31]_reg/D              +0.080     -0.449      -1.271
+   u_coord.g_lane[9].u_lane.y[30]_reg/D              +0.029     -0.237      -1.051
+   u_coord.end_row[15]_reg/D                         +0.030     -0.258      -1.135
+   u_coord.g_lane[0].u_lane.u_lane_gate.u_cell/GATE  +0.255     -0.081      -0.979
+   u_coord.g_lane[9].u_lane.y[16]_reg/D              +0.190     -0.047      -0.752
+   ================================================  =========  ==========  ===============
 
 These nets are the location trees of the lane step registers, driven by
 buf_8 and buf_16, and the estimate is already pessimistic for them. With

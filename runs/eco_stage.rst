@@ -101,3 +101,90 @@ again took 103 s of global and 276 s of detailed routing (2,735, 1,137,
 fanout violations, all of them antenna diodes that the timer counts as
 loads and the sign-off does not; the count now leaves diodes out. The
 figures of the clean run are in signoff_release.rst.
+
+Third form: guarded hold passes and an electrical round
+=======================================================
+
+In the release run (signoff_release.rst) the accept step dropped an ECO
+result that took setup from -1.738 to -0.228 ns and closed hold, for
+one more load violation. Reading that result gave three causes.
+
+- The extra violation was hold cell hold3555 (sg13g2_dlygate4sd3_1)
+  driving 350 fF against its 300 fF limit. Its net joins pins 365 um
+  apart, and the reroute laid it in 1,611 um round a full region of the
+  band column. The repair session had estimated it far below the limit.
+- The worst setup paths after the ECO ran through hold cells that the
+  ECO's fast-corner hold passes had inserted (hold3404, 0.66 ns on the
+  sequencer's walk_copy to table_address paths, -0.198 ns). Alone at
+  the fast corner, a hold pass sees setup slack that the slow corner
+  does not have.
+- Weak gates on long nets (a221oi_1 driving 80 fF in 1.36 ns, nor2_2
+  driving 255 fF in 1.23 ns) set the rest, and sizing has no larger
+  a221oi, a22oi or nor4.
+
+The stage was changed as follows (repair.tcl, eco_electrical.tcl,
+Makefile):
+
+- A hold pass at the fast corner loads the slow corner as well (its
+  extraction of the unchanged nets), so that the resizer's setup check
+  on the hold cells it inserts sees the slow corner. With both corners
+  in one session, the paths timed against the forwarded clock
+  mod_clk_out mix the corners' latencies (the guarded sessions read
+  setup of -2.7 ns there), so those ports are left out of these
+  passes; the output trim, alone at the fast corner, owns them.
+- The same mixing makes the guarded session's fast-corner hold figures
+  differ from the fast corner's own. Three residual passes then repair
+  hold alone at the fast corner in func, shift and capture.
+- A new hold cell whose estimated load exceeds 150 fF gets an
+  sg13g2_buf_4 behind it. In the trials below this never fired: the
+  loads that broke the limit came from detours of the reroute, which no
+  estimate in the repair session shows.
+- After the rerouting, an electrical round reads the extraction of the
+  result at the slow corner, puts an sg13g2_buf_8 beside the driver of
+  each net that breaks a load or slew limit (pads, ports and clock nets
+  excepted), routes the changed nets again and only then hands the
+  result to the accept step.
+
+A fourth change was tried and dropped: a pass before the setup sizing
+that puts an sg13g2_buf_8 behind every x1 or x2 driver of more than
+50 fF on a failing path (21 drivers on 74 failing endpoints in its first
+session).
+
+Trials on one routed database
+-----------------------------
+
+Both trials started from the routed database of a scratch build of
+bc52c74's flow (the clock-tree changes in clock_tree.rst, fifth form;
+8 threads), and each ran the ECO stage at 7 threads. Trial A is the
+stage of a883989 without the buffer pass (its passes as now, but no
+residual passes); trial B is a883989 as committed, with the buffer
+pass. Figures are the stage's own accept figures: func mode, slow
+corner unless noted, extracted parasitics, routed database against the
+ECO result.
+
+.. table:: ECO trials on the routed database of bc52c74's flow
+
+   ===========================  ================  ====================  ====================
+   Figure                       Routed            A: no buffer pass     B: buffer pass
+   ===========================  ================  ====================  ====================
+   Setup WNS / TNS (ns)         -1.667 / -14.30   -0.066 / -0.121       -0.140 / -1.191
+   Hold WNS slow (ns)           -0.204            +0.080                +0.061
+   Hold WNS / TNS fast (ns)     -0.103 / -1.046   -0.010 / -0.033       -0.031 / -0.162
+   Slew violations (timer)      25                25                    25
+   Load violations (timer)      21                21                    21
+   Nets in electrical round     none              1 (hold3667, 310 fF)  1 (hold3677, 320 fF)
+   Verdict of the accept step   none              kept                  kept
+   ===========================  ================  ====================  ====================
+
+The timer's counts are the output pads' pad pins with their board loads
+(25 over the slew and 21 over the load limit in trial A's electrical
+round, which sign-off holds to the pads' own tables under
+[[timing.macro_pin]]); apart from the one net that the electrical round
+buffered, no pin broke a limit. The buffer pass
+made setup worse, not better: its buffers sit at the drivers of nets
+that the reroute changed again, and the sizing after it started from a
+different set of cells. It is not part of the stage. Trial A's residual
+hold misses at the fast corner (five endpoints, worst -0.010 ns, fetch
+stage registers to band_write_data and s4_frac_x) are what the residual
+passes were added for; the stage with them ran first in the release
+run of 1b25ca1 (signoff_release.rst).

@@ -2,9 +2,9 @@
 .. signoff_clean.rst   sign-off run from a clean checkout
 .. ====================================================================
 
-==========================================
+===========================================
 Run record: make signoff from a clean clone
-==========================================
+===========================================
 
 ``make signoff`` ran in a fresh clone with build/ empty, 10 threads.
 It was started at ea04a46 and stopped in the route stage, after the
