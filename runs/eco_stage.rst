@@ -186,5 +186,44 @@ that the reroute changed again, and the sizing after it started from a
 different set of cells. It is not part of the stage. Trial A's residual
 hold misses at the fast corner (five endpoints, worst -0.010 ns, fetch
 stage registers to band_write_data and s4_frac_x) are what the residual
-passes were added for; the stage with them ran first in the release
-run of 1b25ca1 (signoff_release.rst).
+passes were added for.
+
+Trial C ran the stage of 1b25ca1 (guarded passes with the session's
+corner name kept and mod_clk_out's setup left out as well, residual
+passes, electrical round) on the same routed database, at 6 threads.
+The accept step kept it: setup -0.401 / -6.076 ns, hold +0.089 (slow)
+and +0.039 ns (fast), slew and load counts unchanged (25, 21), and the
+electrical round found no net to buffer. The residual passes began from
+-0.157 ns at the fast corner, where the guarded passes had ended at
++0.041 in their own view, so the guarded sessions' hold figures are not
+the fast corner's. The worst setup paths are again the sequencer's
+walk_copy[1] to table_address paths, through hold3595
+(sg13g2_dlygate4sd3_1, 0.67 ns) at walk_copy[1]'s output. By its number
+it came from the guarded func pass: the resizer's setup check let a
+0.67 ns cell in where the slow corner had less slack than that. Trial A
+and trial C differ in more than the residual passes (thread count,
+corner name, mod_clk_out setup), and the spread between them (-0.066
+and -0.401 ns) is of the size of the hold cells on these paths. Next:
+bar the 0.67 ns delay cell from the ECO's hold passes, so that hold is
+mended in smaller steps, and keep nets of paths within a margin of slow
+setup out of the residual passes.
+
+Trial D took the first of these steps: the stage of 1b25ca1 with
+sg13g2_dlygate4sd3_1 barred from the hold and residual passes on the
+routed layout (set_dont_use in those sessions only), on the same routed
+database at 6 threads. The accept step kept it, and against trial C:
+
+.. table:: Trial C against trial D (func, extracted)
+
+   ===========================  ===================  ===================
+   Figure                       C: 1b25ca1           D: sd3 cell barred
+   ===========================  ===================  ===================
+   Setup WNS / TNS, slow (ns)   -0.401 / -6.076      -0.103 / -0.219
+   Hold WNS, slow (ns)          +0.089               +0.090
+   Hold WNS, fast (ns)          +0.039               +0.030
+   Nets in electrical round     0                    0
+   ===========================  ===================  ===================
+
+The stage as of 1b25ca1, without this change, ran in the release run of
+1b25ca1 (signoff_release.rst); the change came after that run and has
+not yet run in a clean build.
