@@ -143,6 +143,13 @@ if {$kind == "setup"} {
     $net setDoNotTouch 0
   }
 } elseif {$kind in {hold residual}} {
+  # On the routed layout, hold is mended in steps of at most the
+  # sg13g2_dlygate4sd2_1: the 0.67 ns of the sd3 cell went whole onto
+  # setup paths that had less slack than that (runs/eco_stage.rst,
+  # trials C and D).
+  if {$routed} {
+    set_dont_use sg13g2_dlygate4sd3_1
+  }
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   # On the routed layout, hold repair can put a delay cell ahead of a
   # whole branch of a long net, where the extracted wire then loads it
