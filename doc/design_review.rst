@@ -237,7 +237,7 @@ marked open.
      - passes, BAND_ERROR at the model's row
    * - R10, V4
      - ``make clock-tree-report`` on the final database with extracted parasitics, every register and SRAM clock pin behind each OCC output
-     - ``make signoff`` at 284a45e: clk_mod passes (2.659 ns, 0.196 ns slow), clk_core skew passes (0.490 ns slow, 0.209 ns fast) and clk_core insertion passes at the fast corner (1.575 ns); clk_core insertion misses at the slow corner with 3.662 ns after four attempts at the tree, and stays open
+     - ``make signoff`` at 1b25ca1: clk_mod passes (2.587 ns, 0.174 ns slow; 1.101 ns, 0.077 ns fast) and clk_core passes at the fast corner (1.664 ns, 0.272 ns); clk_core misses at the slow corner with 3.869 ns and 0.692 ns (at 284a45e 3.662 ns and 0.490 ns) after four attempts at the tree, and stays open
    * - R11
      - runs/ first synthesis record
      - LANES stays 16, planned size corrected
@@ -277,8 +277,9 @@ marked open.
 
 A review of the routed layout of 4dde993 and its records, which ran no
 flow, gave thirteen findings. Those that changed the flow or the plan
-are below with their outcome in the clean run of 284a45e
-(runs/signoff_release.rst).
+are below with their outcome in the clean run of 1b25ca1
+(runs/signoff_release_1_1.rst); that of 284a45e is in
+runs/signoff_release.rst.
 
 .. list-table:: Findings of the layout review
    :header-rows: 1
@@ -291,15 +292,15 @@ are below with their outcome in the clean run of 284a45e
    * - L1
      - The band read multiplexers' select lines were buffered into one 50 um tile at 92%, and the router left 199 violations there after a bound of five passes.
      - High-fanout nets are buffered by location (fanout_tree.py) instead of by gain, and the router runs to its own end. The funnel shifters were not fenced into the strips, since the area then routed clean.
-     - routing, drc and lvs pass, 0 router violations (fanout_tree.rst)
+     - routing and drc pass, 0 router violations (fanout_tree.rst); lvs reports one short whose cause is not found, open
    * - L2
      - Clock wires across and beside the band SRAMs lost up to 1.3 ns at global route.
      - Clock nets route on Metal4 and Metal5 only, over the SRAMs. No non-default rule, no priority routing.
-     - clk_core skew 0.490 ns passes; insertion 3.662 ns misses by 0.162 ns (clock_tree.rst)
+     - clk_core 3.869 ns and 0.692 ns at the slow corner, both over (3.662 ns and 0.490 ns at 284a45e); open (clock_tree.rst)
    * - L3
      - clk_in port skew 0.681 ns at the falling-edge flops; clk_scan port skew 1.639 ns in shift.
-     - The leaf balance counts the falling-edge flops into the clk_in target.
-     - clk_in 0.582 ns passes; clk_scan 1.322 ns, one of 102 registers over, open
+     - The leaf balance counts the falling-edge flops into the clk_in target, and balances a leaf that drives lockup latches.
+     - clk_in 0.125 ns passes; clk_scan 1.276 ns in shift, 58 of 102 registers over (the clk_ring port registers against the clk_core mean), open
    * - L4
      - Clock slew 194.7 ps at the clk_mod OCC pins, driven by the pad over 1.1 mm.
      - Buffers at the nearest core point of the clk_mod and clk_scan pad nets.
@@ -307,23 +308,23 @@ are below with their outcome in the clean run of 284a45e
    * - L5
      - Global-route estimates 2 ns optimistic on the worst extracted paths.
      - A uniform RC scale was tried and withdrawn; slew and load margins at the repair at global route instead.
-     - correlation.rst; setup -1.795 ns on the routed database, open
+     - correlation.rst; setup -0.425 ns after the ECO, open
    * - L6
      - The ECO's design pass built buf_1 chains loaded with 620 to 790 fF.
-     - The ECO sizes cells, trims the output delay, repairs hold, and stands only where no figure worsens.
-     - ECO result (-0.228 ns, hold closed) dropped for one more load violation; open (eco_stage.rst)
+     - The ECO sizes cells, trims the output delay, repairs hold with the slow corner in view, buffers nets over a limit after rerouting, and stands only where no figure worsens.
+     - ECO kept: setup -1.667 to -0.401 ns, hold closed, electrical passes; setup open (eco_stage.rst)
    * - L7
      - Recovery -5.019 ns at 46 endpoints of the core reset.
      - Reset nets buffered by location from their synchronizers.
-     - recovery +4.257 ns, passes
+     - recovery +4.244 ns, passes
    * - L8
      - mod_data[5] missed its 4.0 ns budget by 0.195 ns.
      - Output delay chains trimmed on the extracted layout in the ECO.
-     - -1.169 ns, since the ECO with its trim was dropped; open
+     - +0.138 ns (slow) and +3.567 ns (fast), passes
    * - L9
      - 312 antenna nets.
      - One antenna round after the router converges.
-     - 10 nets, open
+     - 3 nets, open
    * - L10
      - 48 port pins on TopMetal2 against the Metal5 limit.
      - Port pins on the Metal5 shape of each pad's pad pin.

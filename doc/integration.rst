@@ -6,6 +6,16 @@
 Starflower-SRE integration notes
 =====================================
 
+Release 1.1 (the clean run of commit 1b25ca1) changed only the
+clock-tree and ECO stages of the flow. The pad order, bond plan and
+supplies below are unchanged. The port timing of section 2 and the
+power and drop figures of section 4 were read on release 1.0 (the clean
+run of commit 284a45e) and were not read again on release 1.1; its
+sign-off figures
+(output budgets +0.138 ns slow and +3.567 ns fast, output hold +0.076
+ns fast, hold +0.022 ns, power 44.53 mW on the workload, static drop
+0.26%) are in its run record, runs/signoff_release_1_1.rst, section 4.
+
 1 Hand-off
 ==========
 

@@ -136,6 +136,7 @@ same placement, and the own check on the extracted final database.
    Metal4 and Metal5, global route         3.194  3.543  0.348
    Final, 4dde993, extracted (own check)          4.295  0.900
    Final, 284a45e, extracted (own check)          3.662  0.490
+   Final, 1b25ca1, extracted (own check)          3.869  0.692
    ======================================  =====  =====  =====
 
 The skew now meets its target at both corners and clk_mod meets both
@@ -191,4 +192,17 @@ parasitics, derated late arrival) and after routing (extracted):
 _48660_ now stands at (2,365, 937) um, 12 um from its register. The
 clk_core tree at the clock-tree stage ends at 3.500 ns against 3.422 at
 284a45e (placement parasitics), so the insertion target is not nearer.
-The figures of the release run of 1b25ca1 are in signoff_release.rst.
+In the clean run of 1b25ca1 (signoff_release_1_1.rst) the clk_in port
+skew reads 0.125 ns (func, slow corner) and the clock slew and load
+limits pass at every pin, but the clk_scan port skew in shift still
+misses, now on the clk_ring port registers: 1.276 ns, rx_count[3] at
+1.978 ns against the mean of all clk_scan registers, 3.254 ns. With the
+clk_in leaf balanced that mean rose by 0.1 ns, and in shift clk_scan
+reaches the ring, host and modulator trees about 1.2 ns before the
+clk_core tree, which holds 5,617 of the 6,418 clock pins. A delay on
+clk_scan's path into the ring, host and modulator muxes, which acts in
+the test modes only, is the next step. The own check on that run reads
+clk_core 3.869 ns and 0.692 ns at the slow corner (earliest the host
+FIFO's write-pointer synchronizer, latest the loader), so the clk_core
+tree is later and wider than at 284a45e; clk_mod passes (2.587 ns,
+0.174 ns).

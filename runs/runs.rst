@@ -32,6 +32,8 @@ count are empty until the design is routed.
    29dcd08  routed     -2.317 / -79.4                                              +0.033   0         0                  correlation.rst
    fef1add  routed     -1.824 / -11.2      0.000 / 0.0         -1.824 / -11.2      -0.222   0         0    1,856,135     signoff_release.rst
    284a45e  routed     -1.795 / -28.2      0.000 / 0.0         -1.795 / -28.2      -0.111   0         0    1,844,080     signoff_release.rst
+   bc52c74  routed     -1.667 / -14.3      0.000 / 0.0         -1.667 / -14.3      -0.103   0         0                  clock_tree.rst
+   1b25ca1  routed     -0.425 / -7.3       0.000 / 0.0         -0.425 / -7.3       +0.033   0         0    1,845,804     signoff_release_1_1.rst
    =======  =========  ==================  ==================  ==================  =======  ========  ===  ============  ===========================
 
 (1) Standard-cell area only, as that run's report gave it.
@@ -47,4 +49,8 @@ built in a scratch tree with the flow of that commit on the netlist and
 floorplan of 4dde993; its routed row is the flow's extraction of the
 routed database before the ECO stage (hold at the slow corner). The
 rows of fef1add and 284a45e are clean ``make signoff`` runs; the run at
-284a45e is the one the README reports.
+284a45e is release 1.0. The row of bc52c74 is the flow's extraction of
+the routed database of a scratch build of that commit, before the ECO
+stage (the clock-tree changes of clock_tree.rst, fifth form); the ECO
+trials of eco_stage.rst start from it. The row of 1b25ca1 is the clean
+``make signoff`` run that the README reports (release 1.1).
