@@ -162,9 +162,19 @@ shapes, and in a second reading the fill shapes as well. Neither net
 reached the other. Their nearest approach is at _41049_
 (sg13g2_nor3_1), where _16225_ enters input B and _16256_ input C with
 two Via1 cuts 0.22 um apart, the minimum spacing, and the Metal1 and
-Metal2 shapes of the two vias 0.20 um apart. The cause of the report is
-not found; the item stays open under its pending row. The previous
-release's layout, with other routes, passed the same check.
+Metal2 shapes of the two vias 0.20 um apart; the cell's pin pads B and
+C are the two Metal1 shapes under them, 0.20 um apart as drawn in the
+cell. The check's own extraction of the layout (sre_chip.ext in its lvs
+folder) has, for that instance (i17423, placed at the cell's origin),
+the line ``merge "i17423/C" "i17423/B"``, followed by ``merge
+"i17423/B" "i17390/Y"`` (i17390 is _41016_): it joins exactly those two
+pins at the top level. The reading above finds no shape that does. So
+the short sits at these two vias, but whether the layout or the
+extraction is at fault is not settled; the item stays open under its
+pending row. The previous release's layout, with other routes, passed
+the same check. A route that keeps Via1 cuts on adjacent cell pins
+farther apart than the minimum would remove the case either way; it
+has not been tried.
 
 6 Own checks
 ============

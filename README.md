@@ -116,9 +116,12 @@ Every miss stands in signoff/pending with its figure and reason.
 - clk_core insertion 3.869 ns and skew 0.692 ns at the slow corner
   (limits 3.5 and 0.6); four attempts at the tree are recorded
   (runs/clock_tree.rst).
-- One LVS short reported between _16225_ and _16256_; a reading of the
-  final GDS round both nets finds nothing that joins them, and the cause
-  is not found (runs/signoff_release_1_1.rst, section 5).
+- One LVS short reported between _16225_ and _16256_. The check's
+  extraction joins inputs B and C of one sg13g2_nor3_1, where the two
+  nets' Via1 cuts stand at the minimum spacing; a reading of the final
+  GDS finds nothing that joins them, so whether the layout or the
+  extraction is at fault is not settled (runs/signoff_release_1_1.rst,
+  section 5).
 - Three antenna nets left after the ECO's one antenna round.
 - The scan_en crossing into the OCC synchronizers stays a tool row,
   tried again with the same result; a bench check stands in
