@@ -224,6 +224,13 @@ database at 6 threads. The accept step kept it, and against trial C:
    Nets in electrical round     0                    0
    ===========================  ===================  ===================
 
-The stage as of 1b25ca1, without this change, ran in the release run of
-1b25ca1 (signoff_release.rst); the change came after that run and has
-not yet run in a clean build.
+The scratch build of trial D then ran its final stage and a partial
+sign-off (``signoff run --only slack,clocks,electrical,antenna,lvs,routing``,
+not a sign-off verdict): setup -0.128 ns at 4 endpoints (-0.313 ns in
+all; the walk_copy[1] to table_address paths), hold +0.024 ns, every
+electrical item passing, one antenna net (band_write_address[6] at hold
+cell hold3636, ratio 266), routing clean, and the same clk_scan port
+skew in shift (1.277 ns) and LVS short as the release run, whose routes
+it shares. The stage as of 1b25ca1, without this change, ran in the
+release run of 1b25ca1 (signoff_release_1_1.rst); the change (cb014e0)
+came after that run and has not yet run in a clean build.

@@ -48,8 +48,9 @@ its rows), and the right edge's pads set the die at 3,080 x 3,080 um
 sg13g2_dlygate4sd3_1 from the ECO's hold passes on the routed layout.
 On the routed database of this release's flow it took setup from
 -0.401 to -0.103 ns with hold still closed (runs/eco_stage.rst, trial
-D); it has not yet run in a clean build, and the figures below are
-those of 1b25ca1.
+D), and a partial sign-off of that scratch build read setup -0.128 ns
+at 4 endpoints, hold +0.024 ns and one antenna net. It has not yet run
+in a clean build, and the figures below are those of 1b25ca1.
 
 ## Targets
 
