@@ -299,7 +299,9 @@ export ANTENNA_ITERATIONS := 3
 export ANTENNA_MARGIN     := 30
 export ROUTE_ITERATIONS   := 64
 export ANTENNA_ROUNDS     := 1
-export ECO_ANTENNA_ROUNDS := 1
+export ECO_ANTENNA_ROUNDS := 3
+# Via1 cuts of two nets stay farther apart than the kit's 0.22 um (cut_spacing.tcl)
+export ROUTER_VIA1_SPACING := 0.23
 export RCX_RULES          := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # final: plain fill cells, no decap
@@ -307,7 +309,7 @@ export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 TIMING_CORNERS := slow fast
 VIEW_CORNERS   := slow typ fast
-ROUTE_SETTINGS := $(ROUTE_ADJUSTMENTS) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) \
+ROUTE_SETTINGS := $(ROUTE_ADJUSTMENTS) $(ROUTER_VIA1_SPACING) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) \
                   $(ROUTE_ITERATIONS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
 CTS_SETTINGS   := $(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CLOCK_SKEW_TARGET) $(SIGNAL_LAYERS) \
                   $(REPAIR_PASSES)
@@ -324,7 +326,7 @@ cts: $(BUILD)/cts/$(TOP).odb \
 
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/place/$(TOP).odb scripts/clock_tree.py flow/corners.tcl \
-	  flow/clock_report.tcl flow/clock_balance.tcl flow/cts.tcl flow/repair.tcl flow/output_delay.tcl \
+	  flow/clock_report.tcl flow/clock_balance.tcl flow/cts.tcl flow/cts_test.tcl flow/repair.tcl flow/output_delay.tcl \
 	  $(SDC_ALL),$(CTS_SETTINGS))
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
@@ -333,6 +335,9 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
 	  $(@D)/tree.rpt > $(@D)/tree.log 2>&1 || { cat $(@D)/tree.log; exit 1; }
 	STAGE_DIR=$(@D) INPUT_DB=$(@D)/tree.odb OUTPUT_DB=$(@D)/repair.odb SDC_FILE=$(SDC_FUNC) \
 	  CORNERS=slow $(call timed,cts) $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl
+	STAGE_DIR=$(@D) INPUT_DB=$(@D)/repair.odb OUTPUT_DB=$(@D)/repair.odb \
+	  SDC_FILE=$(SDC_DIR)/$(TOP)_shift.sdc CORNERS=slow $(call timed,cts) \
+	  $(OPENROAD) -log $(@D)/cts_test.log flow/cts_test.tcl
 	for pass in $(REPAIR_PASSES); do \
 	  read -r mode corner kind <<< "$${pass//:/ }"; \
 	  STAGE_DIR=$(@D) INPUT_DB=$(@D)/repair.odb SDC_FILE=$(SDC_DIR)/$(TOP)_$$mode.sdc \
@@ -362,7 +367,7 @@ route: $(BUILD)/route/$(TOP).odb $(BUILD)/route/route.rpt \
 	@for report in $(BUILD)/route/timing_*.rpt; do head -5 $$report; done
 
 $(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/cts/$(TOP).odb flow/route.tcl flow/corners.tcl flow/clock_report.tcl \
+	$(call stamp,$(BUILD)/cts/$(TOP).odb flow/route.tcl flow/cut_spacing.tcl flow/corners.tcl flow/clock_report.tcl \
 	  $(SDC_ALL),$(ROUTE_SETTINGS))
 
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
@@ -399,7 +404,7 @@ eco: $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/route.rpt
 
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/route/$(TOP).odb flow/repair.tcl flow/output_trim.tcl flow/extract.tcl flow/corners.tcl \
-	  flow/eco_route.tcl flow/eco_metrics.tcl flow/eco_electrical.tcl scripts/eco_nets.py scripts/eco_accept.py $(SDC_ALL), \
+	  flow/eco_route.tcl flow/cut_spacing.tcl flow/eco_metrics.tcl flow/eco_electrical.tcl scripts/eco_nets.py scripts/eco_accept.py $(SDC_ALL), \
 	  $(ECO_PASSES) $(ECO_ANTENNA_ROUNDS) $(HOLD_LOAD_FF) $(HOLD_LOAD_BUFFER) $(ECO_LOAD_BUFFER) $(ROUTE_SETTINGS))
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
@@ -479,11 +484,18 @@ $(BUILD)/eco/%.spef: $(BUILD)/eco/$(TOP).odb flow/extract.tcl
 # --------------------------------------------------------------------
 
 final: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).png \
+       $(BUILD)/final/via_pairs.rpt \
        $(foreach m,$(MODES),$(foreach c,$(TIMING_CORNERS),$(BUILD)/final/timing_$(m)_$(c).rpt))
-	@cat $(BUILD)/final/fill.rpt
+	@cat $(BUILD)/final/fill.rpt $(BUILD)/final/via_pairs.rpt
 	@for report in $(BUILD)/final/timing_*.rpt; do head -5 $$report; done
 
 gds: $(BUILD)/final/$(TOP).gds
+
+# Via1 cuts of two nets that the LVS extraction's Magic reading would
+# join (cut_spacing.tcl); a layout report, read before sign-off
+$(BUILD)/final/via_pairs.rpt: $(BUILD)/final/$(TOP).odb scripts/via_pairs.py
+	$(ODBPY) scripts/via_pairs.py $< $@.new > $(@D)/via_pairs.log 2>&1 || { cat $(@D)/via_pairs.log; exit 1; }
+	mv $@.new $@
 
 $(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/eco/$(TOP).odb flow/final.tcl,$(FILL_CELLS))
@@ -584,7 +596,7 @@ FINAL_CHECKS := scan-checks own-checks own-checks-fault scan-description scan-de
                 throughput throughput-fault views views-check views-check-fault picture \
                 capture-pulses-sdf capture-pulses-sdf-fault
 
-signoff: $(BUILD)/synth/$(TOP).v $(FINAL_DB) $(BUILD)/final/$(TOP).gds
+signoff: $(BUILD)/synth/$(TOP).v $(FINAL_DB) $(BUILD)/final/$(TOP).gds $(BUILD)/final/via_pairs.rpt
 	@status=0; \
 	 signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	 $(MAKE) -k $(FINAL_CHECKS) SCAN_DB=$(FINAL_DB) CLOCK_TREE_DB=$(FINAL_DB) \

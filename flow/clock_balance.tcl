@@ -140,3 +140,111 @@ proc balance_clock_leaves {report_file domains skew_target} {
   close $report
   return $index
 }
+
+# --------------------------------------------------------------------
+# Test clock
+# --------------------------------------------------------------------
+
+# In the test modes clk_scan reaches the clk_in and clk_ring trees
+# through their muxes and the clk_mod tree through its OCC mux, about
+# 1.2 ns before the clk_core tree, which holds most of the registers.
+# The sign-off window for registers on port paths counts from the mean
+# of all clk_scan registers, so delay cells go on the test input of each
+# early root (the mux's A1 pin), where they act in the test modes only.
+
+# Puts a delay cell in front of one input pin of an instance.
+proc delay_pin {inst pin_name master_name name} {
+  set block [ord::get_db_block]
+  set input [$inst findITerm $pin_name]
+  if {$input == "NULL" || [$input getNet] == "NULL"} {
+    error "no connected pin $pin_name on [$inst getName]"
+  }
+  set net [$input getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $input disconnect
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $out
+  $input connect $out
+  $inst setDoNotTouch $held
+  foreach supply {VDD VSS} {
+    [$cell findITerm $supply] connect [$block findNet $supply]
+  }
+  $cell setLocation {*}[$inst getLocation]
+  $cell setPlacementStatus PLACED
+  $cell setDoNotTouch 1
+}
+
+# Mean derated late arrival of the flop and SRAM pins below one root
+# (lockup latches aside), and their count
+proc domain_arrival {root half_period} {
+  set total 0.0
+  set count 0
+  foreach sink [clock_sinks $root] {
+    lassign $sink iterm inverted kind
+    if {$kind == "latch"} {
+      continue
+    }
+    lassign [sink_arrival $iterm $inverted $half_period] arrival slew
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  return [list $total $count]
+}
+
+# Delays the test input of each early root until its registers' mean
+# lies within the last cell's step of the mean of all registers that
+# the test clock reaches. Returns the number of cells added.
+proc balance_test_clock {report_file test_clock domains} {
+  global clock_domains balance_cells
+  set block [ord::get_db_block]
+  set half_period [expr {[get_property [get_clocks $test_clock] period] / 2}]
+  set report [open $report_file w]
+  puts $report "test clock $test_clock: mean derated late arrival of flop and SRAM pins (ns)"
+  puts $report [format "%-10s %7s %9s %9s %9s %6s" domain sinks before_ns after_ns all_ns cells]
+  set added 0
+  foreach domain $domains {
+    set root [$block findInst [dict get $clock_domains $domain]]
+    set before ""
+    set cells 0
+    # one cell at a time, the largest that the gap takes, re-timed
+    while {1} {
+      set total 0.0
+      set count 0
+      foreach {name path} $clock_domains {
+        lassign [domain_arrival $path $half_period] sum number
+        set total [expr {$total + $sum}]
+        incr count $number
+        if {$name == $domain} {
+          set own_count $number
+          set own_mean [expr {$sum / $number}]
+        }
+      }
+      set all_mean [expr {$total / $count}]
+      if {$before == ""} {
+        set before $own_mean
+      }
+      set gap [expr {$all_mean - $own_mean}]
+      set chosen ""
+      foreach {cell delay} $balance_cells {
+        if {$gap >= 0.8 * $delay} {
+          set chosen $cell
+          break
+        }
+      }
+      if {$chosen == "" || $cells >= 8} {
+        break
+      }
+      incr added
+      incr cells
+      delay_pin $root A1 $chosen "clock_test_$added"
+    }
+    puts $report [format "%-10s %7d %9.3f %9.3f %9.3f %6d" $domain $own_count $before \
+      $own_mean $all_mean $cells]
+  }
+  close $report
+  return $added
+}

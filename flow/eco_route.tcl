@@ -30,6 +30,8 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_connect
+source flow/cut_spacing.tcl
+router_cut_spacing Via1 $::env(ROUTER_VIA1_SPACING)
 pin_access
 # The routed wires count as obstructions, so a few edges beside full
 # regions overflow. The detailed router resolves them.
@@ -47,20 +49,24 @@ detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITER
 stage_time detailed_route
 
 # Antenna repair after the router changes the guides, and the router
-# can then refuse them as congested (DRT-0352). The database before the
-# round is written first and stands if the round stops.
+# can then refuse them as congested (DRT-0352). The database before
+# each round is written first and stands if the round stops. Each round
+# reroutes the new diodes' nets, which can break the rule on another
+# layer, so up to ECO_ANTENNA_ROUNDS rounds run while a net is over.
 set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
 write_db $::env(OUTPUT_DB)
-if {$antenna_nets > 0 && $::env(ECO_ANTENNA_ROUNDS) > 0} {
+set round 0
+while {$antenna_nets > 0 && $round < $::env(ECO_ANTENNA_ROUNDS)} {
+  incr round
   repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
   global_connect
   if {[catch {detailed_route -output_drc $stage_dir/drc.rpt \
                 -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]} {
-    puts "antenna round stopped: $message"
-    stage_time antenna_round_stopped
-  } else {
-    stage_time antenna_round
-    check_antennas -report_file $stage_dir/antenna.rpt
-    write_db $::env(OUTPUT_DB)
+    puts "antenna round $round stopped: $message"
+    stage_time antenna_round_${round}_stopped
+    break
   }
+  stage_time antenna_round_$round
+  set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
+  write_db $::env(OUTPUT_DB)
 }
