@@ -300,8 +300,6 @@ export ANTENNA_MARGIN     := 30
 export ROUTE_ITERATIONS   := 64
 export ANTENNA_ROUNDS     := 1
 export ECO_ANTENNA_ROUNDS := 3
-# Via1 cuts of two nets stay farther apart than the kit's 0.22 um (cut_spacing.tcl)
-export ROUTER_VIA1_SPACING := 0.23
 export RCX_RULES          := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # final: plain fill cells, no decap
@@ -309,7 +307,7 @@ export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 TIMING_CORNERS := slow fast
 VIEW_CORNERS   := slow typ fast
-ROUTE_SETTINGS := $(ROUTE_ADJUSTMENTS) $(ROUTER_VIA1_SPACING) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) \
+ROUTE_SETTINGS := $(ROUTE_ADJUSTMENTS) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) \
                   $(ROUTE_ITERATIONS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
 CTS_SETTINGS   := $(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CLOCK_SKEW_TARGET) $(SIGNAL_LAYERS) \
                   $(REPAIR_PASSES)
@@ -367,7 +365,7 @@ route: $(BUILD)/route/$(TOP).odb $(BUILD)/route/route.rpt \
 	@for report in $(BUILD)/route/timing_*.rpt; do head -5 $$report; done
 
 $(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/cts/$(TOP).odb flow/route.tcl flow/cut_spacing.tcl flow/corners.tcl flow/clock_report.tcl \
+	$(call stamp,$(BUILD)/cts/$(TOP).odb flow/route.tcl flow/corners.tcl flow/clock_report.tcl \
 	  $(SDC_ALL),$(ROUTE_SETTINGS))
 
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
@@ -404,7 +402,7 @@ eco: $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/route.rpt
 
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/route/$(TOP).odb flow/repair.tcl flow/output_trim.tcl flow/extract.tcl flow/corners.tcl \
-	  flow/eco_route.tcl flow/cut_spacing.tcl flow/eco_metrics.tcl flow/eco_electrical.tcl scripts/eco_nets.py scripts/eco_accept.py $(SDC_ALL), \
+	  flow/eco_route.tcl flow/eco_metrics.tcl flow/eco_electrical.tcl scripts/eco_nets.py scripts/eco_accept.py $(SDC_ALL), \
 	  $(ECO_PASSES) $(ECO_ANTENNA_ROUNDS) $(HOLD_LOAD_FF) $(HOLD_LOAD_BUFFER) $(ECO_LOAD_BUFFER) $(ROUTE_SETTINGS))
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
@@ -491,8 +489,9 @@ final: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP)
 
 gds: $(BUILD)/final/$(TOP).gds
 
-# Via1 cuts of two nets that the LVS extraction's Magic reading would
-# join (cut_spacing.tcl); a layout report, read before sign-off
+# Via1 cuts of two nets that face each other across 0.22 um or less,
+# which the LVS extraction's Magic reading joins (via_pairs.py); a
+# layout report, read before sign-off
 $(BUILD)/final/via_pairs.rpt: $(BUILD)/final/$(TOP).odb scripts/via_pairs.py
 	$(ODBPY) scripts/via_pairs.py $< $@.new > $(@D)/via_pairs.log 2>&1 || { cat $(@D)/via_pairs.log; exit 1; }
 	mv $@.new $@

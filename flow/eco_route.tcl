@@ -30,8 +30,6 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_connect
-source flow/cut_spacing.tcl
-router_cut_spacing Via1 $::env(ROUTER_VIA1_SPACING)
 pin_access
 # The routed wires count as obstructions, so a few edges beside full
 # regions overflow. The detailed router resolves them.

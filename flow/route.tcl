@@ -39,8 +39,6 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-source flow/cut_spacing.tcl
-router_cut_spacing Via1 $::env(ROUTER_VIA1_SPACING)
 pin_access
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 stage_time global_route
