@@ -300,6 +300,8 @@ export ANTENNA_MARGIN     := 30
 export ROUTE_ITERATIONS   := 64
 export ANTENNA_ROUNDS     := 1
 export ECO_ANTENNA_ROUNDS := 3
+# via round: Via1 spacing for the nets rerouted off a via pair (cut_spacing.tcl)
+export ECO_VIA1_SPACING   := 0.23
 export RCX_RULES          := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # final: plain fill cells, no decap
@@ -402,8 +404,8 @@ eco: $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/route.rpt
 
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/route/$(TOP).odb flow/repair.tcl flow/output_trim.tcl flow/extract.tcl flow/corners.tcl \
-	  flow/eco_route.tcl flow/eco_metrics.tcl flow/eco_electrical.tcl scripts/eco_nets.py scripts/eco_accept.py $(SDC_ALL), \
-	  $(ECO_PASSES) $(ECO_ANTENNA_ROUNDS) $(HOLD_LOAD_FF) $(HOLD_LOAD_BUFFER) $(ECO_LOAD_BUFFER) $(ROUTE_SETTINGS))
+	  flow/eco_route.tcl flow/cut_spacing.tcl scripts/via_pairs.py flow/eco_metrics.tcl flow/eco_electrical.tcl scripts/eco_nets.py scripts/eco_accept.py $(SDC_ALL), \
+	  $(ECO_PASSES) $(ECO_ANTENNA_ROUNDS) $(ECO_VIA1_SPACING) $(HOLD_LOAD_FF) $(HOLD_LOAD_BUFFER) $(ECO_LOAD_BUFFER) $(ROUTE_SETTINGS))
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	@rm -f $(@D)/time.txt $(@D)/repair_*.rpt $(@D)/steps_first.rpt $(@D)/eco_nets_electrical.rpt $(@D)/electrical_round.txt
@@ -449,6 +451,15 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	    $(call timed,eco) $(OPENROAD) -log $(@D)/route_electrical.log flow/eco_route.tcl; \
 	fi
 	rm -f $(@D)/electrical.odb $(@D)/unrouted.odb
+	$(call timed,eco) $(ODBPY) scripts/via_pairs.py $(@D)/rerouted.odb $(@D)/via_pairs.rpt \
+	  --unroute $(@D)/unrouted.odb > $(@D)/via_pairs.log 2>&1 || { cat $(@D)/via_pairs.log; exit 1; }
+	if [ -f $(@D)/unrouted.odb ]; then \
+	  cp $(@D)/steps.rpt $(@D)/steps_before_vias.rpt; \
+	  STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow \
+	    VIA1_SPACING=$(ECO_VIA1_SPACING) $(call timed,eco) \
+	    $(OPENROAD) -log $(@D)/route_vias.log flow/eco_route.tcl; \
+	  rm -f $(@D)/unrouted.odb; \
+	fi
 	for corner in $(TIMING_CORNERS); do \
 	  INPUT_DB=$(@D)/rerouted.odb CORNERS=$$corner SPEF_FILE=$(@D)/rerouted_$$corner.spef \
 	    $(call timed,eco) $(OPENROAD) -log $(@D)/extract_rerouted_$$corner.log flow/extract.tcl; \

@@ -30,6 +30,10 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_connect
+if {[info exists ::env(VIA1_SPACING)] && $::env(VIA1_SPACING) != ""} {
+  source flow/cut_spacing.tcl
+  router_cut_spacing Via1 $::env(VIA1_SPACING)
+}
 pin_access
 # The routed wires count as obstructions, so a few edges beside full
 # regions overflow. The detailed router resolves them.

@@ -4,7 +4,7 @@
 #                spacing
 # ====================================================================
 
-# Run as: openroad -python -exit via_pairs.py DB REPORT [--fail]
+# Run as: openroad -python -exit via_pairs.py DB REPORT [--fail] [--unroute OUT.odb]
 #
 # The kit's Magic technology reads a Via1 cut from GDS by growing it
 # 5 nm and then closing gaps by 105 nm on each side (its input rules for
@@ -13,6 +13,9 @@
 # Magic's extraction. This script lists every such pair whose cuts
 # belong to different nets in the routed database: signal wires and
 # the power grid's vias. With --fail it exits 1 when a pair is found.
+# With --unroute it writes OUT.odb, where one signal net of each pair
+# (the second, or the one that is not a supply) has lost its wire, for
+# the ECO's via round to route again; with no pair it writes nothing.
 
 import sys
 from collections import defaultdict
@@ -106,11 +109,39 @@ def facing_pairs(cuts, dbu):
     return pairs
 
 
+def unroute_one_of_each(block, cuts, pairs):
+    """Destroys the wire of one signal net in each pair; returns the names."""
+    names = []
+    for first, second, _ in pairs:
+        candidates = [block.findNet(cuts[second][0]), block.findNet(cuts[first][0])]
+        signal = [net for net in candidates
+                  if net is not None and not net.isSpecial()
+                  and net.getSigType() not in ("POWER", "GROUND")]
+        if not signal:
+            sys.exit(f"via_pairs: no signal net in the pair {cuts[first][0]}, {cuts[second][0]}")
+        net = signal[0]
+        if net.getName() in names:
+            continue
+        wire = net.getWire()
+        if wire is not None:
+            odb.dbWire.destroy(wire)
+        names.append(net.getName())
+    return names
+
+
 def main():
-    arguments = [a for a in sys.argv[1:] if not a.startswith("--")]
-    fail = "--fail" in sys.argv
+    arguments = sys.argv[1:]
+    fail = "--fail" in arguments
+    unroute_path = None
+    if "--unroute" in arguments:
+        position = arguments.index("--unroute")
+        if position + 1 >= len(arguments):
+            sys.exit("usage: via_pairs.py DB REPORT [--fail] [--unroute OUT.odb]")
+        unroute_path = arguments[position + 1]
+        del arguments[position:position + 2]
+    arguments = [a for a in arguments if a != "--fail"]
     if len(arguments) != 2:
-        sys.exit("usage: via_pairs.py DB REPORT [--fail]")
+        sys.exit("usage: via_pairs.py DB REPORT [--fail] [--unroute OUT.odb]")
     database = odb.dbDatabase.create()
     odb.read_db(database, arguments[0])
     block = database.getChip().getBlock()
@@ -127,6 +158,11 @@ def main():
             a, b = cuts[first], cuts[second]
             report.write(f"{a[0]} ({a[1] / dbu:.3f}, {a[2] / dbu:.3f}) and "
                          f"{b[0]} ({b[1] / dbu:.3f}, {b[2] / dbu:.3f}), gap {gap / dbu:.3f} um\n")
+        if unroute_path and pairs:
+            names = unroute_one_of_each(block, cuts, pairs)
+            report.write(f"unrouted for the via round: {' '.join(names)}\n")
+    if unroute_path and pairs:
+        odb.write_db(database, unroute_path)
     print(open(arguments[1]).read(), end="")
     if fail and pairs:
         sys.exit(1)
