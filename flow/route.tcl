@@ -97,6 +97,13 @@ global_connect
 check_placement -verbose
 stage_time antenna_repair
 
+# The repair's own incremental routing can lose the segments of a cell
+# that its legalization moved (GRT-0304 on a tie cell's net), and the
+# detailed router then stops (DRT-0206, checkConnectivity error). A full
+# global route rebuilds every guide before detailed routing.
+global_route -congestion_report_file $stage_dir/congestion_final.rpt -verbose
+stage_time global_route_final
+
 write_guides $stage_dir/route.guide
 write_db $stage_dir/global.odb
 
