@@ -292,7 +292,7 @@ runs/signoff_release.rst.
    * - L1
      - The band read multiplexers' select lines were buffered into one 50 um tile at 92%, and the router left 199 violations there after a bound of five passes.
      - High-fanout nets are buffered by location (fanout_tree.py) instead of by gain, and the router runs to its own end. The funnel shifters were not fenced into the strips, since the area then routed clean.
-     - routing and drc pass, 0 router violations (fanout_tree.rst); lvs reports one short whose cause is not found, open
+     - routing and drc pass, 0 router violations (fanout_tree.rst); lvs reports one short at two Via1 cuts 0.22 um apart, which the check's Magic reading joins (lvs_via_pairs.rst); the ECO's via round came after; in the scratch build of trial_1_2.rst lvs passes, open until a clean run
    * - L2
      - Clock wires across and beside the band SRAMs lost up to 1.3 ns at global route.
      - Clock nets route on Metal4 and Metal5 only, over the SRAMs. No non-default rule, no priority routing.
@@ -300,7 +300,7 @@ runs/signoff_release.rst.
    * - L3
      - clk_in port skew 0.681 ns at the falling-edge flops; clk_scan port skew 1.639 ns in shift.
      - The leaf balance counts the falling-edge flops into the clk_in target, and balances a leaf that drives lockup latches.
-     - clk_in 0.125 ns passes; clk_scan 1.276 ns in shift, 58 of 102 registers over (the clk_ring port registers against the clk_core mean), open
+     - clk_in 0.125 ns passes; clk_scan 1.276 ns in shift, 58 of 102 registers over (the clk_ring port registers against the clk_core mean), open. A test-clock balance came after (clock_tree.rst, sixth form): 0.172 ns in the scratch build of trial_1_2.rst, open until a clean run
    * - L4
      - Clock slew 194.7 ps at the clk_mod OCC pins, driven by the pad over 1.1 mm.
      - Buffers at the nearest core point of the clk_mod and clk_scan pad nets.
@@ -323,8 +323,8 @@ runs/signoff_release.rst.
      - +0.138 ns (slow) and +3.567 ns (fast), passes
    * - L9
      - 312 antenna nets.
-     - One antenna round after the router converges.
-     - 3 nets, open
+     - One antenna round after the router converges; the ECO's antenna rounds repeat up to three times (after the run).
+     - 3 nets, open; 0 nets in the scratch build of trial_1_2.rst
    * - L10
      - 48 port pins on TopMetal2 against the Metal5 limit.
      - Port pins on the Metal5 shape of each pad's pad pin.

@@ -206,3 +206,46 @@ clk_core 3.869 ns and 0.692 ns at the slow corner (earliest the host
 FIFO's write-pointer synchronizer, latest the loader), so the clk_core
 tree is later and wider than at 284a45e; clk_mod passes (2.587 ns,
 0.174 ns).
+
+Sixth form: the test clock into the early trees
+===============================================
+
+In shift, clk_scan reaches all four trees: the clk_core tree through the
+core OCC's scan mux, and the clk_mod, clk_in and clk_ring trees through
+the modulator OCC's scan mux and the two test muxes. The sign-off window
+for registers on port paths counts from the mean of all clk_scan
+registers, which the 5,624 clk_core pins set. The flow now runs a
+test-clock balance after the functional balance (flow/cts_test.tcl,
+a915dbd): in the shift mode at the slow corner it measures the mean
+derated late arrival of the flop and SRAM pins below each root, and puts
+delay cells, one at a time and re-timed after each, on the A1 (test)
+input of each early root until its mean lies within a cell's step of
+the mean of all. The cells act only where the mux selects clk_scan, in
+the test modes; func timing does not see them. At the clock-tree stage
+of that commit (placement parasitics):
+
+.. table:: Mean clk_scan arrival at the slow corner, shift (ns)
+
+   ==========  =====  ======  =====  =====  =====================
+   Root        Pins   Before  After  Cells  Mean of all, after it
+   ==========  =====  ======  =====  =====  =====================
+   clk_mod     248    2.350   3.238  3      3.279
+   clk_in      206    2.627   3.308  2      3.301
+   clk_ring    323    2.141   3.322  2      3.360
+   ==========  =====  ======  =====  =====  =====================
+
+The roots are taken in that order, and the mean of all pins rises a
+little with each. In capture, clk_scan still clocks the clk_in and
+clk_ring registers, now about 1.2 ns later; the stage's hold passes in
+capture ended at +0.043 ns at both corners, as before.
+
+The clean run at a915dbd stopped in the route stage (run record
+'Release 1.2 trial', section 1), so the sign-off figures come from the
+scratch build of that record: clk_scan port skew in shift 0.172 ns at
+the slow corner (was 1.276 ns), 0.114 ns typical and 0.106 ns fast, no
+port register over; the worst register is now
+u_core.u_host_rx.rise_data[4] at 3.141 ns against a mean of 3.313 ns.
+The func port skews stay as they were (clk_in 0.117 ns, clk_ring
+0.232 ns, clk_mod 0.082 ns, clk_core 0.156 ns), and the clock slew is
+127.0 ps. The own clock tree report on that database reads clk_core
+3.940 ns and 0.742 ns at the slow corner, still over its targets.

@@ -234,3 +234,26 @@ skew in shift (1.277 ns) and LVS short as the release run, whose routes
 it shares. The stage as of 1b25ca1, without this change, ran in the
 release run of 1b25ca1 (signoff_release_1_1.rst); the change (cb014e0)
 came after that run and has not yet run in a clean build.
+
+Fourth form: antenna rounds and the via round
+=============================================
+
+Two changes came with a915dbd. The antenna round after the ECO's
+routing repeats, up to ECO_ANTENNA_ROUNDS (3) rounds, while a net is
+over the ratio: in trial D one round had taken 25 nets to 1
+(u_core.u_engine.band_write_address[6] at hold3636, which sign-off then
+read at 266 against 200). And the stage ends with a via round: Via1
+cuts of two nets that face each other across 0.22 um or less, which
+the lvs check's extraction joins, are listed (scripts/via_pairs.py),
+and one net of each pair is routed again with the router keeping Via1
+cuts 0.23 um apart (run record 'LVS short at two Via1 cuts').
+
+In the scratch build of the run record 'Release 1.2 trial' (the flow
+of 24b550e, 14 threads) the stage took setup from -1.343 to -0.150 ns
+on its extraction, hold at the slow corner from -0.150 to +0.070 ns,
+and at the fast corner from -0.093 to -0.010 ns; the antenna rounds
+read 28, 1 and 0 nets, the via report no pair, and sign-off no antenna
+net. Sign-off read setup -0.164 ns and hold misses of 0.016 to
+0.040 ns at two input ports at the typical and fast corners (that
+record, section 3). The stage was kept by its accept step. No clean
+run of this form has run yet.

@@ -34,9 +34,15 @@ count are empty until the design is routed.
    284a45e  routed     -1.795 / -28.2      0.000 / 0.0         -1.795 / -28.2      -0.111   0         0    1,844,080     signoff_release.rst
    bc52c74  routed     -1.667 / -14.3      0.000 / 0.0         -1.667 / -14.3      -0.103   0         0                  clock_tree.rst
    1b25ca1  routed     -0.425 / -7.3       0.000 / 0.0         -0.425 / -7.3       +0.033   0         0    1,845,804     signoff_release_1_1.rst
+   24b550e  routed     -0.164 / -0.79      0.000 / 0.0         -0.164 / -0.79      -0.028   0         0    1,844,921     trial_1_2.rst (2)
    =======  =========  ==================  ==================  ==================  =======  ========  ===  ============  ===========================
 
 (1) Standard-cell area only, as that run's report gave it.
+
+(2) Scratch build, not a clean run: the flow of 24b550e from the
+global-route database of the clean run at a915dbd, whose detailed
+routing had stopped (trial_1_2.rst, section 1). Hold is at the fast
+corner, func mode.
 
 The global-route rows of e836394 and 412461d are after the repair at global route.
 The routed rows are sign-off runs on the final database with extracted

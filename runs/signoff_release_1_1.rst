@@ -176,6 +176,11 @@ the same check. A route that keeps Via1 cuts on adjacent cell pins
 farther apart than the minimum would remove the case either way; it
 has not been tried.
 
+After the run the cause was found in the kit's Magic input rules for
+Via1, which join two cuts 0.22 um apart into one contact; the run
+record 'LVS short at two Via1 cuts' gives the reading, the pair report
+and the flow's via round.
+
 6 Own checks
 ============
 

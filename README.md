@@ -22,7 +22,8 @@ the grid, IR drop, equivalence and every electrical limit; hold,
 recovery and the modulator output budgets now pass in every mode at
 both corners. Setup still misses by 0.425 ns, the clk_scan port skew in
 shift by 0.076 ns, three antenna nets remain, the LVS check reports one
-short whose cause is not found, and the clk_core tree misses its
+short (found after the run to be two Via1 cuts that its extraction
+joins), and the clk_core tree misses its
 insertion and skew targets at the slow corner. The sign-off run of
 `make signoff` ended SIGNOFF FAIL: electrical failed only on its stale
 pending row (every electrical item passes), and lvs on the short. With
@@ -33,9 +34,8 @@ on the same build ends:
     antenna, lvs, slack, clocks; not applicable: frozen, rebuilt, levels,
     faults, record
 
-Later commits change documents, records and signoff/pending, and one
-ECO setting that came after the run (below); the layout is that of
-1b25ca1. `signoff run --release` was not run, since items are open.
+Later commits change documents, records and signoff/pending, and the
+flow (next section); the layout is that of 1b25ca1. `signoff run --release` was not run, since items are open.
 Release 1.0 (284a45e) and its run are in runs/signoff_release.rst.
 
 **RTL freeze.** RTL freeze is declared at commit 4b580cd. rtl/ has not
@@ -44,18 +44,43 @@ utilization of 53% gives a core of 1,724.16 x 1,727.46 um (52.89% of
 its rows), and the right edge's pads set the die at 3,080 x 3,080 um
 (9,486,400 um2, the locked outline goal).
 
-**After the release.** Commit cb014e0 bars the 0.67 ns delay cell
-sg13g2_dlygate4sd3_1 from the ECO's hold passes on the routed layout.
-On the routed database of this release's flow it took setup from
--0.401 to -0.103 ns with hold still closed (runs/eco_stage.rst, trial
-D), and a partial sign-off of that scratch build read setup -0.128 ns
-at 4 endpoints, hold +0.024 ns and one antenna net. It has not yet run
-in a clean build, and the figures below are those of 1b25ca1.
+## After the release
+
+Four flow changes came after release 1.1. None has yet run in a clean
+build, so nothing below is signed off and the release stays 1b25ca1.
+
+- cb014e0: the ECO's hold passes on the routed layout do not use the
+  0.67 ns delay cell sg13g2_dlygate4sd3_1 (runs/eco_stage.rst, trial D).
+- a915dbd: a test-clock balance after the tree puts delay cells on
+  clk_scan's input of the clk_mod, clk_in and clk_ring roots, acting in
+  the test modes only (runs/clock_tree.rst, sixth form); the ECO's
+  antenna rounds repeat up to three times; and the ECO ends with a via
+  round. The lvs short of release 1.1 sits at two Via1 cuts 0.22 um
+  apart, the kit's minimum spacing, which the kit's Magic input rules
+  for Via1 join into one contact; scripts/via_pairs.py lists such
+  pairs (one on the 1b25ca1 layout, exactly that short's nets; none on
+  284a45e's), and the via round routes one net of each pair again with
+  the router keeping 0.23 um (runs/lvs_via_pairs.rst).
+- 24b550e: the route stage runs a full global route before detailed
+  routing. The clean `make signoff` of a915dbd stopped in detailed
+  routing (DRT-0206), after the hold repair's incremental routing had
+  lost a moved tie cell's segments (GRT-0304).
+
+A scratch build (runs/trial_1_2.rst) took that clean run's global-route
+database through the route stage's remaining steps, the ECO and final
+stages of 24b550e, and `signoff run`. There the clk_scan port skew in
+shift reads 0.172 ns (was 1.276), antenna 0 nets, lvs passes with no
+Via1 pair, and setup -0.164 ns at 17 endpoints (was -0.425); hold
+misses by 0.016 to 0.040 ns at two input ports (scan_in[1], host_data[6])
+at the typical and fast corners, which release 1.1 did not. Its antenna,
+lvs and clocks items all pass, so their pending rows go once a clean
+run confirms them.
 
 ## Targets
 
 The table gives every target of the specification against the figure of
-the run at 1b25ca1.
+the run at 1b25ca1. The scratch build of 24b550e's flow, which is no release, is
+compared item by item in runs/trial_1_2.rst, section 3.
 
 | Target                                   | Limit            | Measured                          | Check                            |
 |------------------------------------------|------------------|-----------------------------------|----------------------------------|
@@ -70,7 +95,7 @@ the run at 1b25ca1.
 | Hold WNS, slow / fast                    | >= 0             | +0.096 / +0.022 ns                | `signoff` slack                  |
 | Recovery / removal                       | >= 0             | +4.244 / +0.505 ns                | `signoff` slack                  |
 | Router violations, DRC                   | 0                | 0, 0 markers                      | `signoff` routing, drc           |
-| LVS                                      | clean            | 1 short reported, cause not found | `signoff` lvs                    |
+| LVS                                      | clean            | 1 short (two Via1 cuts, tool row) | `signoff` lvs                    |
 | Antenna                                  | 0 nets           | 3 nets                            | `signoff` antenna                |
 | Slew / load / fanout                     | 0 pins over      | 0 / 0 / 0                         | `signoff` electrical             |
 | Port skew, clk_in / clk_scan in shift    | 0.6 / 1.2 ns     | 0.125 / 1.276 ns                  | `signoff` clocks                 |
@@ -100,33 +125,36 @@ failed (clk_core at the slow corner, above).
 
 ## Open items
 
-Every miss stands in signoff/pending with its figure and reason.
+Every miss of release 1.1 stands in signoff/pending with its figure and
+reason.
 
-- Setup misses by 0.425 ns at 39 endpoints, the sequencer's walk_copy[1]
-  to table_address and warp_high paths, through a 0.67 ns hold delay
-  cell that the ECO's guarded hold pass put at that register's output.
-  Barring that cell from the ECO's hold passes gave -0.103 ns on the
-  same routed database (runs/eco_stage.rst, trial D), after the run.
-  Three attempts at the read path and the estimate are recorded
-  (runs/fanout_tree.rst, runs/correlation.rst, runs/eco_stage.rst).
-- clk_scan port skew in shift, 1.276 ns against 1.2: the clk_ring port
-  registers arrive about 1.2 ns before the mean of all clk_scan
-  registers, which the clk_core tree sets. Next: a delay on clk_scan's
-  path into the ring, host and modulator muxes, active in test modes
-  only (runs/clock_tree.rst, fifth form).
+- Setup misses by 0.425 ns at 39 endpoints in release 1.1, through a
+  0.67 ns hold delay cell that the ECO's guarded hold pass put at
+  walk_copy[1]'s output; -0.164 ns at 17 endpoints in the scratch build
+  of 24b550e's flow, whose worst path runs through an sg13g2_a221oi_1
+  (one size only) with a 1.0 ns slew on a 49 fF net, which an ECO that
+  only sizes cannot change. Three attempts at the read path and the
+  estimate are recorded (runs/fanout_tree.rst, runs/correlation.rst,
+  runs/eco_stage.rst).
+- Hold at input ports in the scratch build: scan_in[1] and host_data[6]
+  by 0.016 to 0.040 ns at the typical and fast corners. The flow
+  repairs hold at the slow and fast corners only, and the ECO's last
+  routing (two antenna rounds) came after its hold passes.
+- clk_scan port skew in shift, 1.276 ns against 1.2 in release 1.1;
+  0.172 ns with the test-clock balance in the scratch build; open until
+  a clean run.
 - clk_core insertion 3.869 ns and skew 0.692 ns at the slow corner
-  (limits 3.5 and 0.6); four attempts at the tree are recorded
-  (runs/clock_tree.rst).
-- One LVS short reported between _16225_ and _16256_. The check's
-  extraction joins inputs B and C of one sg13g2_nor3_1, where the two
-  nets' Via1 cuts stand at the minimum spacing; a reading of the final
-  GDS finds nothing that joins them, so whether the layout or the
-  extraction is at fault is not settled (runs/signoff_release_1_1.rst,
-  section 5).
-- Three antenna nets left after the ECO's one antenna round.
+  (limits 3.5 and 0.6; 3.940 and 0.742 ns in the scratch build); four
+  attempts at the tree are recorded (runs/clock_tree.rst).
+- LVS: one short in release 1.1, at two Via1 cuts that the check's
+  Magic reading joins although the kit's DRC allows their spacing. Its
+  pending row is a tool row; scripts/via_pairs.py stands in (it lists
+  every such pair, and found exactly that one), and the ECO's via round
+  reroutes such nets. The scratch build has no pair and lvs passes.
+- Three antenna nets in release 1.1; none in the scratch build.
 - The scan_en crossing into the OCC synchronizers stays a tool row,
-  tried again with the same result; a bench check stands in
-  (runs/crossings_scan_en.rst).
+  tried again on the scratch build with the same result; a bench check
+  stands in (runs/crossings_scan_en.rst).
 - Not run: a simultaneous-switching simulation of the right-edge pads,
   the kit's extra DRC rules (over an hour on this die), ATPG. The
   throughput target 13.6 is above what the 16-bit, 100 MHz port
