@@ -46,7 +46,7 @@ its rows), and the right edge's pads set the die at 3,080 x 3,080 um
 
 ## After the release
 
-Four flow changes came after release 1.1. None has yet run in a clean
+These flow changes came after release 1.1. None has yet run in a clean
 build, so nothing below is signed off and the release stays 1b25ca1.
 
 - cb014e0: the ECO's hold passes on the routed layout do not use the
