@@ -433,6 +433,13 @@ ECO_LATE_CORNERS := slow typ fast
 # ns at the end of the round, -0.018 ns after its routing and -0.009 ns
 # (without the input-port step) in sign-off.
 ECO_LATE_SETUP_MARGIN := 0.05
+# The late round's hold and residual passes keep this much hold slack.
+# In the clean run of 13c5372 they left every endpoint at 0.041 ns or
+# more on the flow's extraction (HOLD_MARGIN 0.04), and after the last
+# routing the flow read +0.001 ns and sign-off -0.009 ns at the fast
+# corner on one SRAM data input (u_warp_table A_DIN[24]): 0.050 ns lost
+# between the round and sign-off, so 0.08 ns leaves 0.03 ns.
+ECO_LATE_HOLD_MARGIN := 0.08
 ECO_LATE_PASSES := func:slow:setup capture:slow:setup func:slow:slew capture:slow:slew \
                    func:fast:hold shift:fast:hold capture:fast:hold \
                    func:typ:hold shift:typ:hold capture:typ:hold \
@@ -448,7 +455,7 @@ eco: $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/route.rpt
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/route/$(TOP).odb flow/repair.tcl flow/output_trim.tcl flow/extract.tcl flow/corners.tcl \
 	  flow/eco_session.tcl flow/slew_buffer.tcl flow/port_hold.tcl flow/eco_route.tcl flow/cut_spacing.tcl scripts/via_pairs.py flow/eco_metrics.tcl flow/eco_electrical.tcl scripts/eco_nets.py scripts/eco_accept.py $(SDC_ALL), \
-	  $(ECO_PASSES) $(ECO_LATE_CORNERS) $(ECO_LATE_PASSES) $(ECO_LATE_SETUP_MARGIN) $(SLEW_BUFFER) $(SLEW_BUFFER_NS) $(SLEW_BUFFER_FF) $(PORT_HOLD_MARGIN) $(PORT_HOLD_CELL) $(PORT_HOLD_CELLS) $(ECO_ANTENNA_ROUNDS) $(ECO_VIA1_SPACING) $(HOLD_LOAD_FF) $(HOLD_LOAD_BUFFER) $(ECO_LOAD_BUFFER) $(ROUTE_SETTINGS))
+	  $(ECO_PASSES) $(ECO_LATE_CORNERS) $(ECO_LATE_PASSES) $(ECO_LATE_SETUP_MARGIN) $(ECO_LATE_HOLD_MARGIN) $(SLEW_BUFFER) $(SLEW_BUFFER_NS) $(SLEW_BUFFER_FF) $(PORT_HOLD_MARGIN) $(PORT_HOLD_CELL) $(PORT_HOLD_CELLS) $(ECO_ANTENNA_ROUNDS) $(ECO_VIA1_SPACING) $(HOLD_LOAD_FF) $(HOLD_LOAD_BUFFER) $(ECO_LOAD_BUFFER) $(ROUTE_SETTINGS))
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	@rm -f $(@D)/time.txt $(@D)/repair_*.rpt $(@D)/slew_buffer_*.rpt $(@D)/steps_first.rpt $(@D)/eco_nets_electrical.rpt $(@D)/electrical_round.txt $(@D)/eco_nets_late.rpt $(@D)/steps_before_late.rpt
@@ -516,6 +523,7 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	  script=flow/repair.tcl; [ $$kind = slew ] && script=flow/slew_buffer.tcl; \
 	  [ $$kind = ports ] && script=flow/port_hold.tcl; \
 	  margin=; [ $$kind = setup ] || [ $$kind = slew ] && margin=SETUP_MARGIN=$(ECO_LATE_SETUP_MARGIN); \
+	  [ $$kind = hold ] || [ $$kind = residual ] && margin=HOLD_MARGIN=$(ECO_LATE_HOLD_MARGIN); \
 	  env $$guard $$margin STAGE_DIR=$(@D)/late INPUT_DB=$(@D)/repair.odb SDC_FILE=$(SDC_DIR)/$(TOP)_$$mode.sdc \
 	    MODE=$$mode CORNERS=$$corner REPAIR=$$kind SPEF_FILE=$(@D)/pass.spef \
 	    $(call timed,eco) $(OPENROAD) -log $(@D)/late/repair_$${mode}_$${corner}_$$kind.log $$script; \
