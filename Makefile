@@ -402,6 +402,14 @@ $(foreach c,$(TIMING_CORNERS),$(eval $(call stage_timing,route,$(c),$(BUILD)/rou
 # ECO repair of the routed layout
 # --------------------------------------------------------------------
 
+# Antenna rounds in a session of their own, where those of a routing
+# session stopped (eco_route.tcl writes antenna_stopped): $(1) names the
+# log, $(2) adds settings.
+eco_antenna = if [ -f $(@D)/antenna_stopped ]; then \
+	  STAGE_DIR=$(@D) INPUT_DB=$(@D)/rerouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow ANTENNA_ONLY=1 $(2) \
+	    $(call timed,eco) $(OPENROAD) -log $(@D)/route_antenna_$(1).log flow/eco_route.tcl; \
+	fi
+
 # Repair on the routed layout's extracted parasitics, one session a pass
 # as mode:corner:kind, then the changed nets are routed again. A hold
 # pass at the fast corner also loads the slow one, to keep setup there;
@@ -486,6 +494,7 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	  $(@D)/unrouted.odb $(@D)/eco_nets.rpt >> $(@D)/eco_nets.log 2>&1 || { tail -5 $(@D)/eco_nets.log; exit 1; }
 	STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow \
 	  $(call timed,eco) $(OPENROAD) -log $(@D)/route.log flow/eco_route.tcl
+	$(call eco_antenna,first)
 	rm -f $(@D)/repair.odb $(@D)/unrouted.odb $(@D)/pass.spef $(@D)/pass_slow.spef
 	@cat $(@D)/repair_*.rpt $(@D)/slew_buffer_*.rpt
 	INPUT_DB=$(@D)/rerouted.odb CORNERS=slow SPEF_FILE=$(@D)/rerouted_slow.spef \
@@ -500,6 +509,7 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	    { tail -5 $(@D)/eco_nets.log; exit 1; }; \
 	  STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow \
 	    $(call timed,eco) $(OPENROAD) -log $(@D)/route_electrical.log flow/eco_route.tcl; \
+	  $(call eco_antenna,electrical); \
 	fi
 	rm -f $(@D)/electrical.odb $(@D)/unrouted.odb
 	for corner in $(ECO_LATE_CORNERS); do \
@@ -537,6 +547,7 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	  cp $(@D)/steps.rpt $(@D)/steps_before_late.rpt; \
 	  STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow \
 	    $(call timed,eco) $(OPENROAD) -log $(@D)/route_late.log flow/eco_route.tcl; \
+	  $(call eco_antenna,late); \
 	fi
 	rm -f $(@D)/repair.odb $(@D)/unrouted.odb $(@D)/pass.spef $(@D)/pass_slow.spef $(@D)/late_*.spef
 	$(call timed,eco) $(ODBPY) scripts/via_pairs.py $(@D)/rerouted.odb $(@D)/via_pairs.rpt \
@@ -546,6 +557,7 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	  STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow \
 	    VIA1_SPACING=$(ECO_VIA1_SPACING) $(call timed,eco) \
 	    $(OPENROAD) -log $(@D)/route_vias.log flow/eco_route.tcl; \
+	  $(call eco_antenna,vias,VIA1_SPACING=$(ECO_VIA1_SPACING)); \
 	  rm -f $(@D)/unrouted.odb; \
 	fi
 	for corner in $(TIMING_CORNERS); do \

@@ -16,7 +16,13 @@ proc stage_time {label} {
   close $report
 }
 set stage_start [clock seconds]
-file delete $stage_dir/steps.rpt
+# ANTENNA_ONLY = 1: a session of its own for the antenna rounds, on the
+# database that a session whose round stopped has written (see below).
+set antenna_only [expr {[info exists ::env(ANTENNA_ONLY)] && $::env(ANTENNA_ONLY) == 1}]
+if {!$antenna_only} {
+  file delete $stage_dir/steps.rpt
+}
+file delete $stage_dir/antenna_stopped
 
 # --------------------------------------------------------------------
 # Global route
@@ -46,15 +52,22 @@ stage_time global_route
 
 # Nets with wires keep them, so the router's passes work on the
 # unrouted nets and their neighbours.
-detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
-  -drc_report_iter_step 1 -verbose 1
-stage_time detailed_route
+if {!$antenna_only} {
+  detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -drc_report_iter_step 1 -verbose 1
+  stage_time detailed_route
+}
 
 # Antenna repair after the router changes the guides, and the router
 # can then refuse them as congested (DRT-0352). The database before
-# each round is written first and stands if the round stops. Each round
-# reroutes the new diodes' nets, which can break the rule on another
-# layer, so up to ECO_ANTENNA_ROUNDS rounds run while a net is over.
+# each round is written first and stands if the round stops, and the
+# file antenna_stopped tells the Makefile to run the rounds again in a
+# session of its own (ANTENNA_ONLY): in the clean run of 69e421f the late
+# round's routing stopped so with 11 antenna nets, and a new session on
+# its database repaired all 11 in one round (run record 'clean make
+# signoff run at 69e421f'). Each round reroutes the new diodes' nets,
+# which can break the rule on another layer, so up to
+# ECO_ANTENNA_ROUNDS rounds run while a net is over.
 set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
 write_db $::env(OUTPUT_DB)
 set round 0
@@ -66,6 +79,9 @@ while {$antenna_nets > 0 && $round < $::env(ECO_ANTENNA_ROUNDS)} {
                 -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]} {
     puts "antenna round $round stopped: $message"
     stage_time antenna_round_${round}_stopped
+    set marker [open $stage_dir/antenna_stopped w]
+    puts $marker "round $round: $message"
+    close $marker
     break
   }
   stage_time antenna_round_$round
