@@ -38,6 +38,7 @@ count are empty until the design is routed.
    68ebebf  routed     -0.026 / -0.076     0.000 / 0.0         -0.026 / -0.076     +0.013   0         0    1,845,361     'Release 1.2 trial' (3)
    310e113  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.012   0         0    1,845,374     'Release 1.2 trial' (3)
    13c5372  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         -0.009   0         0    1,846,205     'clean make signoff run at 13c5372'
+   69e421f  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.036   0         0    1,850,511     'clean make signoff run at 69e421f'
    =======  =========  ==================  ==================  ==================  =======  ========  ===  ============  ===========================
 
 (1) Standard-cell area only, as that run's report gave it.
@@ -68,6 +69,7 @@ the routed database of a scratch build of that commit, before the ECO
 stage (the clock-tree changes of 'clock tree rebuilt for global routing', fifth form); the ECO
 trials of 'repair of the routed layout' start from it. The row of 1b25ca1 is the clean
 ``make signoff`` run that the README reports (release 1.1).
-The row of 13c5372 is a clean ``make signoff`` run (10 threads); hold
-is the worst of every mode at the fast corner (one endpoint, an SRAM
-data input).
+The rows of 13c5372 and 69e421f are clean ``make signoff`` runs (10
+threads); hold is the worst of every mode at the fast corner (at
+13c5372 one endpoint, an SRAM data input). The run at 69e421f is
+release 1.2.
