@@ -25,8 +25,7 @@ constraints and every other stage are those of 13c5372, and of release
    SIGNOFF FAIL sre_chip (not signed off): 27 passed; failed: antenna;
    open: crossings; not applicable: frozen, rebuilt, levels, faults, record
 
-antenna failed on 11 nets, all routed again by the ECO's late round,
-at the inputs of its new cells::
+antenna failed on 11 nets after the ECO's late round (section 8)::
 
    fail nets: 11 nets break an antenna rule: u_core.u_engine.band_write_address[8]
      on Metal2 at hold3829/A (ratio 243.75, at most 200.00),
@@ -199,9 +198,12 @@ The late round's routing session (eco/route_late.log) found 11 antenna
 nets, ran repair_antennas (14 diodes) and stopped in its detailed
 routing with ``[ERROR DRT-0352] Input route guides are congested``; the
 database written before the round stood, and the run went on with the
-11 nets. All 11 are nets that the late round routed again, and 9 of
-the violating pins are inputs of its new hold cells (for example
-band_write_data[30] on Metal2 at hold3927/A, ratio 463.40).
+11 nets. 6 of them are on the round's list of 352 nets to route again;
+the other 5 are not, and broke the rule in that routing, which also
+moves wires of neighbouring nets. Of the 12 pins over the rule, 6 are
+inputs of hold cells (for example band_write_data[30] on Metal2 at
+hold3927/A, ratio 463.40), 1 of an input-port delay cell, 4 of repair
+buffers from the route stage (wire*) and 1 a register's D input.
 
 A new OpenROAD session on that database (eco/sre_chip.odb of the run;
 4 threads) ran the same steps as the flow's round: the routing setup of

@@ -26,9 +26,10 @@ The sign-off run of `make signoff` ended:
     SIGNOFF FAIL sre_chip (not signed off): 27 passed; failed: antenna;
     open: crossings; not applicable: frozen, rebuilt, levels, faults, record
 
-- antenna: 11 nets over the rule, all at inputs of cells that the
-  ECO's late round added (hold cells); that round's antenna repair
-  stopped with DRT-0352 (input route guides congested) and left them.
+- antenna: 11 nets over the rule after the ECO's late round routed 352
+  nets again; that round's antenna repair stopped with DRT-0352 (input
+  route guides congested) and left them. 7 of the 12 pins over the
+  rule are inputs of delay cells that the ECO added.
 - crossings: the scan_en synchronizer entry, a tool row (signoff 1.6d
   takes scan_en as 0 once scan flops exist); a bench check stands in.
 - The own clock tree report fails: clk_core insertion and skew at the
@@ -141,9 +142,8 @@ the clk_core tree (own check). The antenna miss of release 1.2 has no
 row: it has a fix (a71d876) that passed in a scratch build and awaits a
 clean run.
 
-- Antenna: 11 nets in release 1.2, at inputs of hold cells that the
-  ECO's late round added, after that round's antenna repair stopped
-  with DRT-0352. a71d876 runs such rounds again in a session of their
+- Antenna: 11 nets in release 1.2, left after the ECO's late round,
+  whose antenna repair stopped with DRT-0352. a71d876 runs such rounds again in a session of their
   own; open until a clean run of it.
 - clk_core insertion 3.942 ns and skew 0.743 ns at the slow corner in
   release 1.2 (limits 3.5 and 0.6; 3.884 / 0.691 ns in the clean run of
