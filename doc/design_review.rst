@@ -293,11 +293,11 @@ the run record 'clean make signoff run at 284a45e'.
    * - L1
      - The band read multiplexers' select lines were buffered into one 50 um tile at 92%, and the router left 199 violations there after a bound of five passes.
      - High-fanout nets are buffered by location (fanout_tree.py) instead of by gain, and the router runs to its own end. The funnel shifters were not fenced into the strips, since the area then routed clean.
-     - routing and drc pass, 0 router violations (run record 'high-fanout nets buffered by location'); lvs reports one short at two Via1 cuts 0.22 um apart, which the check's Magic reading joins (run record 'LVS short at two Via1 cuts'); the ECO's via round came after; the clean run of 68ebebf stopped in detailed routing with DRT-0206, and detailed routing now runs in a session of its own (run record 'Release 1.2 trial', section 7); release 1.2: routing, drc and lvs pass, no via pair, detailed routing to 0 violations in its own session; closed
+     - routing and drc pass, 0 router violations (run record 'high-fanout nets buffered by location'); lvs reports one short at two Via1 cuts 0.22 um apart, which the check's Magic reading joins (run record 'LVS short at two Via1 cuts'); the ECO's via round came after; the clean run of 68ebebf stopped in detailed routing with DRT-0206, and detailed routing now runs in a session of its own (run record 'Release 1.2 trial', section 7); release 1.2 and release 1.3: routing, drc and lvs pass, no via pair, detailed routing to 0 violations in its own session; closed
    * - L2
      - Clock wires across and beside the band SRAMs lost up to 1.3 ns at global route.
      - Clock nets route on Metal4 and Metal5 only, over the SRAMs. No non-default rule, no priority routing.
-     - clk_core 3.869 ns and 0.692 ns at the slow corner in release 1.1 and 3.942 ns and 0.743 ns in release 1.2, both over (3.662 ns and 0.490 ns at 284a45e); open after four attempts (run record 'clock tree rebuilt for global routing')
+     - clk_core 3.869 ns and 0.692 ns at the slow corner in release 1.1 and 3.942 ns and 0.743 ns in release 1.2 and 3.892 ns and 0.699 ns in release 1.3, all over (3.662 ns and 0.490 ns at 284a45e); open after four attempts (run record 'clock tree rebuilt for global routing')
    * - L3
      - clk_in port skew 0.681 ns at the falling-edge flops; clk_scan port skew 1.639 ns in shift.
      - The leaf balance counts the falling-edge flops into the clk_in target, and balances a leaf that drives lockup latches.
@@ -309,7 +309,7 @@ the run record 'clean make signoff run at 284a45e'.
    * - L5
      - Global-route estimates 2 ns optimistic on the worst extracted paths.
      - A uniform RC scale was tried and withdrawn; slew and load margins at the repair at global route instead.
-     - the run record 'global-route estimate against the extraction'; setup -0.425 ns after the ECO in release 1.1; with slew buffers and a late round in the ECO (run record 'Release 1.2 trial'), setup 0 ns in release 1.2, and hold +0.036 ns at the fast corner once the late round kept 0.08 ns (the clean run of 13c5372 missed by 0.009 ns with 0.04 ns); every slack item passes; closed
+     - the run record 'global-route estimate against the extraction'; setup -0.425 ns after the ECO in release 1.1; with slew buffers and a late round in the ECO (run record 'Release 1.2 trial'), setup 0 ns in release 1.2, and hold +0.036 ns at the fast corner once the late round kept 0.08 ns (the clean run of 13c5372 missed by 0.009 ns with 0.04 ns); every slack item passes; release 1.3: setup 0 ns, hold +0.050 ns at the fast corner, every slack item passes; closed
    * - L6
      - The ECO's design pass built buf_1 chains loaded with 620 to 790 fF.
      - The ECO sizes cells, trims the output delay, repairs hold with the slow corner in view, buffers nets over a limit after rerouting, and stands only where no figure worsens.
@@ -325,7 +325,7 @@ the run record 'clean make signoff run at 284a45e'.
    * - L9
      - 312 antenna nets.
      - One antenna round after the router converges; the ECO's antenna rounds repeat up to three times (after the run).
-     - 3 nets in release 1.1; 0 in the clean run of 13c5372; 11 in release 1.2, where the late round's antenna repair stopped with DRT-0352; rounds that stop run again in a session of their own (a71d876), which repaired all 11 on release 1.2's database; open until a clean run
+     - 3 nets in release 1.1; 0 in the clean run of 13c5372; 11 in release 1.2, where the late round's antenna repair stopped with DRT-0352; rounds that stop run again in a session of their own (a71d876), which repaired all 11 on release 1.2's database; release 1.3 (clean run of 33588f7): 0 antenna nets, no round stopped, so that session did not run there; closed
    * - L10
      - 48 port pins on TopMetal2 against the Metal5 limit.
      - Port pins on the Metal5 shape of each pad's pad pin.

@@ -39,6 +39,7 @@ count are empty until the design is routed.
    310e113  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.012   0         0    1,845,374     'Release 1.2 trial' (3)
    13c5372  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         -0.009   0         0    1,846,205     'clean make signoff run at 13c5372'
    69e421f  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.036   0         0    1,850,511     'clean make signoff run at 69e421f'
+   33588f7  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.050   0         0    1,851,550     'clean make signoff run at 33588f7'
    =======  =========  ==================  ==================  ==================  =======  ========  ===  ============  ===========================
 
 (1) Standard-cell area only, as that run's report gave it.
@@ -72,4 +73,6 @@ trials of 'repair of the routed layout' start from it. The row of 1b25ca1 is the
 The rows of 13c5372 and 69e421f are clean ``make signoff`` runs (10
 threads); hold is the worst of every mode at the fast corner (at
 13c5372 one endpoint, an SRAM data input). The run at 69e421f is
-release 1.2.
+release 1.2. The row of 33588f7 is the clean ``make signoff`` run of
+release 1.3 (10 threads; hold the worst of every mode at the fast
+corner, scan_in[1] in shift).

@@ -13,33 +13,33 @@ timing modes (func, shift, capture).
 
 ![Final layout: pad ring, SRAMs, band strips and cell density](runs/sre_chip_layout.png)
 
-The picture is the final database of release 1.2 (clean run of 69e421f;
+The picture is the final database of release 1.3 (clean run of 33588f7;
 run record 'floorplan picture of the layout' describes the drawing).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 69e421f, built by one `make signoff` from a clean
-clone of that commit with build/ empty (10 threads, empty HOME, run
-record 'clean make signoff run at 69e421f'). **It is not signed off.**
-The sign-off run of `make signoff` ended:
+Release 1.3 is commit 33588f7, built by one `make signoff` from a clean
+clone of that commit with build/ empty (10 threads, empty HOME, 21:01
+to 00:30, run record 'clean make signoff run at 33588f7'). **It is not
+signed off.** The sign-off run of `make signoff` ended:
 
-    SIGNOFF FAIL sre_chip (not signed off): 27 passed; failed: antenna;
-    open: crossings; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN sre_chip (not signed off): 28 passed; open: crossings;
+    not applicable: frozen, rebuilt, levels, faults, record
 
-- antenna: 11 nets over the rule after the ECO's late round routed 352
-  nets again; that round's antenna repair stopped with DRT-0352 (input
-  route guides congested) and left them. 7 of the 12 pins over the
-  rule are inputs of delay cells that the ECO added.
-- crossings: the scan_en synchronizer entry, a tool row (signoff 1.6d
-  takes scan_en as 0 once scan flops exist); a bench check stands in.
-- The own clock tree report fails: clk_core insertion and skew at the
-  slow corner over 3.5 / 0.6 ns (figure in the Targets table).
+- crossings: the scan_en synchronizer entry, a tool row in
+  signoff/pending (signoff 1.6d takes scan_en as 0 once scan flops
+  exist); a bench check stands in. Tried again in this run and on
+  release 1.2's database with the same result.
+- The own clock tree report fails: clk_core insertion 3.892 ns and skew
+  0.699 ns at the slow corner, over 3.5 / 0.6 ns; a pending row with
+  four recorded attempts.
 
-Every other check passes in that run, every slack item included: setup
-0 ns (a lockup latch's borrowing), hold +0.036 ns at the fast corner,
-+0.106 ns typical and +0.187 ns slow, output budgets +0.046 / +3.524 ns,
-lvs, drc, routing, electrical, port skew, IR drop. `signoff run
---release` was not run, since items are open.
+Every other check passes in that run: every slack item (setup 0 ns, a
+lockup latch's borrowing; hold +0.050 ns at the fast corner, +0.105 ns
+typical, +0.162 ns slow; output budgets +0.133 / +3.485 ns; recovery
++3.961 ns, removal +0.482 ns), antenna (0 nets), lvs, drc, routing,
+electrical, port skew, clock slew, IR drop and power. `signoff run
+--release` was not run, since an item is open.
 
 **RTL freeze.** RTL freeze is declared at commit 4b580cd. rtl/ has not
 changed since fd66d6b. With the frozen netlist (31,632 cells) a core
@@ -47,25 +47,17 @@ utilization of 53% gives a core of 1,724.16 x 1,727.46 um (52.89% of
 its rows), and the right edge's pads set the die at 3,080 x 3,080 um
 (9,486,400 um2, the locked outline goal).
 
-Commits after 69e421f change records, documents and the ECO stage
-(next section); the release's layout is that of 69e421f.
-
-## After release 1.2
-
-- a71d876: where an antenna round of the ECO's routing stops with
-  DRT-0352, the rounds run again in an OpenROAD session of their own on
-  the database written before the round. On release 1.2's ECO result
-  such a session repaired all 11 nets in one round (14 diodes; 290, 16,
-  7, 0 router violations), and the final stage and `signoff run` on
-  that database ended SIGNOFF FAIL with only record failed
-  (runs/signoff.csv then held release 1.1's figures) and crossings
-  open; antenna and every other check passed (a scratch build, not a
-  clean run; own checks not run there; run record 'clean make signoff
-  run at 69e421f', section 8). No clean run of a71d876 has been made; it is
-  the next step.
+Commits after 33588f7 change records and documents only; the release's
+layout is that of 33588f7.
 
 ## Earlier runs
 
+- Release 1.2 (69e421f, run record 'clean make signoff run at 69e421f')
+  ended SIGNOFF FAIL on antenna alone: 11 nets after the ECO's late
+  round, whose antenna repair stopped with DRT-0352. a71d876 runs such
+  a round again in an OpenROAD session of its own; on release 1.2's
+  database that session repaired all 11 nets (same record, section 8).
+  In release 1.3 no round stopped, so that session did not run.
 - Release 1.1 (1b25ca1, run record 'clean make signoff run at 1b25ca1')
   ended SIGNOFF FAIL on lvs (two Via1 cuts that the check's Magic
   reading joins, run record 'LVS short at two Via1 cuts') and a stale
@@ -85,48 +77,54 @@ Commits after 69e421f change records, documents and the ECO stage
   fast corner on the warp-table SRAM's A_DIN[24], which the ECO's late
   round had left at 0.041 ns on the flow's extraction; 69e421f has the
   late round keep 0.08 ns of hold slack (ECO_LATE_HOLD_MARGIN).
+- The clean runs of 13c5372 and 69e421f took different placements from
+  equal input: optimize_mirroring flipped one register differently
+  (R180 against MX). Release 1.3 took 13c5372's placement, and its
+  placement, tree and routing equal that run's byte for byte (run
+  record 'clean make signoff run at 33588f7', section 4).
 
 ## Targets
 
 The table gives every target of the specification against the figures
-of the clean runs of release 1.1 (1b25ca1) and release 1.2 (69e421f),
+of the clean runs of release 1.2 (69e421f) and release 1.3 (33588f7),
 each from its own `make signoff` (run records 'clean make signoff run
-at 1b25ca1' and 'clean make signoff run at 69e421f').
+at 69e421f' and 'clean make signoff run at 33588f7'; release 1.1 is in
+the run record of 33588f7, section 3).
 
-| Target                                 | Limit            | Release 1.1 (1b25ca1)                  | Release 1.2 (69e421f)          | Check                      |
-|----------------------------------------|------------------|----------------------------------------|--------------------------------|----------------------------|
-| Sustained throughput (workload)        | >= 13.6 px/cycle | 15.07 on RTL and final netlist         | 15.07 on RTL and final netlist | `make throughput`          |
-| Bench runs on RTL                      | all pass         | 19 of 19 items                         | 19 of 19 items                 | `signoff` bench            |
-| Synthesized cells                      | <= 62,000        | 31,632                                 | 31,632                         | `signoff` size             |
-| Line and branch coverage               | >= 90%           | 99.6% / 99.4%                          | 99.6% / 99.4%                  | `signoff` coverage (in CI) |
-| Mutants caught, all / control          | 85% / 70%        | 86.7% / 100%                           | 86.7% / 100%                   | `signoff` mutants (in CI)  |
-| Setup WNS, func and capture, slow      | >= 0             | -0.425 ns, 39 endpoints                | 0 ns (lockup latch borrowing)  | `signoff` slack            |
-| Setup, shift; typical and fast corners | >= 0             | pass                                   | pass                           | `signoff` slack            |
-| Output budgets (mod_*), slow / fast    | >= 0             | +0.138 / +3.567 ns                     | +0.046 / +3.524 ns             | `signoff` slack            |
-| Hold WNS, slow / typical / fast        | >= 0             | +0.096 / - / +0.022 ns                 | +0.187 / +0.106 / +0.036 ns    | `signoff` slack            |
-| Recovery / removal                     | >= 0             | +4.244 / +0.505 ns                     | +3.897 / +0.483 ns             | `signoff` slack            |
-| Router violations, DRC                 | 0                | 0, 0 markers                           | 0, 0 markers                   | `signoff` routing, drc     |
-| LVS                                    | clean            | 1 short (two Via1 cuts)                | clean                          | `signoff` lvs              |
-| Antenna                                | 0 nets           | 3 nets                                 | **11 nets** (fail)             | `signoff` antenna          |
-| Slew / load / fanout                   | 0 pins over      | 0 / 0 / 0                              | 0 / 0 / 0                      | `signoff` electrical       |
-| Port skew, clk_in / clk_scan in shift  | 0.6 / 1.2 ns     | 0.125 / 1.276 ns                       | 0.117 / 0.172 ns               | `signoff` clocks           |
-| Clock slew                             | 150 ps           | 129.5 ps                               | 127.0 ps                       | `signoff` clocks           |
-| Crossings                              | pass             | 18 of 19 (scan_en: tool row)           | 18 of 19 (scan_en: tool row)   | `signoff` crossings        |
-| Clock insertion / skew, clk_core, slow | 3.5 / 0.6 ns     | 3.869 / 0.692 ns                       | **3.942 / 0.743 ns** (fail)    | `make clock-tree-report`   |
-| Clock insertion / skew, clk_core, fast | 3.5 / 0.6 ns     | 1.664 / 0.272 ns                       | 1.708 / 0.310 ns               | `make clock-tree-report`   |
-| Clock insertion / skew, clk_mod, slow  | 3.5 / 0.6 ns     | 2.587 / 0.174 ns                       | 2.589 / 0.150 ns               | `make clock-tree-report`   |
-| Idle over full-load cell power         | <= 15%           | 5.46% (typical corner)                 | 5.45% (typical corner)         | `make idle-power`          |
-| Static IR drop                         | <= 3%            | 0.26% (VSS), 0.05% (VDD)               | 0.09% (VSS), 0.05% (VDD)       | `signoff` ir               |
-| Core utilization at floorplan          | 53%              | 52.89% (final 61.97%)                  | 52.89% (final 62.13%)          | `make utilization`         |
-| TopMetal2 spacing                      | 0 violations     | 0                                      | 0                              | `make tm2-spacing`         |
-| Scan chains                            | 4, balanced +-1  | 1,598 flops each, flush passes         | 1,598 flops each, flush passes | `make scan-flush`          |
-| Capture pulses, no delays              | exactly 2        | 2 per capture, 64 phases               | 2 per capture, 64 phases       | `make capture-pulses`      |
-| Capture pulses with SDF, slow / fast   | exactly 2        | 2; narrowest clk_core 4.820 / 4.470 ns | 2; narrowest clk_core 4.816 / 4.472 ns                          | `make capture-pulses-sdf`  |
-| Control outputs known after reset      | no X             | none unknown                           | none unknown                   | `make xcheck`              |
-| Hand-off views read back               | pass             | pass, each fault rejected              | pass, each fault rejected                        | `make views-check`         |
-| Equivalence, gate simulation           | pass             | pass                                   | pass                           | `signoff` equiv, gatesim   |
+| Target                                 | Limit            | Release 1.2 (69e421f)                  | Release 1.3 (33588f7)                  | Check                      |
+|----------------------------------------|------------------|----------------------------------------|----------------------------------------|----------------------------|
+| Sustained throughput (workload)        | >= 13.6 px/cycle | 15.07 on RTL and final netlist         | 15.07 on RTL and final netlist         | `make throughput`          |
+| Bench runs on RTL                      | all pass         | 19 of 19 items                         | 19 of 19 items                         | `signoff` bench            |
+| Synthesized cells                      | <= 62,000        | 31,632                                 | 31,632                                 | `signoff` size             |
+| Line and branch coverage               | >= 90%           | 99.6% / 99.4%                          | 99.6% / 99.4%                          | `signoff` coverage (in CI) |
+| Mutants caught, all / control          | 85% / 70%        | 86.7% / 100%                           | 86.7% / 100%                           | `signoff` mutants (in CI)  |
+| Setup WNS, func and capture, slow      | >= 0             | 0 ns (lockup latch borrowing)          | 0 ns (lockup latch borrowing)          | `signoff` slack            |
+| Setup, shift; typical and fast corners | >= 0             | pass                                   | pass                                   | `signoff` slack            |
+| Output budgets (mod_*), slow / fast    | >= 0             | +0.046 / +3.524 ns                     | +0.133 / +3.485 ns                     | `signoff` slack            |
+| Hold WNS, slow / typical / fast        | >= 0             | +0.187 / +0.106 / +0.036 ns            | +0.162 / +0.105 / +0.050 ns            | `signoff` slack            |
+| Recovery / removal                     | >= 0             | +3.897 / +0.483 ns                     | +3.961 / +0.482 ns                     | `signoff` slack            |
+| Router violations, DRC                 | 0                | 0, 0 markers                           | 0, 0 markers                           | `signoff` routing, drc     |
+| LVS                                    | clean            | clean                                  | clean                                  | `signoff` lvs              |
+| Antenna                                | 0 nets           | **11 nets** (fail)                     | 0 nets                                 | `signoff` antenna          |
+| Slew / load / fanout                   | 0 pins over      | 0 / 0 / 0                              | 0 / 0 / 0                              | `signoff` electrical       |
+| Port skew, clk_in / clk_scan in shift  | 0.6 / 1.2 ns     | 0.117 / 0.172 ns                       | 0.115 / 0.194 ns                       | `signoff` clocks           |
+| Clock slew                             | 150 ps           | 127.0 ps                               | 126.6 ps                               | `signoff` clocks           |
+| Crossings                              | pass             | 18 of 19 (scan_en: tool row)           | 18 of 19 (scan_en: tool row)           | `signoff` crossings        |
+| Clock insertion / skew, clk_core, slow | 3.5 / 0.6 ns     | **3.942 / 0.743 ns** (fail)            | **3.892 / 0.699 ns** (fail)            | `make clock-tree-report`   |
+| Clock insertion / skew, clk_core, fast | 3.5 / 0.6 ns     | 1.708 / 0.310 ns                       | 1.697 / 0.301 ns                       | `make clock-tree-report`   |
+| Clock insertion / skew, clk_mod, slow  | 3.5 / 0.6 ns     | 2.589 / 0.150 ns                       | 2.609 / 0.167 ns                       | `make clock-tree-report`   |
+| Idle over full-load cell power         | <= 15%           | 5.45% (typical corner)                 | 5.46% (typical corner)                 | `make idle-power`          |
+| Static IR drop                         | <= 3%            | 0.09% (VSS), 0.05% (VDD)               | 0.26% (VSS), 0.05% (VDD)               | `signoff` ir               |
+| Core utilization at floorplan          | 53%              | 52.89% (final 62.13%)                  | 52.89% (final 62.17%)                  | `make utilization`         |
+| TopMetal2 spacing                      | 0 violations     | 0                                      | 0                                      | `make tm2-spacing`         |
+| Scan chains                            | 4, balanced +-1  | 1,598 flops each, flush passes         | 1,598 flops each, flush passes         | `make scan-flush`          |
+| Capture pulses, no delays              | exactly 2        | 2 per capture, 64 phases               | 2 per capture, 64 phases               | `make capture-pulses`      |
+| Capture pulses with SDF, slow / fast   | exactly 2        | 2; narrowest clk_core 4.816 / 4.472 ns | 2; narrowest clk_core 4.817 / 4.470 ns | `make capture-pulses-sdf`  |
+| Control outputs known after reset      | no X             | none unknown                           | none unknown                           | `make xcheck`              |
+| Hand-off views read back               | pass             | pass, each fault rejected              | pass, each fault rejected              | `make views-check`         |
+| Equivalence, gate simulation           | pass             | pass                                   | pass                                   | `signoff` equiv, gatesim   |
 
-The placed size is 43,065 instances (release 1.2), above the estimate of about
+The placed size is 43,189 instances (release 1.3), above the estimate of about
 31,000; LANES stays 16, because fewer lanes cannot reach the throughput
 target (run record 'first synthesis at 16 lanes').
 
@@ -138,25 +136,29 @@ failed (clk_core at the slow corner, above).
 
 signoff/pending lists, with figure and reason, the misses that stay
 open after their recorded attempts: the scan_en crossing (tool row) and
-the clk_core tree (own check). The antenna miss of release 1.2 has no
-row: it has a fix (a71d876) that passed in a scratch build and awaits a
-clean run.
+the clk_core tree (own check). **The design is not signed off.**
 
-- Antenna: 11 nets in release 1.2, left after the ECO's late round,
-  whose antenna repair stopped with DRT-0352. a71d876 runs such rounds again in a session of their
-  own; open until a clean run of it.
-- clk_core insertion 3.942 ns and skew 0.743 ns at the slow corner in
-  release 1.2 (limits 3.5 and 0.6; 3.884 / 0.691 ns in the clean run of
-  13c5372, 3.869 / 0.692 ns in release 1.1); four attempts at the tree
-  are recorded (run record 'clock tree rebuilt for global routing').
+- clk_core insertion 3.892 ns and skew 0.699 ns at the slow corner in
+  release 1.3 (limits 3.5 and 0.6; 3.942 / 0.743 ns in release 1.2,
+  3.869 / 0.692 ns in release 1.1, best 3.662 / 0.490 ns at 284a45e);
+  four attempts at the tree are recorded (run record 'clock tree
+  rebuilt for global routing'). What limits it: the clk_core tree is
+  up to 18 cells deep, and the builder pads the ungated branches to
+  wait for the gated ones (same record, fourth attempt).
 - The scan_en crossing into the OCC synchronizers stays a tool row,
-  tried again in the clean runs of 13c5372 and 69e421f with the same
-  result; a bench check stands in (run record 'scan_en crossing into
-  the OCC synchronizers').
-- The route stage's repair at global route is not repeatable to the
-  cell at 10 threads: the clean runs of 13c5372 and 69e421f read the
-  same inputs and inserted 437 and 427 buffers (run record 'clean make
-  signoff run at 69e421f', section 2). The cause was not looked for.
+  tried again in the clean runs of 13c5372, 69e421f and 33588f7 and on
+  release 1.2's final database, with the same result; a bench check
+  stands in (run record 'scan_en crossing into the OCC
+  synchronizers').
+- The place stage's optimize_mirroring is not repeatable: from equal
+  input it flipped one register differently in two runs, and the
+  tree, repair and routing followed (run record 'clean make signoff run
+  at 33588f7', section 4). The tree, the route stage and the ECO
+  repeated from equal input in that run. Its cause inside OpenROAD was
+  not looked for.
+- The antenna rounds that a71d876 runs in a session of their own, after
+  a round stops with DRT-0352, ran only on release 1.2's database; no
+  round stopped in release 1.3.
 - Not run: a simultaneous-switching simulation of the right-edge pads,
   the kit's extra DRC rules (over an hour on this die), ATPG. The
   throughput target 13.6 is above what the 16-bit, 100 MHz port
@@ -170,7 +172,7 @@ Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. Python 3 with
 NumPy runs the reference model.
 
 | Command                | What it does                                                    |
-|------------------------|-----------------------------------------------------------------||-----------------------------------
+|------------------------|-----------------------------------------------------------------|
 | `make ci`              | the test command: function checks, model tests, flow through global placement, early sign-off and the own checks |
 | `make place`           | synthesis, floorplan, scan, power grid, placement and timing    |
 | `make eco`             | repair of the routed layout on its extraction, and routing of the changed nets |
