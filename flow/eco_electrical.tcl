@@ -55,9 +55,15 @@ set buffered 0
 set nets_done {}
 set drivers_done {}
 foreach pin_name $pins {
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+  # The timer lists a macro's bus pin as A_ADDR[0], which only the plain
+  # name finds; a register's pin is found either way. A listed pin that
+  # neither finds stops the round, since it would be left unrepaired.
+  set pin [get_pins -quiet $pin_name]
   if {$pin eq ""} {
-    continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+  }
+  if {$pin eq ""} {
+    error "violator pin not found: $pin_name"
   }
   set net [$pin net]
   if {$net eq "NULL" || $net eq ""} {
