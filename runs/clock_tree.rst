@@ -688,3 +688,85 @@ gate at its registers, which would shorten those subtrees, put its
 enable 1 to 2 ns past its required time. The merging builder stays the
 flow's tree, with the main gate back in its place and the second
 balance.
+
+The wide rule after its removal
+-------------------------------
+
+The clean run of 08df5fb (run record 'clean make signoff run at
+08df5fb') routed the same clock tree database as the clean run of
+cb874a5 (the two tree-stage databases are equal byte for byte) without
+the rule. The own clock tree report on its routed database, with the
+flow's extraction at the slow corner, before the ECO, read clk_core
+2.936 to 3.816 ns (skew 0.541 ns), against 2.898 to 3.578 ns (skew
+0.344 ns) with the rule. The latest path of cb874a5 passes the same
+cells in both; without the rule each buffer level ends later:
+
+.. table:: One clk_core path with and without the wide rule, routed, flow's extraction (ns)
+
+   ======================  ==============  ==============
+   Cell output             Rule (cb874a5)  No rule (08df5fb)
+   ======================  ==============  ==============
+   clock_tree_buffer_1429  1.474           1.482
+   clock_tree_buffer_1428  1.664           1.696
+   clock_tree_buffer_1425  1.810           1.846
+   clock_tree_buffer_1357  3.000           3.157
+   clock_tree_buffer_1340  3.243           3.441
+   ======================  ==============  ==============
+
+The rule is thus worth about 0.2 ns of clk_core insertion on the routed
+database, which is more than the 0.078 ns that the tree of cb874a5
+missed by at that point.
+
+Readings on the clean run of cb874a5's databases then showed what goes
+wrong after the route stage. Each was a scratch OpenROAD session with
+cb874a5's eco_route.tcl (the ECO's routing session), and each result was
+extracted with the flow's extraction at the slow corner and read by the
+own clock tree report; a short script also traced each clock tree net's
+resistor network in the SPEF from its driver to its pins.
+
+.. table:: ECO routing sessions on databases with the wide rule
+
+   ==============================  ===========  ===========  ================================
+   Input and change                Router       Open clock   clk_core, own report
+                                   violations   tree nets
+   ==============================  ===========  ===========  ================================
+   Route stage's database, as      --           0            2.898 to 3.578 ns, skew 0.344
+   routed (no session)
+   The ECO's first round, in the   3,627 to 0   244          report refused: "222 clock nets
+   clean run                                                 lack parasitics in the SPEF"
+   Route stage's database, no      655 to 0     245          report refused as above
+   cell changed (3 threads)
+   Same, rule taken off the nets   8 to 0       3            report refused (3 nets)
+   first (3 threads)
+   Electrical round's input, the   4,798 to 0   not traced   2.917 to 5.376 ns, skew 2.121
+   rule nets' wires taken off
+   (5 threads)
+   Route stage's database, rule    --           --           none: pin_access stopped on
+   nets marked special first                                 signal 11 (segmentation fault)
+   (3 threads)
+   ==============================  ===========  ===========  ================================
+
+An ECO routing session thus rewrites the wires of nets under the rule
+with pieces missing, even where it changes no cell, while its own
+violation count ends at 0. On clock_tree_net_1429, the route stage's
+database holds a Metal5 path from (1,677.26, 987.42) with a segment to
+x = 1,739.72 um; after the session with no change, a path starts at
+(1,679.54, 987.42) with no segment, and the net's two loads lie in two
+unconnected parts. In the clean run of cb874a5 the electrical round
+then read 743 violations on those wires and stopped with DRT-0206.
+Taking the rule off the nets first makes the session redraw them at
+the default width, which gives up the rule's gain and still left three
+nets open. Taking their wires off makes the global router, with every
+other net's wires in place, send rule nets around the core
+(clock_tree_net_221 2,329 um against 377 um, clock_tree_net_217 2,456
+against 420, clock_tree_net_216 2,419 against 169).
+
+A scratch build of 08df5fb with the rule restored and the last change
+in eco_route.tcl, started from cb874a5's routed database, was stopped in
+its first ECO round once the electrical-round session had read
+5.376 ns. The flow therefore stays without the rule. A rule whose wires
+survive the ECO's routing sessions, or an ECO that leaves them alone,
+is the open step. Marking the rule's nets special, so that the router
+would leave their wires alone, made the session crash in pin_access
+(drt::io::Writer::updateDb, signal 11). Beyond these sessions, the
+router's treatment of those wires was not looked into.
