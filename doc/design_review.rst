@@ -297,7 +297,7 @@ the run record 'clean make signoff run at 284a45e'.
    * - L2
      - Clock wires across and beside the band SRAMs lost up to 1.3 ns at global route.
      - Clock nets route on Metal4 and Metal5 only, over the SRAMs; the global router takes the nets that drive no register first, and the detailed router has no net order. A double width and spacing rule on those nets (cb874a5) was taken out again after the ECO stopped on its wires (8720f6f). The route stage balances clk_core a second time on global-route parasitics.
-     - clk_core 3.869 ns and 0.692 ns at the slow corner in release 1.1 and 3.942 ns and 0.743 ns in release 1.2 and 3.892 ns and 0.699 ns in release 1.3, all over (3.662 ns and 0.490 ns at 284a45e); the routed database of cb874a5 read 3.578 ns and 0.344 ns before the ECO, the fifth attempt 3.555 ns and 0.797 ns; open after five attempts (run record 'clock tree rebuilt for global routing')
+     - clk_core 3.869 ns and 0.692 ns at the slow corner in release 1.1 and 3.942 ns and 0.743 ns in release 1.2 and 3.892 ns and 0.699 ns in release 1.3, all over (3.662 ns and 0.490 ns at 284a45e); the routed database of cb874a5 read 3.578 ns and 0.344 ns before the ECO, the fifth attempt 3.555 ns and 0.797 ns; the clean run of 08df5fb, without the rule, 3.790 ns and 0.521 ns on its final database (skew passes); the rule's wires lose pieces in every ECO routing session (run record 'clock tree rebuilt for global routing', the wide rule after its removal); open after five attempts (run record 'clock tree rebuilt for global routing')
    * - L3
      - clk_in port skew 0.681 ns at the falling-edge flops; clk_scan port skew 1.639 ns in shift.
      - The leaf balance counts the falling-edge flops into the clk_in target, and balances a leaf that drives lockup latches.
@@ -325,7 +325,7 @@ the run record 'clean make signoff run at 284a45e'.
    * - L9
      - 312 antenna nets.
      - One antenna round after the router converges; the ECO's antenna rounds repeat up to three times (after the run).
-     - 3 nets in release 1.1; 0 in the clean run of 13c5372; 11 in release 1.2, where the late round's antenna repair stopped with DRT-0352; rounds that stop run again in a session of their own (a71d876), which repaired all 11 on release 1.2's database; release 1.3 (clean run of 33588f7): 0 antenna nets, no round stopped, so that session did not run there; closed
+     - 3 nets in release 1.1; 0 in the clean run of 13c5372; 11 in release 1.2, where the late round's antenna repair stopped with DRT-0352; rounds that stop run again in a session of their own (a71d876), which repaired all 11 on release 1.2's database; release 1.3 (clean run of 33588f7): 0 antenna nets, no round stopped, so that session did not run there; clean run of 08df5fb: the late round's antenna repair stopped with DRT-0352 at 10 nets, the session of its own took them to 1 and 0, antenna passes; closed
    * - L10
      - 48 port pins on TopMetal2 against the Metal5 limit.
      - Port pins on the Metal5 shape of each pad's pad pin.
@@ -338,4 +338,7 @@ the run record 'clean make signoff run at 284a45e'.
      - clk_core grew by about 0.1 ns after bc52c74, which moved the main gate 20 um away from the pad entry.
      - The owned gates are laid after each OCC's root cells, so the main gate keeps its place.
      - the tree stage reads 3.422 ns on release 1.3's placement, as at 284a45e (run record 'clock tree rebuilt for global routing', regression section); closed
-
+   * - L13
+     - Sign-off failed electrical on one SRAM address pin (u_core.u_engine.u_band.u_bank_01.u_macro/A_ADDR[0], slew 0.6003 ns against 0.5952 ns) that the ECO's electrical round had listed and skipped without a line: its lookup escaped the brackets, which finds no macro bus pin.
+     - The round looks the plain name up first, and stops on a listed pin that no lookup finds (347903a).
+     - clean run of 08df5fb: SIGNOFF FAIL on electrical alone (run record 'clean make signoff run at 08df5fb', section 4); a scratch ECO of 347903a on that run's routed database buffered the pin's driver, and sign-off electrical (28 of 28), slack, antenna, routing and clocks passed on its final database; no clean run of 347903a; open

@@ -43,6 +43,7 @@ count are empty until the design is routed.
    daf0cd4  placement  -0.255 / -0.331     0.000 / 0.0         -0.255 / -0.331     -0.540                  1,762,492     'repeatable placement' (4)
    49c9be4  routed     -1.444 / -14.7      -0.054 / -0.054     -1.444 / -14.7      -0.161   0         0                  'clock tree rebuilt for global routing' (5)
    cb874a5  routed     -1.784                                                      +0.012   0         0                  'clean make signoff run at cb874a5' (6)
+   08df5fb  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.025   0         0    1,854,675     'clean make signoff run at 08df5fb' (7)
    =======  =========  ==================  ==================  ==================  =======  ========  ===  ============  ===========================
 
 (1) Standard-cell area only, as that run's report gave it.
@@ -68,6 +69,10 @@ routed database, before any ECO.
 (6) Clean run that stopped in the ECO. Figures are the ECO's own reading
 of the routed database (func, slow corner, the flow's extraction) before
 its first pass; the run wrote no other report of that database.
+
+(7) Clean run whose sign-off failed electrical on one SRAM address pin
+(slew 0.6003 ns against 0.5952 ns); not a release. Hold is the worst of
+every mode at the fast corner (shift).
 
 The global-route rows of e836394 and 412461d are after the repair at global route.
 The routed rows are sign-off runs on the final database with extracted
