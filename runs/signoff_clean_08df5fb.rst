@@ -209,6 +209,11 @@ crossing into the OCC synchronizers'); signoff is 1.6d.
 The clock tree report is the only own check that failed; ``make
 signoff`` exits 1 on it and on the electrical item.
 
+The picture that the run's ``make signoff`` drew (scripts/layout_picture.py,
+from the final DEF) is committed as runs/sre_chip_layout_08df5fb.png;
+the README keeps release 1.3's picture, since this run is not a
+release.
+
 7 Clock tree
 ============
 

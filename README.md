@@ -31,8 +31,8 @@ signed off.** The sign-off run of `make signoff` ended:
   exist); a bench check stands in. Tried again in this run and on
   release 1.2's database with the same result.
 - The own clock tree report fails: clk_core insertion 3.892 ns and skew
-  0.699 ns at the slow corner, over 3.5 / 0.6 ns; a pending row with
-  four recorded attempts.
+  0.699 ns at the slow corner, over 3.5 / 0.6 ns; a pending row (four
+  attempts recorded then, five since).
 
 Every other check passes in that run: every slack item (setup 0 ns, a
 lockup latch's borrowing; hold +0.050 ns at the fast corner, +0.105 ns
@@ -78,8 +78,10 @@ the sign-off run ended
 
 Every other sign-off item passes in that run (setup 0 ns, hold +0.025
 ns at the fast corner in shift, antenna, lvs, drc, routing, clocks, IR
-drop, power), and every own check passes but the clock tree report. Release 1.3 stays the release, since its
-sign-off run has no failed item.
+drop, power), and every own check passes but the clock tree report.
+Its layout picture, drawn by that run, is
+runs/sre_chip_layout_08df5fb.png. Release 1.3 stays the release, since
+its sign-off run has no failed item.
 
 What the flow changed since release 1.3:
 
@@ -122,6 +124,10 @@ What the flow changed since release 1.3:
 
 ## Earlier runs
 
+- The clean run of cb874a5 (run record 'clean make signoff run at
+  cb874a5') stopped in the ECO's electrical round with DRT-0206, on
+  clock wires drawn under the wide rule; the clean run of 49c9be4
+  stopped in the route stage with EST-0104, fixed in cb874a5.
 - Release 1.2 (69e421f, run record 'clean make signoff run at 69e421f')
   ended SIGNOFF FAIL on antenna alone: 11 nets after the ECO's late
   round, whose antenna repair stopped with DRT-0352. a71d876 runs such
