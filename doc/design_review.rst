@@ -297,7 +297,7 @@ the run record 'clean make signoff run at 284a45e'.
    * - L2
      - Clock wires across and beside the band SRAMs lost up to 1.3 ns at global route.
      - Clock nets route on Metal4 and Metal5 only, over the SRAMs; the global router takes the nets that drive no register first, and the detailed router has no net order. A double width and spacing rule on those nets (cb874a5) was taken out again after the ECO stopped on its wires (8720f6f). The route stage balances clk_core a second time on global-route parasitics.
-     - clk_core 3.869 ns and 0.692 ns at the slow corner in release 1.1 and 3.942 ns and 0.743 ns in release 1.2 and 3.892 ns and 0.699 ns in release 1.3, all over (3.662 ns and 0.490 ns at 284a45e); the routed database of cb874a5 read 3.578 ns and 0.344 ns before the ECO, the fifth attempt 3.555 ns and 0.797 ns; the clean run of 08df5fb, without the rule, 3.790 ns and 0.521 ns on its final database (skew passes); the rule's wires lose pieces in every ECO routing session (run record 'clock tree rebuilt for global routing', the wide rule after its removal); open after five attempts (run record 'clock tree rebuilt for global routing')
+     - clk_core 3.869 ns and 0.692 ns at the slow corner in release 1.1 and 3.942 ns and 0.743 ns in release 1.2 and 3.892 ns and 0.699 ns in release 1.3, all over (3.662 ns and 0.490 ns at 284a45e); the routed database of cb874a5 read 3.578 ns and 0.344 ns before the ECO, the fifth attempt 3.555 ns and 0.797 ns; the clean run of 08df5fb, without the rule, 3.790 ns and 0.521 ns on its final database (skew passes); the rule's wires lost pieces in the two ECO routing sessions read (run record 'clock tree rebuilt for global routing', the wide rule after its removal); open after five attempts (run record 'clock tree rebuilt for global routing')
    * - L3
      - clk_in port skew 0.681 ns at the falling-edge flops; clk_scan port skew 1.639 ns in shift.
      - The leaf balance counts the falling-edge flops into the clk_in target, and balances a leaf that drives lockup latches.

@@ -746,9 +746,9 @@ resistor network in the SPEF from its driver to its pins.
    (3 threads)
    ==============================  ===========  ===========  ================================
 
-An ECO routing session thus rewrites the wires of nets under the rule
-with pieces missing, even where it changes no cell, while its own
-violation count ends at 0. On clock_tree_net_1429, the route stage's
+The ECO routing sessions read thus rewrote the wires of nets under the
+rule with pieces missing, even where they changed no cell, while their own
+violation counts ended at 0. On clock_tree_net_1429, the route stage's
 database holds a Metal5 path from (1,677.26, 987.42) with a segment to
 x = 1,739.72 um; after the session with no change, a path starts at
 (1,679.54, 987.42) with no segment, and the net's two loads lie in two

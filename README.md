@@ -103,9 +103,10 @@ What the flow changed since release 1.3:
   regression section and fifth attempt).
 - A double width and spacing rule on the upper clock nets (cb874a5) is
   worth about 0.2 ns of clk_core insertion on the routed database
-  (3.578 ns with it, 3.816 ns without, before the ECO), but every ECO
-  routing session rewrote those nets with wires missing: after a session
-  that changed no cell, 245 clock nets extracted as open, and the next
+  (3.578 ns with it, 3.816 ns without, before the ECO), but the ECO's
+  routing sessions rewrote those nets with wires missing: 244 clock nets
+  extracted as open after the first round of the clean run of cb874a5
+  and 245 after a scratch session that changed no cell, and the next
   session stopped with DRT-0206. Routing them afresh in the ECO detoured
   them (clk_core 5.376 ns). 8720f6f took the rule out (run record 'clock
   tree rebuilt for global routing', the wide rule after its removal).
@@ -234,8 +235,8 @@ the clk_core tree (own check). **The design is not signed off.**
   mux's free registers); a distribution without that padding spreads
   wider (gates whose registers span the core need three to four buffer
   levels below the gate); and the wide rule on the upper clock nets,
-  worth about 0.2 ns, does not survive the ECO's routing sessions, which
-  leave those nets open.
+  worth about 0.2 ns, did not survive the ECO's routing sessions, which
+  left those nets open in the two sessions read.
 - The electrical miss of the clean run of 08df5fb (one SRAM address
   pin, 5 ps over its slew limit) is fixed in the flow by 347903a, shown
   in a scratch ECO only; no clean run of 347903a exists, so there is no
