@@ -15,7 +15,8 @@ record 'clean make signoff run at 13c5372') in one setting: the ECO's
 late round keeps 0.08 ns of hold slack in its hold and residual passes
 (ECO_LATE_HOLD_MARGIN), where it kept HOLD_MARGIN (0.04 ns). The RTL,
 constraints and every other stage are those of 13c5372, and of release
-1.1 (1b25ca1) but for the flow changes listed in the README.
+1.1 (1b25ca1) but for the flow changes listed in 'Release notes',
+section 7.
 
 1 Verdict
 =========

@@ -1,0 +1,323 @@
+.. ====================================================================
+.. release_notes.rst   releases and clean runs of sre_chip
+.. ====================================================================
+
+=============
+Release notes
+=============
+
+A release of sre_chip is one commit built by one ``make signoff`` from a
+clean clone with build/ empty. Four releases (1.0 to 1.3) have been made,
+and none of them is signed off. Clean runs that did not become a release
+are kept here too, since the flow changes between releases were decided
+by them. Each run is cited by the title of its run record, and each flow
+change by its commit.
+
+The table lists the releases and runs, newest first.
+
+.. table:: Releases and clean runs
+
+   =======  ==========================  ===========  ========================================
+   Section  Commit                      Release      Result
+   =======  ==========================  ===========  ========================================
+   1        08df5fb                     none         SIGNOFF FAIL on electrical
+   2        cb874a5                     none         stopped in the ECO with DRT-0206
+   3        49c9be4                     none         stopped in the route stage with EST-0104
+   4        33588f7                     1.3          SIGNOFF OPEN on crossings
+   5        69e421f                     1.2          SIGNOFF FAIL on antenna
+   6        13c5372                     none         SIGNOFF FAIL on one hold endpoint
+   7        a915dbd, 8aa13a6, 4021014,  none         stopped, no figures
+            68ebebf
+   8        1b25ca1                     1.1          SIGNOFF FAIL on lvs, stale electrical row
+   9        284a45e                     1.0          not signed off
+   =======  ==========================  ===========  ========================================
+
+1 Clean run of 08df5fb
+======================
+
+One ``make signoff THREADS=10`` from a clean clone of 08df5fb, with
+build/ empty and HOME empty, ran from 06:16 to 10:40 (run record 'clean
+make signoff run at 08df5fb'). It is not a release. The sign-off run
+ended:
+
+::
+
+   SIGNOFF FAIL sre_chip (not signed off): 27 passed; failed: electrical;
+   open: crossings; not applicable: frozen, rebuilt, levels, faults, record
+
+The electrical item failed on one SRAM address pin over its slew limit
+at the slow corner, u_core.u_engine.u_band.u_bank_01.u_macro/A_ADDR[0],
+at 0.6003 ns against 0.5952 ns. The ECO's electrical round had listed
+the pin and skipped it without a line, because it looked the pin up by
+an escaped name that finds no macro bus pin. The crossings item is the
+scan_en tool row, as in every run since 284a45e, and it was tried again
+in this run with the same result. The own clock tree report read clk_core
+3.790 ns and 0.521 ns at the slow corner, so the skew is now within
+0.6 ns and the insertion is 0.290 ns over 3.5 ns (release 1.3 read
+3.892 ns and 0.699 ns).
+
+Every other sign-off item passes in this run (setup 0 ns, hold +0.025 ns
+at the fast corner in shift, antenna, lvs, drc, routing, clocks, IR drop
+and power). Every own check passes but the clock tree report, and every
+own check was seen to fail on its damaged input in the same run. The
+layout picture drawn by this run is runs/sre_chip_layout_08df5fb.png.
+Release 1.3 stays the release, since its sign-off run has no failed
+item.
+
+1.1 Figures
+-----------
+
+The table gives every target of the specification against the figures
+of this run and of release 1.3, each from its own ``make signoff`` (run
+records 'clean make signoff run at 08df5fb' and 'clean make signoff run
+at 33588f7').
+
+.. table:: Targets, clean run of 08df5fb against release 1.3
+
+   ======================================  ================  ======================================  ======================================
+   Target                                  Limit             08df5fb (clean run, not a release)      Release 1.3 (33588f7)
+   ======================================  ================  ======================================  ======================================
+   Sustained throughput (workload)         >= 13.6 px/cycle  15.07 on RTL and final netlist          15.07 on RTL and final netlist
+   Bench runs on RTL                       all pass          19 of 19 items                          19 of 19 items
+   Synthesized cells                       <= 62,000         31,632                                  31,632
+   Line and branch coverage                >= 90%            99.6% / 99.4%                           99.6% / 99.4%
+   Mutants caught, all / control           85% / 70%         90.0% / 100%                            86.7% / 100%
+   Setup WNS, func and capture, slow       >= 0              0 ns (lockup latch borrowing)           0 ns (lockup latch borrowing)
+   Setup, shift; typical and fast corners  >= 0              pass                                    pass
+   Output budgets (mod_*), slow / fast     >= 0              +0.056 / +3.475 ns                      +0.133 / +3.485 ns
+   Hold WNS, slow / typical / fast         >= 0              +0.190 / +0.126 / +0.025 ns             +0.162 / +0.105 / +0.050 ns
+   Recovery / removal                      >= 0              +4.076 / +0.490 ns                      +3.961 / +0.482 ns
+   Router violations, DRC                  0                 0, 0 markers                            0, 0 markers
+   LVS                                     clean             clean                                   clean
+   Antenna                                 0 nets            0 nets                                  0 nets
+   Slew / load / fanout                    0 pins over       **1** / 0 / 0 (fail)                    0 / 0 / 0
+   Port skew, clk_in / clk_scan in shift   0.6 / 1.2 ns      0.102 / 0.285 ns                        0.115 / 0.194 ns
+   Clock slew                              150 ps            122.9 ps                                126.6 ps
+   Crossings                               pass              18 of 19 (scan_en: tool row)            18 of 19 (scan_en: tool row)
+   Clock insertion / skew, clk_core, slow  3.5 / 0.6 ns      **3.790** / 0.521 ns (fail)             **3.892 / 0.699 ns** (fail)
+   Clock insertion / skew, clk_core, fast  3.5 / 0.6 ns      1.685 / 0.258 ns                        1.697 / 0.301 ns
+   Clock insertion / skew, clk_mod, slow   3.5 / 0.6 ns      2.582 / 0.166 ns                        2.609 / 0.167 ns
+   Idle over full-load cell power          <= 15%            5.40% (typical corner)                  5.46% (typical corner)
+   Static IR drop                          <= 3%             0.07% (worst net)                       0.26% (VSS), 0.05% (VDD)
+   Core utilization at floorplan           53%               52.89% (final 62.27%)                   52.89% (final 62.17%)
+   TopMetal2 spacing                       0 violations      0                                       0
+   Scan chains                             4, balanced +-1   1,598 flops each, flush passes          1,598 flops each, flush passes
+   Capture pulses, no delays               exactly 2         2 per capture, 64 phases                2 per capture, 64 phases
+   Capture pulses with SDF, slow / fast    exactly 2         2; narrowest clk_core 4.822 / 4.471 ns  2; narrowest clk_core 4.817 / 4.470 ns
+   Control outputs known after reset       no X              none unknown                            none unknown
+   Hand-off views read back                pass              pass, each fault rejected               pass, each fault rejected
+   Equivalence, gate simulation            pass              pass                                    pass
+   ======================================  ================  ======================================  ======================================
+
+The release 1.3 figures for the bench items, coverage, mutants, the
+crossings count and the VDD drop are those of its sign-off report and
+are not given in its run record. The placed size of this run is 43,412
+instances (release 1.3 has 43,189).
+
+Since d366b99 the bench catches 27 of 30 mutants (90%, control logic 20
+of 20). This was first seen in a scratch run of the bench, coverage and
+mutant checks, not in a release run, and the sign-off run of 08df5fb
+caught 27 of 30 too. ``make mutant-proofs`` proves that the other three
+change no output, and ``make mutant-proofs-fault`` that the proof finds a
+real change in each place (run record 'bench baseline in the Yosys view
+of the RTL').
+
+1.2 Flow changes since release 1.3
+----------------------------------
+
+The flow changed between release 1.3 and this run as follows:
+
+- The place stage no longer runs optimize_mirroring (daf0cd4), which
+  ordered nets of equal length by their addresses, so that two runs of
+  one commit could part. Place stages of one commit now give equal
+  databases, at 1.7% more HPWL (run record 'repeatable placement'). This
+  run repeated the place and tree databases of the clean run of cb874a5
+  byte for byte.
+- The clk_core tree grew by about 0.1 ns at bc52c74, which moved the main
+  gate 20 um from the pad entry. clock_tree.py keeps the gate in its
+  place again (49c9be4).
+- The route stage balances the clk_core leaves a second time on
+  global-route parasitics (cb874a5), and holds the clock gates' enable
+  nets during repair_design at global route (43a12d9).
+- A fifth attempt at the tree, a distribution below the main gate (``make
+  cts CLOCK_DISTRIBUTION=clk_core``), was routed in a scratch build and
+  read 3.555 ns and 0.797 ns before the ECO, so the flow keeps the
+  merging builder (run record 'clock tree rebuilt for global routing',
+  regression section and fifth attempt).
+- A double width and spacing rule on the upper clock nets (cb874a5) is
+  worth about 0.2 ns of clk_core insertion on the routed database
+  (3.578 ns with it, 3.816 ns without, before the ECO). The ECO's routing
+  sessions rewrote those nets with wires missing. 244 clock nets
+  extracted as open after the first round of the clean run of cb874a5
+  and 245 after a scratch session that changed no cell, and the next
+  session stopped with DRT-0206. Routing them afresh in the ECO detoured
+  them (clk_core 5.376 ns). 8720f6f took the rule out (run record 'clock
+  tree rebuilt for global routing', the wide rule after its removal).
+- The bench catches one more mutant (section 1.1), and ``make
+  mutant-proofs`` with its faults runs in ``make ci``.
+- The own clock tree report adds a histogram of cells below the OCC mux
+  and the arrival at each cell of the latest path.
+
+1.3 The clk_core tree
+---------------------
+
+The clk_core tree is over its limits at the slow corner in every release.
+The table gives its insertion and skew there, against limits of 3.5 ns
+and 0.6 ns.
+
+.. table:: clk_core at the slow corner
+
+   ========================  ===============  ==========
+   Run                       Insertion (ns)   Skew (ns)
+   ========================  ===============  ==========
+   Clean run of 08df5fb      3.790            0.521
+   Release 1.3 (33588f7)     3.892            0.699
+   Release 1.2 (69e421f)     3.942            0.743
+   Release 1.1 (1b25ca1)     3.869            0.692
+   Release 1.0 (284a45e)     3.662            0.490
+   ========================  ===============  ==========
+
+284a45e holds the best figures. Five attempts at the tree are recorded
+(run record 'clock tree rebuilt for global routing'). The merging builder
+pads branches to wait for the gated ones, which leaves 16 to 18 cells
+below the OCC mux and a chain of 19 one-load buffers to the mux's free
+registers. A distribution without that padding spreads wider, because
+gates whose registers span the core need three to four buffer levels
+below the gate. The wide rule on the upper clock nets, worth about
+0.2 ns, did not survive the ECO's routing sessions, which left those nets
+open in the two sessions read.
+
+1.4 After this run
+------------------
+
+347903a has the ECO's electrical round look a pin up by its plain name
+first, and stop on a pin that it cannot find. A scratch ECO of 347903a on
+this run's routed database buffered the pin's driver. Sign-off
+electrical, slack, antenna, routing and clocks then pass on that scratch
+database, and the other checks were not run on it. No clean run of
+347903a exists, so there is no release 1.4.
+
+The kit's extra DRC rules, which sign-off leaves out of a design of this
+size, were run by ``signoff run --only drc`` with extra_rules set in a
+scratch copy of the configuration. The 863 KLayout rules gave 0 markers
+on release 1.3's GDS (2,352 s at 4 cores) and on this run's GDS
+(2,236 s). These were scratch runs only, not a sign-off run.
+
+2 Clean run of cb874a5
+======================
+
+The clean run of cb874a5 (run record 'clean make signoff run at
+cb874a5') stopped in the ECO's electrical round with DRT-0206, on clock
+wires drawn under the wide rule of section 1.2. It gave no sign-off
+figures.
+
+3 Clean run of 49c9be4
+======================
+
+The clean run of 49c9be4 stopped in the route stage with EST-0104. The
+fix is in cb874a5.
+
+4 Release 1.3
+=============
+
+Release 1.3 is commit 33588f7, built by one ``make signoff`` from a
+clean clone of that commit with build/ empty (10 threads, empty HOME,
+21:01 to 00:30, run record 'clean make signoff run at 33588f7'). It is
+not signed off. The sign-off run of ``make signoff`` ended:
+
+::
+
+   SIGNOFF OPEN sre_chip (not signed off): 28 passed; open: crossings;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+The crossings item is the scan_en synchronizer entry, a tool row in
+signoff/pending (signoff 1.6d takes scan_en as 0 once scan flops exist),
+and a bench check stands in. It was tried again in this run and on
+release 1.2's database with the same result, and later on release 1.3's
+final database by itself, again with the same result. The own clock tree
+report fails with clk_core insertion 3.892 ns and skew 0.699 ns at the
+slow corner, over 3.5 / 0.6 ns. It stands in signoff/pending as a row
+(four attempts were recorded then, five since), and it is the only own
+check that failed.
+
+Every other check passes in this run, among them every slack item
+(setup 0 ns at a lockup latch's borrowing, hold +0.050 ns at the fast
+corner, +0.105 ns typical and +0.162 ns slow, output budgets +0.133 /
++3.485 ns, recovery +3.961 ns and removal +0.482 ns), antenna (0 nets),
+lvs, drc, routing, electrical, port skew, clock slew, IR drop and power.
+Every own check was seen to fail on its damaged input in the same run.
+``signoff run --release`` was not run, since an item is open. The other
+figures are in the table of section 1.1, and releases 1.1 and 1.2 are
+compared with this one in its run record, section 3.
+
+RTL freeze is declared at commit 4b580cd, and rtl/ has not changed since
+fd66d6b. With the frozen netlist (31,632 cells) a core utilization of 53%
+gives a core of 1,724.16 x 1,727.46 um (52.89% of its rows). The right
+edge's pads set the die at 3,080 x 3,080 um (9,486,400 um2, the locked
+outline goal).
+
+The clean runs of 13c5372 and 69e421f took different placements from
+equal input, because optimize_mirroring flipped one register differently
+(R180 against MX). Release 1.3 took the placement of 13c5372, and its
+placement, tree and routing equal that run's byte for byte (run record
+'clean make signoff run at 33588f7', section 4). Its figures therefore
+come from a placement with optimize_mirroring, which the flow has left
+out since daf0cd4 (run record 'repeatable placement'). No antenna round
+stopped in this run, so the session that a71d876 adds (section 5) did not
+run. The release's layout is that of 33588f7.
+
+5 Release 1.2
+=============
+
+Release 1.2 is commit 69e421f (run record 'clean make signoff run at
+69e421f'). It ended SIGNOFF FAIL on antenna alone, with 11 nets after
+the ECO's late round, whose antenna repair stopped with DRT-0352.
+a71d876 runs such a round again in an OpenROAD session of its own. On
+release 1.2's database that session repaired all 11 nets (same record,
+section 8).
+
+69e421f has the ECO's late round keep 0.08 ns of hold slack
+(ECO_LATE_HOLD_MARGIN), the fix for the hold miss of section 6. The
+scan_en crossing was tried again in this run and on the final database
+of release 1.2 by itself, with the same result.
+
+6 Clean run of 13c5372
+======================
+
+The clean run of 13c5372 (run record 'clean make signoff run at
+13c5372') ended SIGNOFF FAIL on one hold endpoint, -0.009 ns at the fast
+corner on the warp-table SRAM's A_DIN[24]. The ECO's late round had left
+that endpoint at 0.041 ns on the flow's extraction. The scan_en crossing
+was tried again in this run with the same result.
+
+7 Flow and stopped runs after release 1.1
+=========================================
+
+The flow changed between releases 1.1 and 1.2 as follows (run record
+'Release 1.2 trial'):
+
+- The ECO's hold passes do not use sg13g2_dlygate4sd3_1 (cb014e0).
+- A test-clock balance follows the tree (a915dbd).
+- The ECO gains slew buffers, a late round and input-port hold (a72e14f,
+  4021014, 68ebebf).
+- Detailed routing runs in a session of its own (310e113), after the
+  clean runs of a915dbd and 68ebebf stopped in detailed routing with
+  DRT-0206.
+
+Clean runs of 8aa13a6 and 4021014 were stopped by a kill signal that
+reached every process group, and they gave no figures.
+
+8 Release 1.1
+=============
+
+Release 1.1 is commit 1b25ca1 (run record 'clean make signoff run at
+1b25ca1'). It ended SIGNOFF FAIL on lvs, from two Via1 cuts that the
+check's Magic reading joins (run record 'LVS short at two Via1 cuts'),
+and on a stale electrical row. Setup missed by 0.425 ns, three antenna
+nets were left, and the clk_scan port skew was 1.276 ns in shift.
+
+9 Release 1.0
+=============
+
+Release 1.0 is commit 284a45e, described in the run record 'clean make
+signoff run at 284a45e'.
