@@ -341,4 +341,4 @@ the run record 'clean make signoff run at 284a45e'.
    * - L13
      - Sign-off failed electrical on one SRAM address pin (u_core.u_engine.u_band.u_bank_01.u_macro/A_ADDR[0], slew 0.6003 ns against 0.5952 ns) that the ECO's electrical round had listed and skipped without a line: its lookup escaped the brackets, which finds no macro bus pin.
      - The round looks the plain name up first, and stops on a listed pin that no lookup finds (347903a).
-     - clean run of 08df5fb: SIGNOFF FAIL on electrical alone (run record 'clean make signoff run at 08df5fb', section 4); a scratch ECO of 347903a on that run's routed database buffered the pin's driver, and sign-off electrical (28 of 28), slack, antenna, routing and clocks passed on its final database; no clean run of 347903a; open
+     - clean run of 08df5fb: SIGNOFF FAIL on electrical alone (run record 'clean make signoff run at 08df5fb', section 4); a scratch ECO of 347903a on that run's routed database buffered the pin's driver, and sign-off electrical (28 of 28), slack, antenna, routing and clocks passed on its final database; release 1.4 (clean run of 424a07e): the round buffered the pin's driver, and electrical passes, 28 of 28 items (run record 'clean make signoff run at 424a07e'); closed

@@ -44,6 +44,7 @@ count are empty until the design is routed.
    49c9be4  routed     -1.444 / -14.7      -0.054 / -0.054     -1.444 / -14.7      -0.161   0         0                  'clock tree rebuilt for global routing' (5)
    cb874a5  routed     -1.784                                                      +0.012   0         0                  'clean make signoff run at cb874a5' (6)
    08df5fb  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.025   0         0    1,854,675     'clean make signoff run at 08df5fb' (7)
+   424a07e  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.025   0         0    1,854,693     'clean make signoff run at 424a07e' (8)
    =======  =========  ==================  ==================  ==================  =======  ========  ===  ============  ===========================
 
 (1) Standard-cell area only, as that run's report gave it.
@@ -73,6 +74,10 @@ its first pass; the run wrote no other report of that database.
 (7) Clean run whose sign-off failed electrical on one SRAM address pin
 (slew 0.6003 ns against 0.5952 ns); not a release. Hold is the worst of
 every mode at the fast corner (shift).
+
+(8) Release 1.4, a clean ``make signoff`` run (10 threads). Hold is the
+worst of every mode at the fast corner (shift). Area is the final
+database's cells and macros (make utilization).
 
 The global-route rows of e836394 and 412461d are after the repair at global route.
 The routed rows are sign-off runs on the final database with extracted
