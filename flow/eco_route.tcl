@@ -6,6 +6,7 @@ set stage_dir $::env(STAGE_DIR)
 
 read_db $::env(INPUT_DB)
 source flow/corners.tcl
+source flow/rule_wires.tcl
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -31,6 +32,20 @@ file delete $stage_dir/antenna_stopped
 foreach bterm [[ord::get_db_block] getBTerms] {
   [$bterm getNet] setSpecial
 }
+
+# Wires under a non-default rule are held as special wires for the whole
+# session and put back before each write. Left to the router, they came
+# back with pieces missing, even in a session that changed no cell (245
+# open clock nets on the routed database of cb874a5, run record 'clock
+# tree rebuilt for global routing', section 'The wide rule after its
+# removal').
+puts "rule nets held: [hold_rule_wires]"
+proc write_output {} {
+  release_rule_wires
+  write_db $::env(OUTPUT_DB)
+  hold_rule_wires
+}
+
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -69,7 +84,7 @@ if {!$antenna_only} {
 # which can break the rule on another layer, so up to
 # ECO_ANTENNA_ROUNDS rounds run while a net is over.
 set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
-write_db $::env(OUTPUT_DB)
+write_output
 set round 0
 while {$antenna_nets > 0 && $round < $::env(ECO_ANTENNA_ROUNDS)} {
   incr round
@@ -86,5 +101,5 @@ while {$antenna_nets > 0 && $round < $::env(ECO_ANTENNA_ROUNDS)} {
   }
   stage_time antenna_round_$round
   set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
-  write_db $::env(OUTPUT_DB)
+  write_output
 }
