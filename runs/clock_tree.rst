@@ -770,3 +770,92 @@ is the open step. Marking the rule's nets special, so that the router
 would leave their wires alone, made the session crash in pin_access
 (drt::io::Writer::updateDb, signal 11). Beyond these sessions, the
 router's treatment of those wires was not looked into.
+
+The wide rule's wires held through the ECO's routing
+----------------------------------------------------
+
+Every ECO routing session (flow/eco_route.tcl) now holds the wires of
+nets under a non-default rule. Before global routing, each such net with
+a wire becomes a special net whose special wires repeat its shapes box
+for box (segments and patches as boxes of the same size, vias at the
+same origins), and its own wire is detached but kept in the block. The
+global router leaves special nets out, and the detailed router reads
+their special wires as fixed shapes of the net, so the changed nets are
+routed around them. Before each write of the session's output the held
+wires are attached again and the special wires removed, and the hold is
+set up again for the antenna rounds that follow. The wire that comes
+back is the same object with the same encoding, rule included
+(flow/rule_wires.tcl).
+
+Marking the nets special first made pin_access stop on signal 11 in
+dbITerm::setAccessPoint (drt::io::Writer::updateDbAccessPoints), as in
+section 'The wide rule after its removal', also with the wires detached.
+Clearing the stored access points of the held nets' pins cured it. Their
+guides are cleared too. Neither is needed by a net that is not routed,
+but the output database keeps neither for those nets. The likely cause
+of the missing pieces is in OpenROAD's router, which reads a routed path
+at the layer's default width whatever its rule, and rewrites every wire
+that is not FIXED when it writes the database. That was read in the
+source and not traced further.
+
+Three sessions were run with eco_route.tcl of this change, the
+Makefile's settings and 3 threads. Tests A and B started from the route
+stage's database of the clean run of cb874a5 (780 nets under the rule).
+Test A changed nothing. Test B took the wires off 50 signal nets with a
+pin within 2 um of a held wire (scripts/rule_wire_neighbours.tcl, spread
+over the 25,927 such nets in name order), and the global router routed
+the 50 nets with 4,874 um. The third session ran on Test A's output,
+again without change. Each result was extracted at the slow corner with
+flow/extract.tcl and read by scripts/clock_spef_trace.py, which traces
+each clock net's resistors in the SPEF from its driver to every load,
+and by the own clock tree report. The held wires were dumped before and
+after (scripts/rule_wire_dump.tcl, 23,308 shapes) and compared net by
+net with the route stage's (scripts/rule_wire_compare.py). The tracer
+was seen to fail on Test A's SPEF with the resistor from
+clock_tree_net_1429 to clock_tree_buffer_1428/A deleted ("1 of 2 loads
+not joined"), and the comparison on a dump with one Metal5 coordinate
+moved by 10 nm.
+
+The sessions compare with the route stage's database and the session
+without the hold as follows.
+
+.. table:: ECO routing sessions with the rule's wires held (slow corner, own report)
+
+   ====================  ================  ==========  ==========  ==========================  =======
+   Input and change      Router            Held wires  Open clock  clk_core (ns)               Session
+                         violations        differing   nets                                    time
+   ====================  ================  ==========  ==========  ==========================  =======
+   Route stage's         --                --          0 of 2,098  2.898 to 3.578, skew 0.344  --
+   database, no session
+   No change, no hold    655 to 0          --          245         report refused              --
+   (previous section)
+   Test A, no change     0, then 683 to 0  0 of 780    0 of 2,098  2.897 to 3.575, skew 0.341  37 min
+                         and 22 to 0
+   Test B, 50 nets       178 to 0, then    0 of 780    0 of 2,098  2.897 to 3.575, skew 0.341  28 min
+   unrouted              733 to 0
+   Test A's output,      0                 0 of 780    0 of 2,098  2.897 to 3.575, skew 0.341  13 min
+   no change
+   ====================  ================  ==========  ==========  ==========================  =======
+
+The later figures in each row of router violations are those of the
+antenna rounds. Test A needed two rounds (26 diodes, then 1) and Test B
+one (26 diodes). Tests A and B started from the route stage's 17 antenna
+nets, of which 16 are checked in the session and repaired there. The
+seventeenth, clock_tree_net_591 (cumulative ratio 244.8 against 200 on
+Metal4), is under the rule, so the session neither checks nor repairs
+it. The route stage must therefore leave the rule's nets free of antenna
+violations. The third session found nothing to repair. clk_mod read
+2.091 to 2.533 ns in every database.
+
+The held wires do not carry the rule's double spacing into the session.
+Of the Metal4 and Metal5 shapes of the nets that Test A rerouted (101
+nets), 3 lie closer than the rule's 0.42 um to a held wire, the nearest
+at 0.275 um, and in Test B (112 nets) 1 at 0.28 um. The route stage's
+database already has 2 such shapes among all 50,936, at 0.28 um.
+
+The route stage still routes without the rule. Taking it back means the
+block of cb874a5's route.tcl that creates clock_double (double width and
+spacing on Metal4 and Metal5) and assigns it to every clock net that
+drives no register, SRAM or pad pin, ahead of pin_access and
+global_route, together with a route stage that leaves those nets free of
+antenna violations.
