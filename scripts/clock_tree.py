@@ -87,7 +87,8 @@ TRUNK_SPAN = 700.0
 # The root drives no input farther than this (um).
 ROOT_REACH = 400.0
 
-# Wires cannot cross an SRAM upright, so no group spans one.
+# Wires cannot cross an SRAM upright, so no group spans one, and the
+# delay model counts the way round one.
 MACRO_HALO = 10.0
 
 # Merge nodes whose latencies lie within this window.
@@ -119,6 +120,8 @@ class Builder:
         self.summary = []
         self.keep = []
         self.macros = []
+        core = block.getCoreArea()
+        self.core_x = (core.xMin() / self.dbu, core.xMax() / self.dbu)
         for inst in block.getInsts():
             if inst.getMaster().isBlock():
                 box = inst.getBBox()
@@ -143,18 +146,59 @@ class Builder:
     # Buffers
     # ----------------------------------------------------------------
 
-    def outside_macros(self, x, y):
-        """Moves a point inside a macro's halo to the nearest halo edge."""
+    def sides(self, x0, x1):
+        # a macro flush with the core edge can only be passed on the other side
+        return [side for side in (x0, x1) if self.core_x[0] + 1.0 < side < self.core_x[1] - 1.0]
+
+    def detour(self, ax, ay, bx, by):
+        """Extra wire of a vertical run that must pass an SRAM at its end.
+
+        Metal5 runs across the SRAMs and Metal4 cannot, so a connection
+        between points above and below one goes around its nearer free
+        side. Stacked SRAMs share that side, so the largest detour counts."""
+        extra = 0.0
+        for x0, y0, x1, y1 in self.macros:
+            if x0 < ax < x1 and x0 < bx < x1 and min(ay, by) < y0 and max(ay, by) > y1:
+                sides = self.sides(x0, x1)
+                if sides:
+                    extra = max(extra, min(abs(ax - side) + abs(bx - side) for side in sides) - abs(ax - bx))
+        return extra
+
+    def length(self, ax, ay, bx, by):
+        return abs(ax - bx) + abs(ay - by) + self.detour(ax, ay, bx, by)
+
+    def waypoint(self, ax, ay, bx, by):
+        """First corner of the route from a to b past the SRAMs in its way."""
+        best = None
+        for x0, y0, x1, y1 in self.macros:
+            if x0 < ax < x1 and x0 < bx < x1 and min(ay, by) < y0 and max(ay, by) > y1:
+                for side in self.sides(x0, x1):
+                    x = side - 1.0 if side == x0 else side + 1.0
+                    cost = abs(ax - x) + abs(bx - x)
+                    if best is None or cost < best[0]:
+                        best = (cost, x, ay)
+        return (best[1], best[2]) if best else (bx, by)
+
+    def inside(self, x, y):
+        return any(x0 < x < x1 and y0 < y < y1 for x0, y0, x1, y1 in self.macros)
+
+    def outside_macros(self, x, y, nodes=()):
+        """Moves a point inside a macro's halo to the halo edge nearest its loads.
+
+        Stacked SRAMs' halos overlap, so an edge inside another halo is
+        not a place."""
         for x0, y0, x1, y1 in self.macros:
             if x0 < x < x1 and y0 < y < y1:
-                moves = [(x - x0, x0 - 1.0, y), (x1 - x, x1 + 1.0, y),
-                         (y - y0, x, y0 - 4.0), (y1 - y, x, y1 + 1.0)]
-                _, x, y = min(moves)
+                moves = [(x0 - 1.0, y), (x1 + 1.0, y), (x, y0 - 4.0), (x, y1 + 1.0)]
+                moves = [(mx, my) for mx, my in moves
+                         if self.core_x[0] < mx < self.core_x[1] and not self.inside(mx, my)]
+                cost = lambda move: (sum(self.length(move[0], move[1], node.x, node.y) for node in nodes)
+                                     + abs(move[0] - x) + abs(move[1] - y))
+                if moves:
+                    x, y = min(moves, key=cost)
         return x, y
 
     def new_buffer(self, master_name, x, y, driver_net):
-        # Legalization would move a buffer dropped on an SRAM far away.
-        x, y = self.outside_macros(x, y)
         self.count += 1
         name = f"clock_tree_buffer_{self.count}"
         inst = odb.dbInst.create(self.block, self.db.findMaster(master_name), name)
@@ -170,18 +214,20 @@ class Builder:
         return inst, net
 
     def load_of(self, x, y, nodes):
-        wire = sum(abs(node.x - x) + abs(node.y - y) for node in nodes)
+        wire = sum(self.length(x, y, node.x, node.y) for node in nodes)
         return 0.7 * wire * WIRE_CAP + sum(node.cap for node in nodes)
 
     def arrival_below(self, x, y, nodes):
         worst = 0.0
         for node in nodes:
-            length = abs(node.x - x) + abs(node.y - y)
+            length = self.length(x, y, node.x, node.y)
             wire = WIRE_RES * length * (WIRE_CAP * length / 2 + node.cap)
             worst = max(worst, wire + node.latency)
         return worst
 
     def buffer_group(self, net, nodes, x, y, master=None):
+        # Legalization would move a buffer dropped on an SRAM far away.
+        x, y = self.outside_macros(x, y, nodes)
         load = self.load_of(x, y, nodes)
         if master is None:
             master = TRUNK_BUFFER if load > TRUNK_LOAD else LEAF_BUFFER
@@ -260,7 +306,7 @@ class Builder:
         for _ in range(100000):
             low = min(node.latency for node in nodes)
             high = max(node.latency for node in nodes)
-            reach = max(abs(node.x - rx) + abs(node.y - ry) for node in nodes)
+            reach = max(self.length(rx, ry, node.x, node.y) for node in nodes)
             if len(nodes) <= FANOUT and high - low <= WINDOW and reach <= ROOT_REACH:
                 break
             ready = [node for node in nodes if node.latency <= low + WINDOW]
@@ -270,7 +316,8 @@ class Builder:
                 if len(group) == 1:
                     # step toward the root, so that a chain also covers the distance
                     node = group[0]
-                    dx, dy = rx - node.x, ry - node.y
+                    tx, ty = self.waypoint(node.x, node.y, rx, ry)
+                    dx, dy = tx - node.x, ty - node.y
                     distance = abs(dx) + abs(dy)
                     step = min(1.0, CHAIN_STEP / distance) if distance > 0 else 0.0
                     x, y = node.x + dx * step, node.y + dy * step
@@ -620,6 +667,42 @@ def place_roots(block, dbu):
     return placed
 
 
+def move_gates(builder):
+    """Moves a clock gate past an SRAM that lies between it and most of its loads.
+
+    Placement leaves a gate beside its enable logic, and its subtree would
+    then climb round the SRAM in many branches. The main gate of clk_core
+    moves so from its pad entry to the warp table's upper edge, and its
+    input wire takes the one detour."""
+    dbu = builder.dbu
+    for inst in builder.block.getInsts():
+        if inst.getMaster().getName() != CLOCK_GATE:
+            continue
+        out = builder.output_of(inst)
+        gx, gy = builder.pin_xy(out)
+        points = [builder.pin_xy(iterm) for iterm in out.getNet().getITerms() if iterm != out]
+        if len(points) < 8:
+            continue
+        for x0, y0, x1, y1 in builder.macros:
+            if not x0 < gx < x1:
+                continue
+            if gy < y0:
+                beyond = [p for p in points if p[1] > y1]
+                target = y1 + 1.0
+            elif gy > y1:
+                beyond = [p for p in points if p[1] < y0]
+                target = y0 - 4.0
+            else:
+                continue
+            if len(beyond) * 3 < len(points) * 2:
+                continue
+            x, y = inst.getLocation()
+            inst.setLocation(x, int((target - (gy - y / dbu)) * dbu))
+            print(f"{inst.getName()}: moved from y {gy:.1f} to {target:.1f} um, "
+                  f"{len(beyond)} of {len(points)} loads beyond the SRAM")
+            break
+
+
 def main():
     # --roots-only: place the roots and the forwarding buffer, and leave
     # the buffer trees below the roots to the tree builder
@@ -681,6 +764,8 @@ def main():
     x, y = builder.pin_xy(out)
     far_node = Node(far[0], *builder.pin_xy(far[0]), 0.0, 0.01)
     builder.buffer_group(out.getNet(), [far_node], x, y)
+
+    move_gates(builder)
 
     for domain, root in TREE_ROOTS.items():
         inst = block.findInst(root)
