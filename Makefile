@@ -324,6 +324,8 @@ export ANTENNA_ITERATIONS := 3
 export ANTENNA_MARGIN     := 30
 export ROUTE_ITERATIONS   := 64
 export ANTENNA_ROUNDS     := 1
+# further rounds while a net under the clock rule is over (route_detail.tcl)
+export ANTENNA_ROUNDS_RULE := 2
 export ECO_ANTENNA_ROUNDS := 3
 # via round: Via1 spacing for the nets rerouted off a via pair (cut_spacing.tcl)
 export ECO_VIA1_SPACING   := 0.23
@@ -334,7 +336,7 @@ export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 TIMING_CORNERS := slow fast
 VIEW_CORNERS   := slow typ fast
-ROUTE_SETTINGS := $(ROUTE_ADJUSTMENTS) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) $(CLOCK_SKEW_TARGET) \
+ROUTE_SETTINGS := $(ROUTE_ADJUSTMENTS) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) $(ANTENNA_ROUNDS_RULE) $(CLOCK_SKEW_TARGET) \
                   $(ROUTE_ITERATIONS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
 CTS_SETTINGS   := $(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CLOCK_SKEW_TARGET) $(CLOCK_CORE_SKEW_TARGET) \
                   $(CLOCK_DISTRIBUTION) $(SIGNAL_LAYERS) \

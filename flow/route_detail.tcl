@@ -65,5 +65,37 @@ while {[check_antennas -report_file $stage_dir/antenna_$round.rpt] > 0 &&
   stage_time "antenna_round_$round"
 }
 
+# The ECO holds the wires of nets under the clock rule and so cannot
+# repair them. Rounds go on while such a net is over.
+proc rule_nets_over {report} {
+  set count 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net != "NULL" && [$net getNonDefaultRule] != "NULL"} {
+        incr count
+      }
+    }
+  }
+  close $file
+  return $count
+}
+set extra 0
+while {[check_antennas -report_file $stage_dir/antenna_$round.rpt] > 0 &&
+       [rule_nets_over $stage_dir/antenna_$round.rpt] > 0 && $extra < $::env(ANTENNA_ROUNDS_RULE)} {
+  repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
+  global_connect
+  detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -verbose 1
+  incr round
+  incr extra
+  stage_time "antenna_round_$round"
+}
+
 check_antennas -report_file $stage_dir/antenna.rpt
+if {[rule_nets_over $stage_dir/antenna.rpt] > 0} {
+  puts "ERROR: nets under the clock rule break the antenna rule after $extra extra rounds"
+  exit 1
+}
 write_db $stage_dir/sre_chip.odb
