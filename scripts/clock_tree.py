@@ -87,9 +87,13 @@ TRUNK_SPAN = 700.0
 # The root drives no input farther than this (um).
 ROOT_REACH = 400.0
 
-# Wires cannot cross an SRAM upright, so no group spans one, and the
-# delay model counts the way round one.
+# Wires cannot cross an SRAM upright, so no group spans one.
 MACRO_HALO = 10.0
+# In these domains the delay model also counts the way round an SRAM,
+# and lone branches and merge points keep to it. The small trees of
+# clk_mod, clk_in and clk_ring came out 0.1 to 0.3 ns later with it, and
+# no target of theirs gains.
+ROUTED_AROUND = ("clk_core",)
 
 # Merge nodes whose latencies lie within this window.
 WINDOW = 0.08
@@ -120,6 +124,7 @@ class Builder:
         self.summary = []
         self.keep = []
         self.macros = []
+        self.around = False
         core = block.getCoreArea()
         self.core_x = (core.xMin() / self.dbu, core.xMax() / self.dbu)
         for inst in block.getInsts():
@@ -165,10 +170,13 @@ class Builder:
         return extra
 
     def length(self, ax, ay, bx, by):
-        return abs(ax - bx) + abs(ay - by) + self.detour(ax, ay, bx, by)
+        manhattan = abs(ax - bx) + abs(ay - by)
+        return manhattan + self.detour(ax, ay, bx, by) if self.around else manhattan
 
     def waypoint(self, ax, ay, bx, by):
         """First corner of the route from a to b past the SRAMs in its way."""
+        if not self.around:
+            return bx, by
         best = None
         for x0, y0, x1, y1 in self.macros:
             if x0 < ax < x1 and x0 < bx < x1 and min(ay, by) < y0 and max(ay, by) > y1:
@@ -187,6 +195,13 @@ class Builder:
 
         Stacked SRAMs' halos overlap, so an edge inside another halo is
         not a place."""
+        if not self.around:
+            for x0, y0, x1, y1 in self.macros:
+                if x0 < x < x1 and y0 < y < y1:
+                    moves = [(x - x0, x0 - 1.0, y), (x1 - x, x1 + 1.0, y),
+                             (y - y0, x, y0 - 4.0), (y1 - y, x, y1 + 1.0)]
+                    _, x, y = min(moves)
+            return x, y
         for x0, y0, x1, y1 in self.macros:
             if x0 < x < x1 and y0 < y < y1:
                 moves = [(x0 - 1.0, y), (x1 + 1.0, y), (x, y0 - 4.0), (x, y1 + 1.0)]
@@ -782,7 +797,9 @@ def main():
             print(f"{domain}: distribution levels {sorted(set(distribution.levels))}, "
                   f"{distribution.repeaters} repeaters")
             continue
+        builder.around = domain in ROUTED_AROUND
         builder.build(inst, domain)
+        builder.around = False
 
     # Timing repair leaves the clock cells alone, not the OCC flops.
     builder.keep.append(gate)
