@@ -311,6 +311,13 @@ export CLOCK_CORE_SKEW_TARGET := 0.15
 # Domains whose tree is a distribution below the main gate (clock_tree.py);
 # empty keeps the merging builder everywhere
 CLOCK_DISTRIBUTION ?=
+# Domains whose tree goes round the SRAMs, with their clock gates moved
+# past an SRAM that stands between them and their loads (clock_tree.py,
+# sixth attempt: clk_core); empty keeps the plain tree
+CLOCK_AROUND ?=
+# 1 routes the upper clock nets at double width and spacing (route.tcl),
+# whose wires the ECO then holds (rule_wires.tcl)
+export CLOCK_RULE ?= 0
 
 # Repair after the functional setup repair, one session each, as
 # mode:corner:kind
@@ -336,10 +343,10 @@ export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 TIMING_CORNERS := slow fast
 VIEW_CORNERS   := slow typ fast
-ROUTE_SETTINGS := $(ROUTE_ADJUSTMENTS) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) $(ANTENNA_ROUNDS_RULE) $(CLOCK_SKEW_TARGET) \
+ROUTE_SETTINGS := $(ROUTE_ADJUSTMENTS) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) $(ANTENNA_ROUNDS_RULE) $(CLOCK_RULE) $(CLOCK_SKEW_TARGET) \
                   $(ROUTE_ITERATIONS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
 CTS_SETTINGS   := $(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CLOCK_SKEW_TARGET) $(CLOCK_CORE_SKEW_TARGET) \
-                  $(CLOCK_DISTRIBUTION) $(SIGNAL_LAYERS) \
+                  $(CLOCK_DISTRIBUTION) $(CLOCK_AROUND) $(SIGNAL_LAYERS) \
                   $(REPAIR_PASSES)
 
 # --------------------------------------------------------------------
@@ -360,7 +367,8 @@ $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).odb FORCE
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
 	@rm -f $(@D)/time.txt $(@D)/repair_*.rpt
 	$(call timed,cts) $(ODBPY) scripts/clock_tree.py $(BUILD)/place/$(TOP).odb $(@D)/tree.odb \
-	  $(@D)/tree.rpt --distribute "$(CLOCK_DISTRIBUTION)" > $(@D)/tree.log 2>&1 || { cat $(@D)/tree.log; exit 1; }
+	  $(@D)/tree.rpt --distribute "$(CLOCK_DISTRIBUTION)" --around "$(CLOCK_AROUND)" > $(@D)/tree.log 2>&1 || \
+	  { cat $(@D)/tree.log; exit 1; }
 	STAGE_DIR=$(@D) INPUT_DB=$(@D)/tree.odb OUTPUT_DB=$(@D)/repair.odb SDC_FILE=$(SDC_FUNC) \
 	  CORNERS=slow $(call timed,cts) $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl
 	STAGE_DIR=$(@D) INPUT_DB=$(@D)/repair.odb OUTPUT_DB=$(@D)/repair.odb \

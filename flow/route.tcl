@@ -39,31 +39,33 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Clock nets that drive no register or SRAM (the trunks and upper
-# levels) route at double width and spacing on Metal4 and Metal5. The
-# global router takes such nets first and keeps them on the clock layers;
-# the detailed router has no net order.
-create_ndr -name clock_double -width {Metal4 *2 Metal5 *2} -spacing {Metal4 *2 Metal5 *2}
-set wide_nets 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] != "CLOCK" || [llength [$net getBTerms]] > 0} {
-    continue
-  }
-  set upper 1
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$iterm isOutputSignal] && ([$master isBlock] || [$master isPad] ||
-        [regexp {^sg13g2_(s?df|dl[lh])} [$master getName]])} {
-      set upper 0
-      break
+# With CLOCK_RULE, clock nets that drive no register or SRAM (the trunks
+# and upper levels) route at double width and spacing on Metal4 and
+# Metal5. The global router takes such nets first and keeps them on the
+# clock layers; the detailed router has no net order.
+if {$::env(CLOCK_RULE) == 1} {
+  create_ndr -name clock_double -width {Metal4 *2 Metal5 *2} -spacing {Metal4 *2 Metal5 *2}
+  set wide_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] != "CLOCK" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set upper 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isOutputSignal] && ([$master isBlock] || [$master isPad] ||
+          [regexp {^sg13g2_(s?df|dl[lh])} [$master getName]])} {
+        set upper 0
+        break
+      }
+    }
+    if {$upper} {
+      assign_ndr -ndr clock_double -net [$net getName]
+      incr wide_nets
     }
   }
-  if {$upper} {
-    assign_ndr -ndr clock_double -net [$net getName]
-    incr wide_nets
-  }
+  puts "clock nets at double width and spacing: $wide_nets"
 }
-puts "clock nets at double width and spacing: $wide_nets"
 
 pin_access
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose

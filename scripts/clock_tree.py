@@ -89,11 +89,11 @@ ROOT_REACH = 400.0
 
 # Wires cannot cross an SRAM upright, so no group spans one.
 MACRO_HALO = 10.0
-# In these domains the delay model also counts the way round an SRAM,
-# and lone branches and merge points keep to it. The small trees of
-# clk_mod, clk_in and clk_ring came out 0.1 to 0.3 ns later with it, and
-# no target of theirs gains.
-ROUTED_AROUND = ("clk_core",)
+# Domains given with --around count the way round an SRAM in the delay
+# model, and their lone branches and merge points keep to it. The small
+# trees of clk_mod, clk_in and clk_ring came out 0.1 to 0.3 ns later with
+# it, and no target of theirs gains, so only clk_core is meant for it.
+ROUTED_AROUND = ()
 
 # Merge nodes whose latencies lie within this window.
 WINDOW = 0.08
@@ -214,6 +214,8 @@ class Builder:
         return x, y
 
     def new_buffer(self, master_name, x, y, driver_net):
+        # Legalization would move a buffer dropped on an SRAM far away.
+        x, y = self.outside_macros(x, y)
         self.count += 1
         name = f"clock_tree_buffer_{self.count}"
         inst = odb.dbInst.create(self.block, self.db.findMaster(master_name), name)
@@ -241,8 +243,8 @@ class Builder:
         return worst
 
     def buffer_group(self, net, nodes, x, y, master=None):
-        # Legalization would move a buffer dropped on an SRAM far away.
-        x, y = self.outside_macros(x, y, nodes)
+        if self.around:
+            x, y = self.outside_macros(x, y, nodes)
         load = self.load_of(x, y, nodes)
         if master is None:
             master = TRUNK_BUFFER if load > TRUNK_LOAD else LEAF_BUFFER
@@ -733,6 +735,13 @@ def main():
     for domain in distributed:
         if domain not in MAIN_GATES:
             sys.exit(f"FAIL: no main gate for {domain}")
+    # --around DOMAIN,...: domains routed round the SRAMs, with the clock
+    # gates moved past an SRAM that stands between them and their loads
+    global ROUTED_AROUND
+    if "--around" in sys.argv:
+        index = sys.argv.index("--around")
+        ROUTED_AROUND = tuple(name for name in sys.argv[index + 1].split(",") if name)
+        del sys.argv[index:index + 2]
     db = odb.dbDatabase.create()
     odb.read_db(db, sys.argv[1])
     block = db.getChip().getBlock()
@@ -780,7 +789,8 @@ def main():
     far_node = Node(far[0], *builder.pin_xy(far[0]), 0.0, 0.01)
     builder.buffer_group(out.getNet(), [far_node], x, y)
 
-    move_gates(builder)
+    if ROUTED_AROUND:
+        move_gates(builder)
 
     for domain, root in TREE_ROOTS.items():
         inst = block.findInst(root)
