@@ -297,7 +297,7 @@ the run record 'clean make signoff run at 284a45e'.
    * - L2
      - Clock wires across and beside the band SRAMs lost up to 1.3 ns at global route.
      - Clock nets route on Metal4 and Metal5 only, over the SRAMs; the global router takes the nets that drive no register first, and the detailed router has no net order. A double width and spacing rule on those nets (cb874a5) was taken out again after the ECO stopped on its wires (8720f6f). The route stage balances clk_core a second time on global-route parasitics.
-     - clk_core 3.869 ns and 0.692 ns at the slow corner in release 1.1 and 3.942 ns and 0.743 ns in release 1.2 and 3.892 ns and 0.699 ns in release 1.3, all over (3.662 ns and 0.490 ns at 284a45e); the routed database of cb874a5 read 3.578 ns and 0.344 ns before the ECO, the fifth attempt 3.555 ns and 0.797 ns; the clean run of 08df5fb, without the rule, 3.790 ns and 0.521 ns on its final database (skew passes); the rule's wires lost pieces in the two ECO routing sessions read (run record 'clock tree rebuilt for global routing', the wide rule after its removal); open after five attempts (run record 'clock tree rebuilt for global routing')
+     - clk_core 3.869 ns and 0.692 ns at the slow corner in release 1.1 and 3.942 ns and 0.743 ns in release 1.2 and 3.892 ns and 0.699 ns in release 1.3, all over (3.662 ns and 0.490 ns at 284a45e); the routed database of cb874a5 read 3.578 ns and 0.344 ns before the ECO, the fifth attempt 3.555 ns and 0.797 ns; the clean run of 08df5fb, without the rule, 3.790 ns and 0.521 ns on its final database (skew passes); the rule's wires lost pieces in the two ECO routing sessions read (run record 'clock tree rebuilt for global routing', the wide rule after its removal); release 1.4: 3.790 ns and 0.521 ns; the sixth attempt (the ECO holds the rule's wires, clk_core round the SRAMs with its main gate and two fetch gates moved past the warp table) read 3.370 ns and 0.338 ns on a scratch build's ECO result, whose sign-off failed hold on two SRAM data inputs, one load and one antenna net; it stands behind CLOCK_AROUND and CLOCK_RULE (run record 'clock tree rebuilt for global routing', sixth attempt); open
    * - L3
      - clk_in port skew 0.681 ns at the falling-edge flops; clk_scan port skew 1.639 ns in shift.
      - The leaf balance counts the falling-edge flops into the clk_in target, and balances a leaf that drives lockup latches.
@@ -342,3 +342,90 @@ the run record 'clean make signoff run at 284a45e'.
      - Sign-off failed electrical on one SRAM address pin (u_core.u_engine.u_band.u_bank_01.u_macro/A_ADDR[0], slew 0.6003 ns against 0.5952 ns) that the ECO's electrical round had listed and skipped without a line: its lookup escaped the brackets, which finds no macro bus pin.
      - The round looks the plain name up first, and stops on a listed pin that no lookup finds (347903a).
      - clean run of 08df5fb: SIGNOFF FAIL on electrical alone (run record 'clean make signoff run at 08df5fb', section 4); a scratch ECO of 347903a on that run's routed database buffered the pin's driver, and sign-off electrical (28 of 28), slack, antenna, routing and clocks passed on its final database; no clean run of 347903a; open
+
+6 Review of the clock-gate placement change
+===========================================
+
+The change that moves the clk_core main gate from the pad entry to the
+warp table's upper edge, moves stall gates past an SRAM in the same way
+and counts the way round an SRAM in the clk_core tree (section 9 of the
+specification, run record 'clock tree rebuilt for global routing', sixth
+attempt) was reviewed by a reviewer who had only the requirements and
+the changed plan. The twelve findings are below. The routed figures
+come from the scratch build of the sixth attempt (main gate moved),
+routed before the ECO on the flow's extraction at the slow corner.
+The change was not taken into the default flow: it stands behind
+``make CLOCK_AROUND=clk_core CLOCK_RULE=1`` until a clean run with those
+switches signs off but for the tool row, and the specification still
+describes the main gate at the pad entry. "Next clean run" below means
+that run.
+
+.. list-table:: Findings of the review of the clock-gate placement change
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or measurement
+     - Covered by
+   * - G1
+     - The wire from the OCC's root buffer round the table to the main gate has no line in the insertion budget, which leaves 0.1 ns at its top.
+     - high
+     - Measured: OCC mux 0.755 ns, main gate output 1.394 ns (three buffers up the wire), latest sink 3.371 ns.
+     - own clock tree report after routing (3.371 / 0.338 ns) and in the next clean run
+   * - G2
+     - Loads below the table (FIFO core sides, loader) now take the wire up and back, may become the latest sinks, and push the SRAM clock pins late.
+     - high
+     - Measured: the latest sink is u_core.u_engine.band_write_data[43], above the table; the latest SRAM clock pin reads 3.269 ns against 3.765 ns before.
+     - own clock tree report; sign-off slack on the FIFO capture paths in the next clean run
+   * - G3
+     - The ungated OCC branch (idle controller, write-pointer synchronizers) no longer shares the wire with the gated flops, so paths between them lose common path under OCV.
+     - medium
+     - Measured before the ECO: hold TNS at the fast corner -0.25 ns in func against -2.04 ns before; the worst hold is a ring input port.
+     - sign-off slack, every mode and corner, in the next clean run
+   * - G4
+     - The wire and its buffers toggle in idle, and the plan's sentence that the gate follows the OCC no longer holds.
+     - medium
+     - The specification keeps the gate at the pad entry while the change stands behind its switches; the sentence changes with the default.
+     - idle power own check in the next clean run
+   * - G5
+     - The plan's enable-path figure (about 5.9 ns) no longer follows.
+     - low
+     - Measured: the enable from ``sre_idle_ctrl`` keeps 3.879 ns of setup slack at the slow corner, routed (4.413 ns with the gate at the pad entry).
+     - sign-off slack in the next clean run
+   * - G6
+     - A stall gate with loads on both sides of an SRAM fits no rule, and a moved gate lengthens its enable path.
+     - medium
+     - A gate moves only with two thirds of its loads beyond one SRAM; on this placement the fetch gates s2 and s4 move and no other.
+     - setup at global route and after routing (func WNS -1.161 ns before the ECO against -1.386 ns); sign-off slack in the next clean run
+   * - G7
+     - The plan does not say how the builder counts the way round, and Metal5 crosses SRAMs, so counting every wire would overstate horizontal runs.
+     - medium
+     - Only a vertical run past an SRAM gets the extra length; a horizontal run over one costs its plain length.
+     - routed clock nets: none with an SRAM between its pins, 11 over 1.5 times their spanning tree (all under 15 um); tree stage 3.368 ns against 3.371 ns routed
+   * - G8
+     - The long wire may give slow edges and narrow the capture pulses.
+     - medium
+     - Measured: clock slew 0.085 ns (slow, worst domain) before the ECO.
+     - sign-off clocks (slew) and capture pulses with the SDF in the next clean run
+   * - G9
+     - The plan gives no place for the gate and the wire, and the wire could share the clk_mod channel or crowd Metal4 beside the table.
+     - medium
+     - clock_tree.py places the gate at the table's upper edge at its own x and routes the wire round the table's left side; global route 0 overflow, Metal4 6.4% used.
+     - global route congestion report; layout picture of the next clean run
+   * - G10
+     - Whether the main gate's test enable is on scan_en, and shift hold between ungated and gated flops.
+     - low
+     - The main gate's test enable is test_mode, so the gate is open in shift and capture.
+     - scan flush and sign-off hold in shift in the next clean run
+   * - G11
+     - The load split (1,134 of 1,691) is stated before synthesis.
+     - low
+     - The split comes from the placement; clock_tree.py counts it and prints it in every run.
+     - the tree stage's log
+   * - G12
+     - Whether a warp-table write or a soft reset sent over the ring in idle completes (not caused by the change).
+     - low
+     - Not examined here.
+     - open
