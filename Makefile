@@ -311,6 +311,13 @@ export CLOCK_CORE_SKEW_TARGET := 0.15
 # Domains whose tree is a distribution below the main gate (clock_tree.py);
 # empty keeps the merging builder everywhere
 CLOCK_DISTRIBUTION ?=
+# Domains whose tree goes round the SRAMs, with their clock gates moved
+# past an SRAM that stands between them and their loads (clock_tree.py,
+# sixth attempt: clk_core); empty keeps the plain tree
+CLOCK_AROUND ?=
+# 1 routes the upper clock nets at double width and spacing (route.tcl),
+# whose wires the ECO then holds (rule_wires.tcl)
+export CLOCK_RULE ?= 0
 
 # Repair after the functional setup repair, one session each, as
 # mode:corner:kind
@@ -324,6 +331,8 @@ export ANTENNA_ITERATIONS := 3
 export ANTENNA_MARGIN     := 30
 export ROUTE_ITERATIONS   := 64
 export ANTENNA_ROUNDS     := 1
+# further rounds while a net under the clock rule is over (route_detail.tcl)
+export ANTENNA_ROUNDS_RULE := 2
 export ECO_ANTENNA_ROUNDS := 3
 # via round: Via1 spacing for the nets rerouted off a via pair (cut_spacing.tcl)
 export ECO_VIA1_SPACING   := 0.23
@@ -334,10 +343,10 @@ export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 TIMING_CORNERS := slow fast
 VIEW_CORNERS   := slow typ fast
-ROUTE_SETTINGS := $(ROUTE_ADJUSTMENTS) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) $(CLOCK_SKEW_TARGET) \
+ROUTE_SETTINGS := $(ROUTE_ADJUSTMENTS) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(ANTENNA_ROUNDS) $(ANTENNA_ROUNDS_RULE) $(CLOCK_RULE) $(CLOCK_SKEW_TARGET) \
                   $(ROUTE_ITERATIONS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
 CTS_SETTINGS   := $(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CLOCK_SKEW_TARGET) $(CLOCK_CORE_SKEW_TARGET) \
-                  $(CLOCK_DISTRIBUTION) $(SIGNAL_LAYERS) \
+                  $(CLOCK_DISTRIBUTION) $(CLOCK_AROUND) $(SIGNAL_LAYERS) \
                   $(REPAIR_PASSES)
 
 # --------------------------------------------------------------------
@@ -358,7 +367,8 @@ $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).odb FORCE
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
 	@rm -f $(@D)/time.txt $(@D)/repair_*.rpt
 	$(call timed,cts) $(ODBPY) scripts/clock_tree.py $(BUILD)/place/$(TOP).odb $(@D)/tree.odb \
-	  $(@D)/tree.rpt --distribute "$(CLOCK_DISTRIBUTION)" > $(@D)/tree.log 2>&1 || { cat $(@D)/tree.log; exit 1; }
+	  $(@D)/tree.rpt --distribute "$(CLOCK_DISTRIBUTION)" --around "$(CLOCK_AROUND)" > $(@D)/tree.log 2>&1 || \
+	  { cat $(@D)/tree.log; exit 1; }
 	STAGE_DIR=$(@D) INPUT_DB=$(@D)/tree.odb OUTPUT_DB=$(@D)/repair.odb SDC_FILE=$(SDC_FUNC) \
 	  CORNERS=slow $(call timed,cts) $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl
 	STAGE_DIR=$(@D) INPUT_DB=$(@D)/repair.odb OUTPUT_DB=$(@D)/repair.odb \
@@ -477,7 +487,7 @@ eco: $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/route.rpt
 
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/route/$(TOP).odb flow/repair.tcl flow/output_trim.tcl flow/extract.tcl flow/corners.tcl \
-	  flow/eco_session.tcl flow/slew_buffer.tcl flow/port_hold.tcl flow/eco_route.tcl flow/cut_spacing.tcl scripts/via_pairs.py flow/eco_metrics.tcl flow/eco_electrical.tcl scripts/eco_nets.py scripts/eco_accept.py $(SDC_ALL), \
+	  flow/eco_session.tcl flow/slew_buffer.tcl flow/port_hold.tcl flow/eco_route.tcl flow/rule_wires.tcl flow/cut_spacing.tcl scripts/via_pairs.py flow/eco_metrics.tcl flow/eco_electrical.tcl scripts/eco_nets.py scripts/eco_accept.py $(SDC_ALL), \
 	  $(ECO_PASSES) $(ECO_LATE_CORNERS) $(ECO_LATE_PASSES) $(ECO_LATE_SETUP_MARGIN) $(ECO_LATE_HOLD_MARGIN) $(SLEW_BUFFER) $(SLEW_BUFFER_NS) $(SLEW_BUFFER_FF) $(PORT_HOLD_MARGIN) $(PORT_HOLD_CELL) $(PORT_HOLD_CELLS) $(ECO_ANTENNA_ROUNDS) $(ECO_VIA1_SPACING) $(HOLD_LOAD_FF) $(HOLD_LOAD_BUFFER) $(ECO_LOAD_BUFFER) $(ROUTE_SETTINGS))
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
