@@ -45,6 +45,7 @@ count are empty until the design is routed.
    cb874a5  routed     -1.784                                                      +0.012   0         0                  'clean make signoff run at cb874a5' (6)
    08df5fb  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.025   0         0    1,854,675     'clean make signoff run at 08df5fb' (7)
    424a07e  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.025   0         0    1,854,693     'clean make signoff run at 424a07e' (8)
+   10ebefe  routed     -1.161 / -10.64     0.000 / 0.0         -1.161 / -10.64     -0.052   0         0                  'clock tree rebuilt for global routing' (9)
    =======  =========  ==================  ==================  ==================  =======  ========  ===  ============  ===========================
 
 (1) Standard-cell area only, as that run's report gave it.
@@ -78,6 +79,10 @@ every mode at the fast corner (shift).
 (8) Release 1.4, a clean ``make signoff`` run (10 threads). Hold is the
 worst of every mode at the fast corner (shift). Area is the final
 database's cells and macros (make utilization).
+
+(9) Scratch build of the sixth attempt (main gate moved, wide rule), from
+the placement of 08df5fb, routed before the ECO, on the flow's
+extraction. Hold is func at the fast corner. Not a clean run.
 
 The global-route rows of e836394 and 412461d are after the repair at global route.
 The routed rows are sign-off runs on the final database with extracted

@@ -18,9 +18,9 @@ record 'floorplan picture of the layout').
 
 ## 1 Release
 
-The release is 1.3, commit 33588f7, built by one `make signoff` (10
-threads, empty HOME, 21:01 to 00:30) in a clean clone of that commit with
-build/ empty. Its run record is 'clean make signoff run at 33588f7', and
+The release is 1.4, commit 424a07e, built by one `make signoff` (10
+threads, empty HOME, 11:35 to 15:41) in a clean clone of that commit with
+build/ empty. Its run record is 'clean make signoff run at 424a07e', and
 every figure in this README comes from that run unless another is named.
 The sign-off run ended with this verdict:
 
@@ -43,38 +43,38 @@ pass without a number.
 
 | Target                                 | Limit            | Release run                            | Source                     | Check                      |
 |----------------------------------------|------------------|----------------------------------------|----------------------------|----------------------------|
-| Sustained throughput (workload)        | >= 13.6 px/cycle | 15.07 on RTL and final netlist         | §6, bench_pixels_per_cycle | `make throughput`          |
+| Sustained throughput (workload)        | >= 13.6 px/cycle | 15.07 on RTL and final netlist         | §5, bench_pixels_per_cycle | `make throughput`          |
 | Bench runs on RTL                      | all pass         | pass                                   | §1                         | `signoff` bench            |
 | Synthesized cells                      | <= 62,000        | 31,632                                 | §2, synth_cells            | `signoff` size             |
 | Line and branch coverage               | >= 90%           | pass                                   | §1                         | `signoff` coverage (in CI) |
 | Mutants caught, all / control          | 85% / 70%        | pass                                   | §1                         | `signoff` mutants (in CI)  |
 | Setup WNS, func and capture, slow      | >= 0             | 0 ns (lockup latch borrowing)          | §3, setup_slack_ns         | `signoff` slack            |
 | Setup, shift; typical and fast corners | >= 0             | pass                                   | §1                         | `signoff` slack            |
-| Output budgets (mod_*), slow / fast    | >= 0             | +0.133 / +3.485 ns                     | §3                         | `signoff` slack            |
-| Hold WNS, slow / typical / fast        | >= 0             | +0.162 / +0.105 / +0.050 ns            | §3, hold_slack_ns          | `signoff` slack            |
-| Recovery / removal                     | >= 0             | +3.961 / +0.482 ns                     | §3                         | `signoff` slack            |
+| Output budgets (mod_*), slow / fast    | >= 0             | +0.056 / +3.475 ns                     | §3                         | `signoff` slack            |
+| Hold WNS, slow / typical / fast        | >= 0             | +0.190 / +0.127 / +0.025 ns            | §3, hold_slack_ns          | `signoff` slack            |
+| Recovery / removal                     | >= 0             | +4.076 / +0.490 ns                     | §3                         | `signoff` slack            |
 | Router violations, DRC                 | 0                | 0, 0 markers                           | §3                         | `signoff` routing, drc     |
 | LVS                                    | clean            | clean                                  | §3                         | `signoff` lvs              |
 | Antenna                                | 0 nets           | 0 nets                                 | §3                         | `signoff` antenna          |
 | Slew / load / fanout                   | 0 pins over      | 0 / 0 / 0                              | §3                         | `signoff` electrical       |
-| Port skew, clk_in / clk_scan in shift  | 0.6 / 1.2 ns     | 0.115 / 0.194 ns                       | §3                         | `signoff` clocks           |
-| Clock slew                             | 150 ps           | 126.6 ps                               | §3                         | `signoff` clocks           |
-| Crossings                              | pass             | open (scan_en, tool row)               | §1, §5                     | `signoff` crossings        |
-| Clock insertion / skew, clk_core, slow | 3.5 / 0.6 ns     | **3.892 / 0.699 ns** (fail)            | §6                         | `make clock-tree-report`   |
-| Clock insertion / skew, clk_core, fast | 3.5 / 0.6 ns     | 1.697 / 0.301 ns                       | §6                         | `make clock-tree-report`   |
-| Clock insertion / skew, clk_mod, slow  | 3.5 / 0.6 ns     | 2.609 / 0.167 ns                       | §6                         | `make clock-tree-report`   |
-| Idle over full-load cell power         | <= 15%           | 5.46% (typical corner)                 | §6                         | `make idle-power`          |
-| Static IR drop                         | <= 3%            | 0.26% (worst net)                      | §3                         | `signoff` ir               |
-| Core utilization at floorplan          | 53%              | 52.89% (final 62.17%)                  | §6                         | `make utilization`         |
-| TopMetal2 spacing                      | 0 violations     | 0                                      | §6                         | `make tm2-spacing`         |
-| Scan chains                            | 4, balanced +-1  | 1,598 flops each, flush passes         | §6                         | `make scan-flush`          |
-| Capture pulses, no delays              | exactly 2        | 2 in each of 64 captures               | §6                         | `make capture-pulses`      |
-| Capture pulses with SDF, slow / fast   | exactly 2        | 2, narrowest clk_core 4.817 / 4.470 ns | §6                         | `make capture-pulses-sdf`  |
-| Control outputs known after reset      | no X             | none unknown (9 outputs)               | §6                         | `make xcheck`              |
-| Hand-off views read back               | pass             | pass, each fault rejected              | §6                         | `make views-check`         |
+| Port skew, clk_in / clk_scan in shift  | 0.6 / 1.2 ns     | 0.102 / 0.285 ns                       | §3                         | `signoff` clocks           |
+| Clock slew                             | 150 ps           | 122.9 ps                               | §3                         | `signoff` clocks           |
+| Crossings                              | pass             | open (scan_en, tool row)               | §1, §4                     | `signoff` crossings        |
+| Clock insertion / skew, clk_core, slow | 3.5 / 0.6 ns     | **3.790 / 0.521 ns** (fail)            | §5                         | `make clock-tree-report`   |
+| Clock insertion / skew, clk_core, fast | 3.5 / 0.6 ns     | 1.685 / 0.258 ns                       | §5                         | `make clock-tree-report`   |
+| Clock insertion / skew, clk_mod, slow  | 3.5 / 0.6 ns     | 2.582 / 0.166 ns                       | §5                         | `make clock-tree-report`   |
+| Idle over full-load cell power         | <= 15%           | 5.40% (typical corner)                 | §5                         | `make idle-power`          |
+| Static IR drop                         | <= 3%            | 0.07% (worst net)                      | §3                         | `signoff` ir               |
+| Core utilization at floorplan          | 53%              | 52.89% (final 62.27%)                  | §5                         | `make utilization`         |
+| TopMetal2 spacing                      | 0 violations     | 0                                      | §5                         | `make tm2-spacing`         |
+| Scan chains                            | 4, balanced +-1  | 1,598 flops each, flush passes         | §5                         | `make scan-flush`          |
+| Capture pulses, no delays              | exactly 2        | 2 in each of 64 captures               | §5                         | `make capture-pulses`      |
+| Capture pulses with SDF, slow / fast   | exactly 2        | 2, narrowest clk_core 4.822 / 4.471 ns | §5                         | `make capture-pulses-sdf`  |
+| Control outputs known after reset      | no X             | none unknown (9 outputs)               | §5                         | `make xcheck`              |
+| Hand-off views read back               | pass             | pass, each fault rejected              | §5                         | `make views-check`         |
 | Equivalence, gate simulation           | pass             | pass                                   | §1                         | `signoff` equiv, gatesim   |
 
-The placed size is 43,189 instances, above the estimate of about 31,000.
+The placed size is 43,412 instances, above the estimate of about 31,000.
 LANES stays 16, because fewer lanes cannot reach the throughput target
 (run record 'first synthesis at 16 lanes'). Every own check was also seen
 to fail on its damaged input in the same run.
@@ -84,24 +84,23 @@ to fail on its damaged input in the same run.
 The first two items stand in signoff/pending with figure and reason,
 after their recorded attempts. **The design is not signed off.**
 
-- clk_core insertion is 3.892 ns and skew 0.699 ns at the slow corner
-  (limits 3.5 and 0.6 ns). The clean run of 08df5fb, not a release, read
-  3.790 / 0.521 ns, so the skew passes there and the insertion is 0.290
-  ns over. Five attempts are recorded (run record 'clock tree rebuilt for
-  global routing'), and 'Release notes', section 1.3, says what limits it.
+- clk_core insertion is 3.790 ns and skew 0.521 ns at the slow corner
+  (limits 3.5 and 0.6 ns), so the insertion is 0.290 ns over. Six
+  attempts are recorded (run record 'clock tree rebuilt for global
+  routing'). The sixth, behind `make CLOCK_AROUND=clk_core CLOCK_RULE=1`
+  and not in the default flow, read 3.370 / 0.338 ns on a scratch
+  build's ECO result: the ECO holds the wide rule's wires, and the main
+  gate stands past the warp table. That scratch's sign-off failed hold
+  on two SRAM data inputs (-0.034 ns), one load and one antenna net, so
+  a clean run with the switches comes next.
 - The scan_en crossing into the OCC synchronizers stays a tool row
   (signoff 1.6d takes scan_en as 0 once scan flops exist), and a bench
   check stands in (run record 'scan_en crossing into the OCC
   synchronizers'). Every retry gave the same result.
-- The electrical miss of the clean run of 08df5fb (one SRAM address pin,
-  5 ps over its slew limit) is fixed by 347903a, shown in a scratch ECO
-  only. No clean run of 347903a exists, so there is no release 1.4.
-- The release's figures come from a placement with optimize_mirroring,
-  which the flow has left out since daf0cd4 (run record 'repeatable
-  placement').
 - A simultaneous-switching simulation of the right-edge pads and ATPG
   were not run. The kit's extra DRC rules ran on the GDS of release 1.3
-  and of the clean run of 08df5fb in scratch runs only.
+  and of the clean run of 08df5fb in scratch runs only, not on this
+  release's GDS, which differs from that of 08df5fb by one buffer.
 - The throughput target 13.6 is above what the 16-bit, 100 MHz port
   carries (13.56). See 'Starflower-SRE integration notes', section 6.
 
