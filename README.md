@@ -87,12 +87,13 @@ after their recorded attempts. **The design is not signed off.**
 - clk_core insertion is 3.790 ns and skew 0.521 ns at the slow corner
   (limits 3.5 and 0.6 ns), so the insertion is 0.290 ns over. Six
   attempts are recorded (run record 'clock tree rebuilt for global
-  routing'). The sixth, behind `make CLOCK_AROUND=clk_core CLOCK_RULE=1`
-  and not in the default flow, read 3.370 / 0.338 ns on a scratch
-  build's ECO result: the ECO holds the wide rule's wires, and the main
-  gate stands past the warp table. That scratch's sign-off failed hold
-  on two SRAM data inputs (-0.034 ns), one load and one antenna net, so
-  a clean run with the switches comes next.
+  routing'). In the sixth, the ECO holds the wide rule's wires and the
+  main gate stands past the warp table; a scratch build read 3.370 /
+  0.338 ns after its ECO, but its sign-off failed hold on two SRAM data
+  inputs (-0.034 ns), one load and one antenna net, and setup, hold and
+  clk_mod's skew came out worse than in release 1.4's routing. Its last
+  form stands behind `make CLOCK_AROUND=clk_core CLOCK_RULE=1` and is
+  not in the default flow.
 - The scan_en crossing into the OCC synchronizers stays a tool row
   (signoff 1.6d takes scan_en as 0 once scan flops exist), and a bench
   check stands in (run record 'scan_en crossing into the OCC
