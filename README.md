@@ -53,9 +53,7 @@ pass without a number.
 | Output budgets (mod_*), slow / fast    | >= 0             | +0.056 / +3.475 ns                     | §3                         | `signoff` slack            |
 | Hold WNS, slow / typical / fast        | >= 0             | +0.190 / +0.127 / +0.025 ns            | §3, hold_slack_ns          | `signoff` slack            |
 | Recovery / removal                     | >= 0             | +4.076 / +0.490 ns                     | §3                         | `signoff` slack            |
-| Router violations, DRC                 | 0                | 0, 0 markers                           | §3                         | `signoff` routing, drc     |
-| LVS                                    | clean            | clean                                  | §3                         | `signoff` lvs              |
-| Antenna                                | 0 nets           | 0 nets                                 | §3                         | `signoff` antenna          |
+| Router violations, DRC, LVS, antenna   | 0, 0, clean, 0   | 0, 0 markers, clean, 0 nets            | §3                         | `signoff` routing, drc, lvs, antenna |
 | Slew / load / fanout                   | 0 pins over      | 0 / 0 / 0                              | §3                         | `signoff` electrical       |
 | Port skew, clk_in / clk_scan in shift  | 0.6 / 1.2 ns     | 0.102 / 0.285 ns                       | §3                         | `signoff` clocks           |
 | Clock slew                             | 150 ps           | 122.9 ps                               | §3                         | `signoff` clocks           |
@@ -115,23 +113,22 @@ signed off. The test command is `make ci`, which .ci/run calls. THREADS
 sets the thread count of OpenROAD and `signoff` (10 unless given, as in
 `make signoff THREADS=10`). `build/` may be a link to a cache folder, and
 every result is rebuilt from the committed files. The table lists the
-main targets.
+main targets. `make place` stops after placement, `make views` writes
+the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC
+per mode, pad order), `make scan-description` the tester's chains
+(JSON), `make picture` the layout picture, and `make mutant-proofs`
+proves that three surviving mutants change no output.
 
 | Command                   | What it does                                                    |
 |---------------------------|-----------------------------------------------------------------|
 | `make ci`                 | the test command: function checks, model tests, flow through global placement, early sign-off and the own checks |
-| `make place`              | synthesis, floorplan, scan, power grid, placement and timing    |
 | `make eco`                | repair of the routed layout on its extraction, and routing of the changed nets |
 | `make signoff`            | the whole flow to GDS, `signoff run signoff/sre_chip.toml` and every own check on the final database |
-| `make views`              | hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pad order |
 | `make own-checks`         | clock tree, utilization, TopMetal2 spacing and idle power       |
 | `make scan-checks`        | scan flush, capture pulses and four-state run, with their faults |
 | `make capture-pulses-sdf` | capture pulses with the SDF of the final database, slow and fast |
-| `make scan-description`   | chains and test procedure for the tester (JSON)                 |
 | `make throughput`         | workload throughput on the RTL and on the final netlist         |
 | `make views-check`        | read-back of every hand-off view, with its faults               |
-| `make picture`            | the layout picture of the final database                        |
-| `make mutant-proofs`      | proofs that three surviving mutants change no output, with their faults (`mutant-proofs-fault`) |
 
 ## 5 Documents
 
