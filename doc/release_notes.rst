@@ -58,6 +58,12 @@ Its place, tree and route databases equal those of 08df5fb byte for
 byte, and every sign-off figure but the electrical item and the
 typical-corner hold (+0.127 ns against +0.126 ns) equals that run's.
 
+After this run the sixth clk_core attempt was built in scratch builds
+and left behind two switches, ``make CLOCK_AROUND=clk_core
+CLOCK_RULE=1``, with the default flow unchanged (run record 'clock tree
+rebuilt for global routing', sixth attempt). The ECO now holds the wires
+of nets under a non-default rule, which does nothing without the rule.
+
 2 Clean run of 08df5fb
 ======================
 
@@ -220,8 +226,8 @@ open in the two sessions read.
 first, and stop on a pin that it cannot find. A scratch ECO of 347903a on
 this run's routed database buffered the pin's driver. Sign-off
 electrical, slack, antenna, routing and clocks then pass on that scratch
-database, and the other checks were not run on it. No clean run of
-347903a exists, so there is no release 1.4.
+database, and the other checks were not run on it. At the time no clean
+run of 347903a existed; release 1.4 (section 1) is that run.
 
 The kit's extra DRC rules, which sign-off leaves out of a design of this
 size, were run by ``signoff run --only drc`` with extra_rules set in a
