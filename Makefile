@@ -481,14 +481,101 @@ ECO_LATE_PASSES := func:slow:setup capture:slow:setup func:slow:slew capture:slo
                    func:fast:ports shift:fast:ports capture:fast:ports \
                    func:typ:ports shift:typ:ports capture:typ:ports
 
+# Closing rounds after the last routing. Each is read on the flow's
+# extraction with these margins, derived in the run record 'ECO closing
+# rounds': against sign-off's extraction, the flow's hold slack read up
+# to 0.026 ns high at the fast corner and its setup slack up to 0.044 ns
+# high at the slow corner, on every endpoint under 0.1 ns of the ECO
+# results of 424a07e's clean run and of the main-gate scratch build. A
+# delay cell goes ahead of a hold endpoint only where the slow corner
+# leaves HOLD_CELL_SETUP_NEED of setup slack (the cell's own delay there
+# is about 0.3 ns).
+ECO_CLOSE_ROUNDS := 2
+export CLOSE_HOLD_MARGIN    := 0.03
+export CLOSE_SETUP_MARGIN   := 0.05
+export HOLD_CELL_SETUP_NEED := 0.5
+
+# Closing rounds: each reads the rerouted result at every mode and
+# corner, repairs what is under the closing margins, routes the
+# changed nets and reads again (eco_check.tcl, eco_close.py,
+# eco_close_fix.tcl). close.rpt names what is still under them.
+define eco_close_rounds
+	rm -rf $(@D)/close; mkdir -p $(@D)/close
+	round=0; while :; do \
+	  round=$$((round + 1)); dir=$(@D)/close/round_$$round; mkdir -p $$dir; \
+	  for corner in $(ECO_LATE_CORNERS); do \
+	    INPUT_DB=$(@D)/rerouted.odb CORNERS=$$corner SPEF_FILE=$$dir/$$corner.spef \
+	      $(call timed,eco) $(OPENROAD) -log $$dir/extract_$$corner.log flow/extract.tcl; \
+	  done; \
+	  for mode in $(MODES); do \
+	    pids=; \
+	    for corner in $(ECO_LATE_CORNERS); do \
+	      nets=0; [ $$mode = func ] && [ $$corner = slow ] && nets=1; \
+	      INPUT_DB=$(@D)/rerouted.odb MODE=$$mode CORNERS=$$corner SDC_FILE=$(SDC_DIR)/$(TOP)_$$mode.sdc \
+	        SPEF_FILE=$$dir/$$corner.spef CHECK_FILE=$$dir/check_$${mode}_$$corner.txt \
+	        CHECK_NETS=$$nets CHECK_ANTENNA=$$nets $(call timed,eco) \
+	        $(OPENROAD) -log $$dir/check_$${mode}_$$corner.log flow/eco_check.tcl > /dev/null & \
+	      pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid; done; \
+	  done; \
+	  items=$$($(PYTHON) scripts/eco_close.py $(STD_LIB) $$dir $$dir/items.rpt); \
+	  cat $$dir/items.rpt; \
+	  cp $$dir/items.rpt $(@D)/close.rpt; \
+	  if [ $$items -eq 0 ] || [ $$round -gt $(ECO_CLOSE_ROUNDS) ]; then break; fi; \
+	  cp $(@D)/rerouted.odb $(@D)/repair.odb; \
+	  if [ -s $$dir/load_pins.txt ]; then \
+	    STAGE_DIR=$$dir INPUT_DB=$(@D)/rerouted.odb OUTPUT_DB=$(@D)/repair.odb CORNERS=slow \
+	      SDC_FILE=$(SDC_FUNC) SPEF_FILE=$$dir/slow.spef PINS_FILE=$$dir/load_pins.txt \
+	      BUFFER_PREFIX=close_load_$$round $(call timed,eco) \
+	      $(OPENROAD) -log $$dir/electrical.log flow/eco_electrical.tcl; \
+	  fi; \
+	  for mode in $$(cat $$dir/setup_modes.txt); do \
+	    $(call timed,eco) $(ODBPY) scripts/eco_nets.py spef $(@D)/rerouted.odb $(@D)/repair.odb \
+	      $$dir/slow.spef $(@D)/pass.spef >> $(@D)/eco_nets.log 2>&1; \
+	    STAGE_DIR=$$dir INPUT_DB=$(@D)/repair.odb SDC_FILE=$(SDC_DIR)/$(TOP)_$$mode.sdc MODE=$$mode \
+	      CORNERS=slow REPAIR=setup SETUP_MARGIN=$(CLOSE_SETUP_MARGIN) SPEF_FILE=$(@D)/pass.spef \
+	      $(call timed,eco) $(OPENROAD) -log $$dir/repair_$${mode}_setup.log flow/repair.tcl; \
+	  done; \
+	  if [ -s $$dir/hold_pins.txt ] || [ -s $$dir/antenna_pins.txt ]; then \
+	    $(call timed,eco) $(ODBPY) scripts/eco_nets.py spef $(@D)/rerouted.odb $(@D)/repair.odb \
+	      $$dir/slow.spef $(@D)/pass.spef >> $(@D)/eco_nets.log 2>&1; \
+	    STAGE_DIR=$$dir INPUT_DB=$(@D)/repair.odb CORNERS=slow SDC_FILE=$(SDC_FUNC) \
+	      SPEF_FILE=$(@D)/pass.spef CLOSE_ROUND=$$round CLOSE_DIR=$$dir $(call timed,eco) \
+	      $(OPENROAD) -log $$dir/fix.log flow/eco_close_fix.tcl; \
+	  fi; \
+	  $(call timed,eco) $(ODBPY) scripts/eco_nets.py unroute $(@D)/rerouted.odb $(@D)/repair.odb \
+	    $(@D)/unrouted.odb $$dir/eco_nets.rpt >> $(@D)/eco_nets.log 2>&1; \
+	  rm -f $(@D)/repair.odb $(@D)/pass.spef; \
+	  if ! awk '/^cells (added|removed)/ {n += $$NF} END {exit n == 0}' $$dir/eco_nets.rpt; then \
+	    echo "closing round $$round changed no cell"; rm -f $(@D)/unrouted.odb; break; \
+	  fi; \
+	  cp $(@D)/steps.rpt $$dir/steps_before.rpt; \
+	  STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow \
+	    $(call timed,eco) $(OPENROAD) -log $$dir/route.log flow/eco_route.tcl; \
+	  $(call eco_antenna,close_$$round); \
+	  rm -f $(@D)/unrouted.odb; \
+	  $(call timed,eco) $(ODBPY) scripts/via_pairs.py $(@D)/rerouted.odb $$dir/via_pairs.rpt \
+	    --unroute $(@D)/unrouted.odb > $$dir/via_pairs.log 2>&1 || { cat $$dir/via_pairs.log; exit 1; }; \
+	  if [ -f $(@D)/unrouted.odb ]; then \
+	    STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow \
+	      VIA1_SPACING=$(ECO_VIA1_SPACING) $(call timed,eco) \
+	      $(OPENROAD) -log $$dir/route_vias.log flow/eco_route.tcl; \
+	    $(call eco_antenna,close_vias_$$round,VIA1_SPACING=$(ECO_VIA1_SPACING)); \
+	    rm -f $(@D)/unrouted.odb; \
+	  fi; \
+	done
+	@echo "ECO closing rounds: $$(head -1 $(@D)/close.rpt) after the last reading (close.rpt)"
+endef
+
 .PHONY: eco
 eco: $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/route.rpt
-	@cat $(BUILD)/eco/eco_nets.rpt $(BUILD)/eco/route.rpt
+	@cat $(BUILD)/eco/eco_nets.rpt $(BUILD)/eco/route.rpt $(BUILD)/eco/close.rpt
 
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/route/$(TOP).odb flow/repair.tcl flow/output_trim.tcl flow/extract.tcl flow/corners.tcl \
-	  flow/eco_session.tcl flow/slew_buffer.tcl flow/port_hold.tcl flow/eco_route.tcl flow/rule_wires.tcl flow/cut_spacing.tcl scripts/via_pairs.py flow/eco_metrics.tcl flow/eco_electrical.tcl scripts/eco_nets.py scripts/eco_accept.py $(SDC_ALL), \
-	  $(ECO_PASSES) $(ECO_LATE_CORNERS) $(ECO_LATE_PASSES) $(ECO_LATE_SETUP_MARGIN) $(ECO_LATE_HOLD_MARGIN) $(SLEW_BUFFER) $(SLEW_BUFFER_NS) $(SLEW_BUFFER_FF) $(PORT_HOLD_MARGIN) $(PORT_HOLD_CELL) $(PORT_HOLD_CELLS) $(ECO_ANTENNA_ROUNDS) $(ECO_VIA1_SPACING) $(HOLD_LOAD_FF) $(HOLD_LOAD_BUFFER) $(ECO_LOAD_BUFFER) $(ROUTE_SETTINGS))
+	  flow/eco_session.tcl flow/slew_buffer.tcl flow/port_hold.tcl flow/eco_route.tcl flow/rule_wires.tcl flow/cut_spacing.tcl scripts/via_pairs.py flow/eco_metrics.tcl flow/eco_electrical.tcl flow/eco_check.tcl flow/eco_close_fix.tcl scripts/eco_nets.py scripts/eco_accept.py scripts/eco_close.py $(STD_LIB) $(SDC_ALL), \
+	  $(ECO_PASSES) $(ECO_LATE_CORNERS) $(ECO_LATE_PASSES) $(ECO_LATE_SETUP_MARGIN) $(ECO_LATE_HOLD_MARGIN) $(SLEW_BUFFER) $(SLEW_BUFFER_NS) $(SLEW_BUFFER_FF) $(PORT_HOLD_MARGIN) $(PORT_HOLD_CELL) $(PORT_HOLD_CELLS) $(ECO_ANTENNA_ROUNDS) $(ECO_VIA1_SPACING) $(ECO_CLOSE_ROUNDS) $(CLOSE_HOLD_MARGIN) $(CLOSE_SETUP_MARGIN) $(HOLD_CELL_SETUP_NEED) $(HOLD_LOAD_FF) $(HOLD_LOAD_BUFFER) $(ECO_LOAD_BUFFER) $(ROUTE_SETTINGS))
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	@rm -f $(@D)/time.txt $(@D)/repair_*.rpt $(@D)/slew_buffer_*.rpt $(@D)/steps_first.rpt $(@D)/eco_nets_electrical.rpt $(@D)/electrical_round.txt $(@D)/eco_nets_late.rpt $(@D)/steps_before_late.rpt
@@ -585,6 +672,7 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	  $(call eco_antenna,vias,VIA1_SPACING=$(ECO_VIA1_SPACING)); \
 	  rm -f $(@D)/unrouted.odb; \
 	fi
+	$(eco_close_rounds)
 	for corner in $(TIMING_CORNERS); do \
 	  INPUT_DB=$(@D)/rerouted.odb CORNERS=$$corner SPEF_FILE=$(@D)/rerouted_$$corner.spef \
 	    $(call timed,eco) $(OPENROAD) -log $(@D)/extract_rerouted_$$corner.log flow/extract.tcl; \

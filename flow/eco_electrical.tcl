@@ -31,26 +31,37 @@ read_spef $::env(SPEF_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Violating pins as the timer lists them: PIN LIMIT VALUE SLACK (VIOLATED)
-set report $stage_dir/electrical_violators.rpt
-sta::redirect_file_begin $report
-report_check_types -max_capacitance -max_slew -violators
-sta::redirect_file_end
+# Violating pins as the timer lists them: PIN LIMIT VALUE SLACK (VIOLATED).
+# A closing round gives its own list (PINS_FILE), which holds loads
+# within the extraction margin of their limit too.
 set pins {}
-set input [open $report]
-while {[gets $input line] >= 0} {
-  if {![string match "*(VIOLATED)*" $line]} {
-    continue
+if {[info exists ::env(PINS_FILE)]} {
+  set input [open $::env(PINS_FILE)]
+  while {[gets $input line] >= 0} {
+    lappend pins $line
   }
-  if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
-    error "unparsed violator line: $line"
+  close $input
+} else {
+  set report $stage_dir/electrical_violators.rpt
+  sta::redirect_file_begin $report
+  report_check_types -max_capacitance -max_slew -violators
+  sta::redirect_file_end
+  set input [open $report]
+  while {[gets $input line] >= 0} {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+      error "unparsed violator line: $line"
+    }
+    lappend pins $pin
   }
-  lappend pins $pin
+  close $input
 }
-close $input
 
 # Pads drive board loads that sign-off holds to their own tables, and
 # clock nets belong to the tree: neither is buffered here.
+set prefix [expr {[info exists ::env(BUFFER_PREFIX)] ? $::env(BUFFER_PREFIX) : "eco_load"}]
 set buffered 0
 set nets_done {}
 set drivers_done {}
@@ -98,7 +109,7 @@ foreach pin_name $pins {
   lassign [$driver getLocation] x y
   insert_buffer -buffer_cell $::env(ECO_LOAD_BUFFER) -net $net \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name eco_load_$buffered -net_name eco_load_net_$buffered
+    -buffer_name ${prefix}_$buffered -net_name ${prefix}_net_$buffered
   puts [format "%s on %s (driver %s %s): buffered" $pin_name $net_name \
           [$driver getName] [[$driver getMaster] getName]]
   incr buffered
@@ -108,7 +119,7 @@ puts "nets buffered: $buffered"
 # only the new buffers move
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_load_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${prefix}_* [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
