@@ -85,7 +85,11 @@ foreach pin_name $pins {
     continue
   }
   dict set nets_done $net_name 1
+  # The database keeps a bus bit's brackets escaped (table_write_data\[16\]).
   set db_net [$block findNet $net_name]
+  if {$db_net eq "NULL"} {
+    set db_net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+  }
   if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]] > 0} {
     puts "left: $pin_name on $net_name (port or clock net)"
     continue

@@ -34,8 +34,15 @@ foreach path_end [find_timing_paths -path_delay max -slack_max $::env(SETUP_MARG
       continue
     }
     set net [get_nets -of_objects $pin]
+    # the database keeps bus bits' brackets escaped
     set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst == "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [$pin instance]]]]
+    }
     set db_net [$block findNet [get_full_name $net]]
+    if {$db_net == "NULL"} {
+      set db_net [$block findNet [string map {[ \\[ ] \\]} [get_full_name $net]]]
+    }
     if {$inst == "NULL" || [$inst isDoNotTouch] || $db_net == "NULL" ||
         [$db_net isDoNotTouch] || [llength [$db_net getBTerms]] > 0} {
       continue
