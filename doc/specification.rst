@@ -388,6 +388,14 @@ so new data, a ring access or a soft reset wakes the domain. The gate
 closes after 16 quiet cycles when IDLE_EN of that domain is set. clk_in
 and clk_ring run free.
 
+A ring access to a register of a domain whose main gate is closed, a
+warp-table write included, opens the gate and then completes as it would
+with the gate open. The wake adds one cycle of the domain clock, so the
+response frame starts at most one clk_ring cycle later. A soft reset opens
+both main gates in its wake step (section 10) and runs the same way
+whether the domains were idle or not. The gate closes again 16 quiet
+cycles after the access or the release has completed.
+
 .. table:: Modes
 
    =======  =========  =======  =============================================================
