@@ -627,6 +627,65 @@ package sre_tb_env;
       #5000;
       run_stroke("idle, gates open");
       setting_write(REG_CONTROL, CONTROL_RESET, "idle");
+
+      test_idle_ring();
+    endtask
+
+    // ------------------------------------------------------------------
+    // Table write and core reset over the ring with the core asleep
+    // ------------------------------------------------------------------
+
+    task automatic table_write(input logic [8:0] address, input logic [63:0] word, input string context_name);
+      setting_write(REG_WARP_ADDR, 32'(address), context_name);
+      setting_write(REG_WARP_LO, word[31:0], context_name);
+      setting_write(REG_WARP_HI, word[63:32], context_name);
+    endtask
+
+    // A request frame lasts 48 clk_ring cycles, far longer than the 16
+    // quiet cycles, so a core access after a quiet stretch meets a closed
+    // gate, and so does every frame that follows it.
+    task automatic test_idle_ring();
+      localparam logic [8:0] ENTRY = 9'd1;
+      logic [63:0] correct;
+      logic [63:0] wrong;
+      logic [15:0] stale_base;
+
+      load_case("small");
+      send_frames();
+      if (!table_known[ENTRY])
+        bench_fail($sformatf("idle_ring: case %s leaves table word %0d unwritten", case_name, ENTRY));
+
+      // copy 0 with E five pixels off
+      correct = table_word[ENTRY];
+      wrong   = {correct[63:32], correct[31:0] + 32'h0005_0000};
+      table_write(ENTRY, wrong, "idle_ring, wrong entry");
+
+      // state for the reset to clear: rows of another base, receiver on
+      stale_base = load_start + 16'd77;
+      load_command(stale_base, "idle_ring");
+      stream_rows(0, 4);
+      reg_expect(REG_LOAD, {16'h0, stale_base + 16'd4}, "idle_ring: rows of the old base");
+      setting_write(REG_CONTROL, CONTROL_RESET, "idle_ring, both idle enables");
+
+      #(ASLEEP_NS);
+      table_write(ENTRY, correct, "idle_ring, entry written asleep");
+      bench_ok($sformatf("idle_ring: table word %0d written with the core asleep", ENTRY));
+
+      #(ASLEEP_NS);
+      soft_reset(CTRL_CORE_RESET, 1'b1, "idle_ring");
+      ring.expect_refused(OP_READ, REG_STROKE, 32'h0, "idle_ring");
+      soft_reset(CTRL_CORE_RESET, 1'b0, "idle_ring");
+
+      reg_expect(REG_STROKE, 32'h0, "idle_ring: core after release");
+      reg_expect(REG_LOAD, 32'h0, "idle_ring: core after release");
+      reg_expect(REG_RETIRED, 32'h0, "idle_ring: core after release");
+      reg_expect(REG_HOST_STATUS, 32'h0, "idle_ring: core after release");
+      settings_kept("idle_ring");
+      bench_ok("idle_ring: core reset from asleep, settings kept, receiver stopped");
+
+      // the stroke must use the new entry
+      #(ASLEEP_NS);
+      run_stroke("idle_ring, stroke after the reset");
     endtask
 
     // ------------------------------------------------------------------
@@ -1748,6 +1807,7 @@ package sre_tb_env;
       case (test_name)
         "workload":         begin deadline_ns = 3.0e6; test_workload();         end
         "idle":             begin deadline_ns = 2.0e6; test_idle();             end
+        "idle_ring":        begin deadline_ns = 1.0e6; test_idle_ring();        end
         "reset_core":       begin deadline_ns = 3.0e6; test_reset_core();       end
         "reset_mod":        begin deadline_ns = 3.0e6; test_reset_mod();        end
         "reset_in":         begin deadline_ns = 3.0e6; test_reset_in();         end

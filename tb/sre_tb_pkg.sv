@@ -32,6 +32,10 @@ package sre_tb_pkg;
   // wait loops look at the modulator checker this often
   localparam real POLL_NS       = 200.0;
 
+  // The main gates cannot be seen at the pins, so a step that must meet a
+  // closed gate waits for many times the 16 quiet cycles that close it.
+  localparam real ASLEEP_NS     = 3000.0;
+
   // ==================================================================
   // Case files
   // ==================================================================
