@@ -629,6 +629,7 @@ package sre_tb_env;
       setting_write(REG_CONTROL, CONTROL_RESET, "idle");
 
       test_idle_ring();
+      test_idle_close();
     endtask
 
     // ------------------------------------------------------------------
@@ -686,6 +687,151 @@ package sre_tb_env;
       // the stroke must use the new entry
       #(ASLEEP_NS);
       run_stroke("idle_ring, stroke after the reset");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Ring access around the closing of the core's main gate
+    // ------------------------------------------------------------------
+
+    // The request's last bit is sampled offset_ns after the last byte of
+    // a band word on the host port. The band write is the core's last
+    // activity before the access, so the offset sets how far the quiet
+    // count has gone when the request reaches the core. That last byte
+    // falls on a rising edge of clk_in at the given phase of clk_core
+    // (within an eighth of a period), and one low phase of clk_ring is
+    // stretched to bring a rising edge of clk_ring to the last bit.
+    task automatic close_access(input logic [1:0] op, input logic [7:0] addr, input logic [31:0] data,
+                                input real offset_ns, input real core_phase, input logic [31:0] expected,
+                                input string context_name, inout int gap_min, inout int gap_max);
+      logic [31:0] value;
+      logic [5:0]  status;
+      string       action;
+      real         core_edge;
+      real         ring_edge;
+      real         last_byte;
+      real         last_bit;
+      real         first_bit;
+      real         phase_error;
+      int unsigned first_cycle;
+      int          gap;
+
+      // rising edges that fix the grid of each clock
+      @(posedge vif.clk_core);
+      core_edge = $realtime;
+      @(posedge vif.ring_clock);
+      ring_edge = $realtime;
+      @(posedge vif.host_clock);
+      last_byte = $realtime;
+
+      // room for the stretch ahead of the 48 bits of the frame
+      while (last_byte + offset_ns < ring_edge + 52.0 * RING_PERIOD) last_byte += IN_PERIOD;
+      forever begin
+        phase_error = (last_byte - core_edge) / core_period - core_phase;
+        phase_error = phase_error - $floor(phase_error + 0.5);
+        if (phase_error > -0.125 && phase_error < 0.125) break;
+        last_byte += IN_PERIOD;
+      end
+      last_bit  = last_byte + offset_ns;
+      first_bit = last_bit - 48.0 * RING_PERIOD;
+      vif.ring_stretch = (last_bit - ring_edge) - RING_PERIOD * $floor((last_bit - ring_edge) / RING_PERIOD);
+      #(first_bit - RING_PERIOD / 2.0 - $realtime);
+
+      ring.lock.get();
+      fork
+        ring.transfer_locked(op, addr, data, value, status);
+        begin
+          @(posedge vif.ring_clock);
+          if ($realtime < first_bit - 0.01 || $realtime > first_bit + 0.01)
+            bench_fail($sformatf("%s: frame starts at %0.3f ns, expected %0.3f ns", context_name, $realtime, first_bit));
+          #1;
+          first_cycle = vif.ring_cycle;
+
+          // one band word, a byte on each clk_in edge up to last_byte
+          #(last_byte - 8.5 * IN_PERIOD / 2.0 - $realtime);
+          for (int b = 0; b < 8; b++) host.send_byte(8'($urandom));
+          host.quiet();
+          if ($realtime - 2.0 < last_byte - 0.01 || $realtime - 2.0 > last_byte + 0.01)
+            bench_fail($sformatf("%s: last host byte at %0.3f ns, expected %0.3f ns", context_name, $realtime - 2.0, last_byte));
+        end
+      join
+      ring.lock.put();
+
+      action = op == OP_WRITE ? "write" : "read";
+      if (status != 6'h0 || value != expected)
+        bench_fail($sformatf("%s: %s %s with its last bit %0.3f ns after the last host byte answered 0x%08h status 0x%02h, expected 0x%08h status 0x00",
+                             context_name, action, reg_name(addr), offset_ns, value, status, expected));
+
+      gap = int'(vif.rx_start) - int'(first_cycle) - 48;
+      if (gap < gap_min) gap_min = gap;
+      if (gap > gap_max) gap_max = gap;
+    endtask
+
+    // The closing point cannot be seen at the pins, so every kind of
+    // access is swept over a wide range, from 16 clk_core periods before
+    // the last host byte to 20 after it in steps of half a period. Each
+    // kind keeps its own phase of clk_core, so that from one offset to the
+    // next the request reaches the core at most one quiet cycle later and
+    // no cycle is skipped. The table words are written in one pass and
+    // read back in a second.
+    task automatic test_idle_close();
+      localparam logic [8:0]  FIRST_WORD    = 9'd384;
+      localparam logic [15:0] BASE_ROW      = 16'd700;
+      localparam int          EARLY_PERIODS = 16;
+      localparam int          LATE_PERIODS  = 20;
+      localparam int          STEPS         = 2 * (EARLY_PERIODS + LATE_PERIODS) + 1;
+      logic [31:0] low  [STEPS];
+      logic [31:0] high [STEPS];
+      real         step;
+      real         offset;
+      int          gap_min [4];
+      int          gap_max [4];
+
+      foreach (gap_min[i]) begin
+        gap_min[i] = 1 << 30;
+        gap_max[i] = -1;
+      end
+      step = core_period / 2.0;
+
+      // rows of 64 band words hold every host word of the sweep
+      setting_write(REG_IMAGE, {setting[REG_IMAGE][31:13], 13'd4096}, "idle_close");
+      load_command(BASE_ROW, "idle_close");
+      setting_write(REG_CONTROL, CONTROL_RESET, "idle_close, both idle enables");
+
+      // write pass
+      setting_write(REG_WARP_ADDR, 32'(FIRST_WORD), "idle_close");
+      for (int j = 0; j < STEPS; j++) begin
+        offset  = real'(j - 2 * EARLY_PERIODS) * step;
+        low[j]  = 32'h9E37_79B9 * 32'(j + 1);
+        high[j] = ~low[j] ^ {16'(j), 16'h5AA5};
+        close_access(OP_WRITE, REG_WARP_LO, low[j], offset, 0.125, low[j], "idle_close, plain write",
+                     gap_min[0], gap_max[0]);
+        close_access(OP_WRITE, REG_WARP_HI, high[j], offset, 0.375, high[j], "idle_close, table write",
+                     gap_min[1], gap_max[1]);
+        table_word[FIRST_WORD + 9'(j)]  = {high[j], low[j]};
+        table_known[FIRST_WORD + 9'(j)] = 1'b1;
+      end
+      reg_expect(REG_WARP_ADDR, 32'(FIRST_WORD) + 32'(STEPS), "idle_close, after the writes");
+
+      // read pass
+      setting_write(REG_WARP_ADDR, 32'(FIRST_WORD), "idle_close");
+      for (int j = 0; j < STEPS; j++) begin
+        offset = real'(j - 2 * EARLY_PERIODS) * step;
+        close_access(OP_READ, REG_WARP_HI, 32'h0, offset, 0.625, high[j], "idle_close, table read",
+                     gap_min[2], gap_max[2]);
+        close_access(OP_READ, REG_WARP_LO, 32'h0, offset, 0.875, low[j], "idle_close, plain read",
+                     gap_min[3], gap_max[3]);
+      end
+      table_addr = FIRST_WORD + 9'(STEPS);
+      setting[REG_WARP_ADDR] = 32'(table_addr);
+      reg_expect(REG_WARP_ADDR, setting[REG_WARP_ADDR], "idle_close, after the reads");
+
+      // every host word of the sweep reached the band
+      reg_expect(REG_LOAD, {16'h0, BASE_ROW + 16'(4 * STEPS / 64)}, "idle_close, rows loaded");
+
+      $display("info: idle_close response gaps in clk_ring cycles, plain write %0d to %0d, table write %0d to %0d, table read %0d to %0d, plain read %0d to %0d",
+               gap_min[0], gap_max[0], gap_min[1], gap_max[1], gap_min[2], gap_max[2], gap_min[3], gap_max[3]);
+      bench_ok($sformatf("idle_close: %0d accesses at %0d offsets from %0.3f to %0.3f ns after the last host byte, data and status exact",
+                         4 * STEPS, STEPS, -real'(EARLY_PERIODS) * core_period, real'(LATE_PERIODS) * core_period));
     endtask
 
     // ------------------------------------------------------------------
@@ -1806,8 +1952,9 @@ package sre_tb_env;
 
       case (test_name)
         "workload":         begin deadline_ns = 3.0e6; test_workload();         end
-        "idle":             begin deadline_ns = 2.0e6; test_idle();             end
+        "idle":             begin deadline_ns = 4.0e6; test_idle();             end
         "idle_ring":        begin deadline_ns = 1.0e6; test_idle_ring();        end
+        "idle_close":       begin deadline_ns = 3.0e6; test_idle_close();       end
         "reset_core":       begin deadline_ns = 3.0e6; test_reset_core();       end
         "reset_mod":        begin deadline_ns = 3.0e6; test_reset_mod();        end
         "reset_in":         begin deadline_ns = 3.0e6; test_reset_in();         end

@@ -83,8 +83,11 @@ interface sre_tb_if;
   // clk_ring stop low while pads_held is set, clk_scan runs only while
   // scan_clock_on is set. While in_stepped is set, clk_in stays low and
   // gives one full period for every pulse that in_pulses_asked adds.
+  // A nonzero ring_stretch lengthens the next low phase of clk_ring by
+  // that many ns, once, which moves clk_ring against the other clocks.
   real         core_period;
   real         phase [5];
+  real         ring_stretch;
   logic        clocks_on;
   logic        pads_held;
   logic        scan_clock_on;
@@ -99,6 +102,7 @@ interface sre_tb_if;
     in_stepped      = 1'b0;
     in_pulses_asked = 0;
     in_pulses_given = 0;
+    ring_stretch    = 0.0;
     clk_core      = 1'b0;
     clk_mod       = 1'b0;
     clk_in        = 1'b0;
@@ -135,6 +139,10 @@ interface sre_tb_if;
         #(phase[3] * RING_PERIOD);
         forever begin
           #(RING_PERIOD / 2.0);
+          if (!clk_ring && ring_stretch > 0.0) begin
+            #(ring_stretch);
+            ring_stretch = 0.0;
+          end
           clk_ring = pads_held ? 1'b0 : ~clk_ring;
         end
       end
