@@ -312,12 +312,13 @@ export CLOCK_CORE_SKEW_TARGET := 0.15
 # empty keeps the merging builder everywhere
 CLOCK_DISTRIBUTION ?=
 # Domains whose tree goes round the SRAMs, with their clock gates moved
-# past an SRAM that stands between them and their loads (clock_tree.py,
-# sixth attempt: clk_core); empty keeps the plain tree
-CLOCK_AROUND ?=
+# past an SRAM that stands between them and their loads (clock_tree.py:
+# the clk_core main gate and the fetch gates s2 and s4). Release 1.4's
+# tree is CLOCK_AROUND= CLOCK_RULE=0.
+CLOCK_AROUND ?= clk_core,clk_mod,clk_in,clk_ring
 # 1 routes the upper clock nets at double width and spacing (route.tcl),
 # whose wires the ECO then holds (rule_wires.tcl)
-export CLOCK_RULE ?= 0
+export CLOCK_RULE ?= 1
 
 # Repair after the functional setup repair, one session each, as
 # mode:corner:kind

@@ -351,14 +351,16 @@ warp table's upper edge, moves stall gates past an SRAM in the same way
 and counts the way round an SRAM in the clk_core tree (section 9 of the
 specification, run record 'clock tree rebuilt for global routing', sixth
 attempt) was reviewed by a reviewer who had only the requirements and
-the changed plan. The twelve findings are below. The routed figures
-come from the scratch build of the sixth attempt (main gate moved),
-routed before the ECO on the flow's extraction at the slow corner.
-The change was not taken into the default flow: it stands behind
-``make CLOCK_AROUND=clk_core CLOCK_RULE=1`` until a clean run with those
-switches signs off but for the tool row, and the specification still
-describes the main gate at the pad entry. "Next clean run" below means
-that run.
+the changed plan. The twelve findings are below. The measurements in
+the fourth column come from the scratch build of the sixth attempt
+(main gate moved), routed before the ECO on the flow's extraction at the
+slow corner. The change is now in the default flow (``CLOCK_AROUND`` and
+``CLOCK_RULE``, with release 1.4's tree still reachable by ``make
+CLOCK_AROUND= CLOCK_RULE=0``), and the specification describes it. The
+last column names the runs that cover each finding: the scratch
+sign-off of the main-gate form with the ECO's closing rounds (run record
+'ECO closing rounds', section 3, called the scratch sign-off below) and
+its own checks. The clean run of the next release repeats each of them.
 
 .. list-table:: Findings of the review of the clock-gate placement change
    :header-rows: 1
@@ -373,59 +375,128 @@ that run.
      - The wire from the OCC's root buffer round the table to the main gate has no line in the insertion budget, which leaves 0.1 ns at its top.
      - high
      - Measured: OCC mux 0.755 ns, main gate output 1.394 ns (three buffers up the wire), latest sink 3.371 ns.
-     - own clock tree report after routing (3.371 / 0.338 ns) and in the next clean run
+     - scratch sign-off, own clock tree report: clk_core 3.360 / 0.335 ns at the slow corner (OCC mux 0.755 ns, main gate 1.391 ns); the specification's budget now has a line for the wire (0.45 ns); closed
    * - G2
      - Loads below the table (FIFO core sides, loader) now take the wire up and back, may become the latest sinks, and push the SRAM clock pins late.
      - high
      - Measured: the latest sink is u_core.u_engine.band_write_data[43], above the table; the latest SRAM clock pin reads 3.269 ns against 3.765 ns before.
-     - own clock tree report; sign-off slack on the FIFO capture paths in the next clean run
+     - scratch sign-off: latest sink u_core.u_engine.band_write_data[43] (3.360 ns), hold +0.062 ns and setup met on every path in every mode and corner, FIFO core sides included; closed
    * - G3
      - The ungated OCC branch (idle controller, write-pointer synchronizers) no longer shares the wire with the gated flops, so paths between them lose common path under OCV.
      - medium
      - Measured before the ECO: hold TNS at the fast corner -0.25 ns in func against -2.04 ns before; the worst hold is a ring input port.
-     - sign-off slack, every mode and corner, in the next clean run
+     - scratch sign-off: hold +0.236 / +0.130 / +0.062 ns at the slow, typical and fast corners, equal in every mode; closed
    * - G4
      - The wire and its buffers toggle in idle, and the plan's sentence that the gate follows the OCC no longer holds.
      - medium
      - The specification keeps the gate at the pad entry while the change stands behind its switches; the sentence changes with the default.
-     - idle power own check in the next clean run
+     - specification, section 9 (the wire and its buffers toggle while the gate is closed); own idle power check on the scratch final database 5.77% (limit 15%); closed
    * - G5
      - The plan's enable-path figure (about 5.9 ns) no longer follows.
      - low
      - Measured: the enable from ``sre_idle_ctrl`` keeps 3.879 ns of setup slack at the slow corner, routed (4.413 ns with the gate at the pad entry).
-     - sign-off slack in the next clean run
+     - specification, section 9; the enable keeps 3.879 ns of setup slack at the slow corner on the scratch final database (sign-off's extraction), and sign-off's slack passes; closed
    * - G6
      - A stall gate with loads on both sides of an SRAM fits no rule, and a moved gate lengthens its enable path.
      - medium
      - A gate moves only with two thirds of its loads beyond one SRAM; on this placement the fetch gates s2 and s4 move and no other.
-     - setup at global route and after routing (func WNS -1.161 ns before the ECO against -1.386 ns); sign-off slack in the next clean run
+     - scratch sign-off: setup met in func and capture (0 ns, lockup latch borrowing), stall gate enables included; closed
    * - G7
      - The plan does not say how the builder counts the way round, and Metal5 crosses SRAMs, so counting every wire would overstate horizontal runs.
      - medium
      - Only a vertical run past an SRAM gets the extra length; a horizontal run over one costs its plain length.
-     - routed clock nets: none with an SRAM between its pins, 11 over 1.5 times their spanning tree (all under 15 um); tree stage 3.368 ns against 3.371 ns routed
+     - routed clock nets (11 over 1.5 times their spanning tree, none round an SRAM); closed
    * - G8
      - The long wire may give slow edges and narrow the capture pulses.
      - medium
      - Measured: clock slew 0.085 ns (slow, worst domain) before the ECO.
-     - sign-off clocks (slew) and capture pulses with the SDF in the next clean run
+     - scratch sign-off: clock slew 126.7 ps (limit 150); capture pulses with the SDF, see run record 'ECO closing rounds', section 3; closed
    * - G9
      - The plan gives no place for the gate and the wire, and the wire could share the clk_mod channel or crowd Metal4 beside the table.
      - medium
      - clock_tree.py places the gate at the table's upper edge at its own x and routes the wire round the table's left side; global route 0 overflow, Metal4 6.4% used.
-     - global route congestion report; layout picture of the next clean run
+     - route stage of the scratch build: global route 0 overflow; scratch sign-off: router violations 0, drc passes; closed
    * - G10
      - Whether the main gate's test enable is on scan_en, and shift hold between ungated and gated flops.
      - low
      - The main gate's test enable is test_mode, so the gate is open in shift and capture.
-     - scan flush and sign-off hold in shift in the next clean run
+     - scratch own checks: scan flush passes (4 chains of 1,598 flops); scratch sign-off: shift hold +0.062 ns at the fast corner; closed
    * - G11
      - The load split (1,134 of 1,691) is stated before synthesis.
      - low
      - The split comes from the placement; clock_tree.py counts it and prints it in every run.
-     - the tree stage's log
+     - the tree stage's log; closed
    * - G12
      - Whether a warp-table write or a soft reset sent over the ring in idle completes (not caused by the change).
      - low
      - Not examined here.
-     - open
+     - bench case idle_ring (run at the end of the idle test): a warp-table write and a core soft reset over the ring with both idle enables set, then the small stroke exact; the specification, section 9, states what the access and the reset do with the gate closed; closed
+
+7 Review of the specification for the moved gates
+=================================================
+
+Once the moved gates became the default, sections 9 and 13.3 of the
+specification were rewritten (main gate at the warp table's upper edge,
+the wire round the table, stall gates, the insertion budget with a line
+for the wire, and what a ring access and a soft reset do while a main
+gate is closed). Those sections were reviewed against the requirements
+alone, with no other document, and the review gave the twelve findings
+below, each with the runs that cover it. "Scratch sign-off" is the run of
+section 6.
+
+.. list-table:: Findings of the review of the rewritten clock sections
+   :header-rows: 1
+   :widths: 6 38 8 48
+
+   * - ID
+     - Failing case
+     - Severity
+     - Covered by
+   * - H1
+     - The 3.360 ns sink might not carry the 5% late derate, and no earliest sink is given, so the skew limit cannot be checked.
+     - high
+     - The own clock tree report reads the derated slow corner on the final database with sign-off's extraction: earliest 2.708 ns (the host FIFO's write-pointer synchronizer, ungated), latest 3.360 ns, skew 0.335 ns; closed
+   * - H2
+     - Ungated sinks near 0.755 ns against gated sinks near 3.36 ns need about 2 ns of balance, which may not hold at the fast corner or under OCV.
+     - high
+     - The ungated sinks are balanced into the tree (earliest sink 2.708 ns at the slow corner, skew 0.150 ns at the fast corner), and sign-off's hold with OCV passes at every corner (+0.062 ns at the fast corner); closed
+   * - H3
+     - The wire, the ungated branch and the longer clk_in and clk_ring trees toggle in idle and could push idle power over 15%.
+     - high
+     - Own idle power check on the scratch final database, clocks running in idle: 5.77% of full load; closed
+   * - H4
+     - The gates' test enables are not stated, so a gate could close during shift or pass one pulse in capture.
+     - high
+     - The main gates' test enable is test_mode (review finding G10); scan flush passes on all four chains and the capture pulse check counts exactly two pulses at a gated register in 64 captures; closed
+   * - H5
+     - The moved stall gates clock earlier than their registers, which shortens the stall enable path.
+     - medium
+     - Scratch sign-off: setup and hold met in func and capture at every corner, stall gate enables included; throughput 15.07 pixels per core cycle on the RTL and on the final netlist; closed
+   * - H6
+     - The enable slack and the latencies come from different builds.
+     - medium
+     - Both are now read on the scratch final database with sign-off's extraction: 3.879 ns of setup slack at the slow corner, and sign-off's hold passes at the fast corner; the specification quotes that build; closed
+   * - H7
+     - A ring access that arrives in the cycle the gate closes could be lost if the synchronized request is a single pulse.
+     - high
+     - Not covered: the bench case idle_ring sends its accesses long after the gate has closed, and no case sweeps an access across the 14th to 18th quiet cycle; open
+   * - H8
+     - A soft reset that starts with a gate closed could leave gated flops short of reset edges.
+     - medium
+     - The bench's reset tests and the idle_ring case (core reset with the gate closed, then an exact stroke) pass, and the four-state run leaves no control output unknown; a reset at its minimum length during a stall is not run; partly covered
+   * - H9
+     - The strips between bank pairs leave little room for the read registers, funnels and stall gates, and the main gate sits in the table's halo.
+     - high
+     - Scratch sign-off: placement passes (legal, no overlap), router violations 0; the core utilization is 62.09% at the end; closed
+   * - H10
+     - The nets under the double-width rule are not named, and they may crowd the region beside the table.
+     - medium
+     - The rule covers clock nets that drive no register or SRAM (route.tcl); global route 0 overflow, router violations 0 and drc passes on the scratch build; closed
+   * - H11
+     - Longer and more different trees could break shift hold at chain stitches between clock trees.
+     - medium
+     - Every clock change along a chain has a lockup latch (7 in the scan description), and sign-off's shift hold passes at every corner (+0.062 ns at the fast corner); closed
+   * - H12
+     - clk_mod goes round the SRAMs too, and its latency sets the modulator data offset against mod_clk_out.
+     - low
+     - Scratch sign-off: output budgets +0.300 ns (slow) and +3.523 ns (fast), output hold +0.100 ns; clk_mod 2.555 / 0.138 ns at the slow corner; closed

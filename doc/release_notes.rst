@@ -59,10 +59,20 @@ byte, and every sign-off figure but the electrical item and the
 typical-corner hold (+0.127 ns against +0.126 ns) equals that run's.
 
 After this run the sixth clk_core attempt was built in scratch builds
-and left behind two switches, ``make CLOCK_AROUND=clk_core
-CLOCK_RULE=1``, with the default flow unchanged (run record 'clock tree
-rebuilt for global routing', sixth attempt). The ECO now holds the wires
-of nets under a non-default rule, which does nothing without the rule.
+(run record 'clock tree rebuilt for global routing', sixth attempt), and
+the ECO now holds the wires of nets under a non-default rule. The flow
+then changed as follows, with no clean run yet.
+
+- 7258fbc and 2ee4545: the ECO ends with closing rounds (run record 'ECO
+  closing rounds'), and its electrical round and slew buffers find nets
+  whose names hold a bus bit.
+- 998a89b, 85b81b1 and 337cc2c: the specification says what a ring
+  access and a soft reset do while a main gate is closed, and the bench
+  checks a table write and a core reset with the core asleep and ring
+  accesses swept across the closing of its main gate.
+- SWITCH_COMMIT: the main-gate form of the sixth attempt is the default
+  (``CLOCK_AROUND`` lists all four domains, ``CLOCK_RULE`` is 1), and the
+  specification's sections 9 and 13.3 describe it.
 
 2 Clean run of 08df5fb
 ======================

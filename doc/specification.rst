@@ -378,15 +378,25 @@ counter flops generate the clock ahead of the mux. They are kept off the
 scan chains and out of the skew set, and the capture pulse simulation
 covers them.
 
-clk_core and clk_mod each have a main gate after the OCC. Its enable comes
-from a register in ``sre_idle_ctrl`` that is clocked through a branch
-balanced with the domain's flops, so the enable path has about 5.9 ns.
+clk_core and clk_mod each have a main gate after the OCC. The clk_mod gate
+stands beside its OCC. About two thirds of the clk_core loads lie above
+the warp table, so the clk_core gate stands at the table's upper edge,
+and the OCC's root buffer reaches it through one buffered wire round the
+table's left side. A stall gate whose registers lie at least two thirds
+beyond an SRAM stands at that SRAM's edge on their side in the same way
+(the fetch gates of stages 2 and 4). Each main gate's enable comes from
+a register in ``sre_idle_ctrl`` that is clocked through a branch
+balanced with the domain's flops. The enable path to the clk_core gate
+is the longer one, with 3.879 ns of setup slack at the slow corner on
+the scratch build of the run record 'ECO closing rounds' (section 3).
 The idle controller, the host FIFO's write-pointer synchronizer on the
 core side, the output FIFO's write-pointer synchronizer on the mod side
 and the ring port's request synchronizers sit on the ungated OCC output,
 so new data, a ring access or a soft reset wakes the domain. The gate
-closes after 16 quiet cycles when IDLE_EN of that domain is set. clk_in
-and clk_ring run free.
+closes after 16 quiet cycles when IDLE_EN of that domain is set. While
+the clk_core gate is closed, the OCC, the ungated branch and the wire
+round the warp table with its buffers still toggle. clk_in and clk_ring
+run free.
 
 A ring access to a register of a domain whose main gate is closed, a
 warp-table write included, opens the gate and then completes as it would
@@ -408,12 +418,14 @@ cycles after the access or the release has completed.
 
 The insertion delay from the pad pin to every register and SRAM clock pin
 behind each OCC, OCC and gates included, is at most 3.5 ns, and the skew
-at most 0.6 ns. The slow-corner budget for clk_core is pad 0.15 to 0.37
-ns, OCC 0.5 ns, main gate 0.35 ns, stall gate 0.35 ns, four buffer levels
-0.8 to 1.4 ns and wire 0.4 ns, 2.55 to 3.37 ns in all, or 3.54 ns
-with the 5% late derate at the long end. The tree is therefore built to
-three buffer levels from the main gate (about 3.1 ns derated), and the
-limit is measured on the derated slow corner.
+at most 0.6 ns. The limit is measured on the derated slow corner, where
+the budget for clk_core is pad and OCC 0.8 ns, the buffered wire round
+the warp table 0.45 ns, main gate 0.2 ns and the tree below the main gate
+(stall gates, buffer stages of about 0.14 ns and balance cells) 2.0 ns,
+3.45 ns in all. On the scratch build of the run record 'ECO closing
+rounds' (section 3) the latest clk_core path reads 0.755 ns at the OCC
+mux, 1.199 ns after the wire's three buffers, 1.391 ns at the main gate
+and 3.360 ns at its sink.
 
 10 Resets
 =========
@@ -562,7 +574,9 @@ u_bank_11 (MX, pins up). Each strip holds its pair's read-capture
 registers in front of the pins and the pair's funnel shifter. The host
 FIFO stands at the bottom left and the output FIFO at the bottom right
 (both MX, pins up), with at least 150 um between them at the bottom centre
-for the clk_core OCC and main gate. The output FIFO leaves a channel at
+for the clk_core OCC. The clk_core main gate stands at the warp table's
+upper edge, and its wire from the OCC runs round the table's left side
+(section 9). The output FIFO leaves a channel at
 the right core edge for clk_mod, whose OCC sits above it. The warp table
 stands above the output FIFO (MX, pins up). Macros have halos of 40 um on
 their pin sides and 10 um elsewhere. Signals route on Metal1 to Metal5.

@@ -46,6 +46,7 @@ count are empty until the design is routed.
    08df5fb  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.025   0         0    1,854,675     'clean make signoff run at 08df5fb' (7)
    424a07e  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.025   0         0    1,854,693     'clean make signoff run at 424a07e' (8)
    10ebefe  routed     -1.161 / -10.64     0.000 / 0.0         -1.161 / -10.64     -0.052   0         0                  'clock tree rebuilt for global routing' (9)
+   85b81b1  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.062   0         0    1,849,266     'ECO closing rounds' (10)
    =======  =========  ==================  ==================  ==================  =======  ========  ===  ============  ===========================
 
 (1) Standard-cell area only, as that run's report gave it.
@@ -83,6 +84,13 @@ database's cells and macros (make utilization).
 (9) Scratch build of the sixth attempt (main gate moved, wide rule), from
 the placement of 08df5fb, routed before the ECO, on the flow's
 extraction. Hold is func at the fast corner. Not a clean run.
+
+(10) Scratch build, not a clean run: the ECO result of the build of (9)
+(ECO of 10ebefe at 5 threads), after the closing rounds of 2ee4545 (7
+threads), then the final stage, sign-off and own checks of 85b81b1 with
+the main-gate switches (8 threads). SIGNOFF OPEN with the scan_en tool
+row alone. Hold is the worst of every mode at the fast corner; area is
+the final database's cells and macros (make utilization).
 
 The global-route rows of e836394 and 412461d are after the repair at global route.
 The routed rows are sign-off runs on the final database with extracted

@@ -34,6 +34,15 @@ an item is open. RTL freeze is declared at commit 4b580cd, and rtl/ has
 not changed since fd66d6b. Earlier releases and later runs are described
 in 'Release notes'.
 
+The flow has changed since the release, and its figures are not yet
+from a clean run. The default clk_core tree now has its main gate past
+the warp table, and the ECO ends with closing rounds that repair and
+name whatever its own readings still find under their margins. A
+scratch sign-off of that flow ended SIGNOFF OPEN with the scan_en tool
+row alone, with clk_core at 3.360 / 0.335 ns, and every own check passed
+(run record 'ECO closing rounds', section 3). The next clean run decides
+release 1.5.
+
 ## 2 Targets
 
 The table gives every target of the specification against the release
@@ -83,15 +92,13 @@ The first two items stand in signoff/pending with figure and reason,
 after their recorded attempts. **The design is not signed off.**
 
 - clk_core insertion is 3.790 ns and skew 0.521 ns at the slow corner
-  (limits 3.5 and 0.6 ns), so the insertion is 0.290 ns over. Six
-  attempts are recorded (run record 'clock tree rebuilt for global
-  routing'). In the sixth, the ECO holds the wide rule's wires and the
-  main gate stands past the warp table; a scratch build read 3.370 /
-  0.338 ns after its ECO, but its sign-off failed hold on two SRAM data
-  inputs (-0.034 ns), one load and one antenna net, and setup, hold and
-  clk_mod's skew came out worse than in release 1.4's routing. Its last
-  form stands behind `make CLOCK_AROUND=clk_core CLOCK_RULE=1` and is
-  not in the default flow.
+  in the release (limits 3.5 and 0.6 ns), so the insertion is 0.290 ns
+  over. Six attempts are recorded (run record 'clock tree rebuilt for
+  global routing'). The sixth, with the main gate past the warp table and
+  the wide rule's wires held through the ECO, is now the default flow.
+  Its scratch sign-off read 3.360 / 0.335 ns and passed every item but
+  the tool row (run record 'ECO closing rounds'). The item stays open
+  until a clean run confirms it.
 - The scan_en crossing into the OCC synchronizers stays a tool row
   (signoff 1.6d takes scan_en as 0 once scan flops exist), and a bench
   check stands in (run record 'scan_en crossing into the OCC
@@ -122,7 +129,7 @@ proves that three surviving mutants change no output.
 | Command                   | What it does                                                    |
 |---------------------------|-----------------------------------------------------------------|
 | `make ci`                 | the test command: function checks, model tests, flow through global placement, early sign-off and the own checks |
-| `make eco`                | repair of the routed layout on its extraction, and routing of the changed nets |
+| `make eco`                | repair of the routed layout on its extraction, routing of the changed nets, and closing rounds (eco/close.rpt) |
 | `make signoff`            | the whole flow to GDS, `signoff run signoff/sre_chip.toml` and every own check on the final database |
 | `make own-checks`         | clock tree, utilization, TopMetal2 spacing and idle power       |
 | `make scan-checks`        | scan flush, capture pulses and four-state run, with their faults |
