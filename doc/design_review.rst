@@ -442,7 +442,8 @@ for the wire, and what a ring access and a soft reset do while a main
 gate is closed). Those sections were reviewed against the requirements
 alone, with no other document, and the review gave the twelve findings
 below, each with the runs that cover it. "Scratch sign-off" is the run of
-section 6.
+section 6. The one-cycle response delay that section 9 gives for an
+access to a closed domain is printed by the bench but not judged.
 
 .. list-table:: Findings of the review of the rewritten clock sections
    :header-rows: 1
@@ -479,7 +480,7 @@ section 6.
    * - H7
      - A ring access that arrives in the cycle the gate closes could be lost if the synchronized request is a single pulse.
      - high
-     - Not covered: the bench case idle_ring sends its accesses long after the gate has closed, and no case sweeps an access across the 14th to 18th quiet cycle; open
+     - Bench sweep idle_close (run at the end of the idle test): after one host word, ring accesses to the core (plain and table, writes and reads) end at 73 offsets from -135.6 to +169.5 ns after the last host byte in steps of half a clk_core period, 292 accesses, each with status 0 and the exact word; the gate closes at an offset of about +34 to +42 ns (seen once with an uncommitted probe inside the design), so the sweep covers the quiet counts before, at and after the closing cycle; passes on the RTL; closed
    * - H8
      - A soft reset that starts with a gate closed could leave gated flops short of reset edges.
      - medium

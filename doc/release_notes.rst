@@ -70,7 +70,7 @@ then changed as follows, with no clean run yet.
   access and a soft reset do while a main gate is closed, and the bench
   checks a table write and a core reset with the core asleep and ring
   accesses swept across the closing of its main gate.
-- SWITCH_COMMIT: the main-gate form of the sixth attempt is the default
+- 394d272: the main-gate form of the sixth attempt is the default
   (``CLOCK_AROUND`` lists all four domains, ``CLOCK_RULE`` is 1), and the
   specification's sections 9 and 13.3 describe it.
 
