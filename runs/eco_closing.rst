@@ -56,10 +56,10 @@ reported it mended. The late round's fast hold pass started at -0.036 ns
 on this endpoint, inserted 261 hold cells and ended at +0.080 ns, but
 none of the cells went on this path, and the residual passes went from
 -0.186 ns to +0.080 ns with no cell at all. Run again on the ECO result,
-repair_timing ends the same way: after its trial on this net it reads
-the driver's load on estimated parasitics (0.195 pF against 0.099 pF
-extracted), the endpoint then shows +0.197 ns, and no cell is kept.
-Reading the extraction again gives -0.038 ns. A delay cell placed ahead
+repair_timing ends the same way. Afterwards the register's output net
+reads 0.195 pF (0.099 pF extracted), so that net has lost its extracted
+parasitics, the endpoint shows +0.197 ns, and no cell stands on the
+path. Reading the extraction again gives -0.038 ns. A delay cell placed ahead
 of the pin by insert_buffer -load_pins mends it, since the setup slack
 there is 7.8 ns.
 
@@ -79,9 +79,10 @@ such nets without a word. Both now try the escaped name too.
 
 The late round's routing left 8 antenna nets. repair_antennas mended 7
 in its first round. On the last, the gate over the ratio was hold3626/A
-(a late-round hold cell, ratio 493.68 on Metal3 against 200), and each
-of the three rounds put its diode beside wire2121/A, 860 um away at the
-other end of the net, so the net stayed over. The routing session's
+(a late-round hold cell, ratio 493.68 on Metal3 against 200). The three
+rounds left the net's two diodes (ANTENNA_699 and ANTENNA_700) beside
+wire2121/A, about 570 um away at the other end of the net, so the net
+stayed over. The routing session's
 check said so after the last round (route_late.log, "Found 1 net
 violations"), and the ECO went on.
 
