@@ -47,6 +47,12 @@ while {[gets $input line] >= 0} {
   if {$net eq "NULL" || $gate eq "NULL"} {
     error "antenna net or gate not found: $line"
   }
+  # A net under the wide rule keeps its wires through the ECO, and a new
+  # pin would take them off.
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    puts $report "left: $pin_name on $net_name, a net under a non-default rule"
+    continue
+  }
   set diode [odb::dbInst_create $block $diode_master close_diode_${round}_$diodes]
   lassign [$gate getLocation] x y
   $diode setLocation $x $y
