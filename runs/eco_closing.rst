@@ -108,8 +108,10 @@ After the late round and the Via1 spacing step, each closing round
 
 A delay cell goes ahead of a hold endpoint only where every mode leaves
 at least 0.5 ns of setup slack there at the slow corner. Lockup latches
-read 0 ns of setup, since they borrow, and are not listed. A round that
-changes no cell ends the loop. The last reading is written to
+read 0 ns of setup, since they borrow, and are not listed. An antenna
+item on a net under the wide rule is listed and left, since a new pin
+would take off the wires that the ECO holds (the route stage stops when
+such a net is over). A round that changes no cell ends the loop. The last reading is written to
 eco/close.rpt and printed in the ECO's log, so that an item still under
 a margin reaches sign-off by name. ECO_CLOSE_ROUNDS sets the number of
 repair rounds (2).
@@ -153,7 +155,9 @@ limit divided by 1.01.
 --------------------------------------------
 
 The closing rounds were run alone on the ECO result of the main-gate
-scratch build, the layout whose sign-off had failed (7 threads).
+scratch build, the layout whose sign-off had failed (7 threads). Its
+first reading is the check failing on a known bad input: it lists all
+three misses.
 
 .. table:: Closing rounds on the main-gate scratch ECO result
 
