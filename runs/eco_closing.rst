@@ -206,6 +206,13 @@ narrowest 4.823 ns slow and 4.475 ns fast), throughput (15.07 pixels per
 core cycle on the RTL and the netlist) and the views' read-back, each
 also rejecting its damaged input.
 
+The kit's extra DRC rules, which sign-off leaves out of a design of this
+size, were run on this build's GDS by ``signoff run --only drc`` with a
+scratch copy of the configuration that sets extra_rules (its own output
+folder, 4 threads): 863 KLayout rules with density, 0 markers, drc
+passes, 1,568 s. The 992 Pad.fR markers where a bond pad meets its I/O
+cell are noted and not counted, as in every drc run.
+
 3.2 Whole ECO of the main-gate form
 -----------------------------------
 
@@ -225,7 +232,14 @@ driver of table_write_data[16]. The closing rounds then read:
    =====  ======================================================  ===============================
 
 The ECO's own reading of its result was setup 0 ns and hold +0.233 ns
-(slow) and +0.057 ns (fast) in func. SCRATCH_E_SIGNOFF
+(slow) and +0.057 ns (fast) in func. The final stage, ``signoff run`` and
+the own checks then ran at 337cc2c in the same scratch build (7
+threads). The sign-off run ended SIGNOFF OPEN with 28 passed and the
+crossings item open on the scan_en tool row alone: hold +0.233 / +0.128 /
++0.060 ns at the slow, typical and fast corners, setup 0 ns (lockup
+latch borrowing), output budgets +0.300 / +3.523 ns, output hold +0.100
+ns, clk_in port skew 0.160 ns, clock slew 126.7 ps and 42,989 cells.
+OWN_CHECKS_E
 
 4 Not checked
 =============
