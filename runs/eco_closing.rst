@@ -239,7 +239,11 @@ crossings item open on the scan_en tool row alone: hold +0.233 / +0.128 /
 +0.060 ns at the slow, typical and fast corners, setup 0 ns (lockup
 latch borrowing), output budgets +0.300 / +3.523 ns, output hold +0.100
 ns, clk_in port skew 0.160 ns, clock slew 126.7 ps and 42,989 cells.
-OWN_CHECKS_E
+Every own check passed on its final database: clk_core 3.360 / 0.335 ns
+at the slow corner and 1.446 ns at the fast corner, clk_mod 2.553 /
+0.138 ns, idle power 5.77%, capture pulses with the SDF 4.823 / 4.475
+ns, TopMetal2 spacing 0 violations, scan flush, the four-state run,
+throughput and the views' read-back.
 
 4 Not checked
 =============

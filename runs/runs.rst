@@ -47,7 +47,7 @@ count are empty until the design is routed.
    424a07e  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.025   0         0    1,854,693     'clean make signoff run at 424a07e' (8)
    10ebefe  routed     -1.161 / -10.64     0.000 / 0.0         -1.161 / -10.64     -0.052   0         0                  'clock tree rebuilt for global routing' (9)
    85b81b1  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.062   0         0    1,849,266     'ECO closing rounds' (10)
-   337cc2c  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.060   0         0    AREA_E     'ECO closing rounds' (11)
+   337cc2c  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.060   0         0    1,849,271     'ECO closing rounds' (11)
    =======  =========  ==================  ==================  ==================  =======  ========  ===  ============  ===========================
 
 (1) Standard-cell area only, as that run's report gave it.
