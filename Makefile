@@ -825,7 +825,8 @@ signoff: $(BUILD)/synth/$(TOP).v $(FINAL_DB) $(BUILD)/final/$(TOP).gds $(BUILD)/
 	 signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	 $(MAKE) -k $(FINAL_CHECKS) SCAN_DB=$(FINAL_DB) CLOCK_TREE_DB=$(FINAL_DB) \
 	   POWER_DB=$(FINAL_DB) || status=1; \
-	 tail -1 $(BUILD)/signoff/$(TOP)/summary.txt 2>/dev/null; \
+	 $(PYTHON) -c 'import json, sys; print("sign-off verdict:", json.load(open(sys.argv[1]))["verdict"])' \
+	   $(BUILD)/signoff/$(TOP)/report.json || status=1; \
 	 exit $$status
 
 # --------------------------------------------------------------------
