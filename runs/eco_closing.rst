@@ -245,6 +245,11 @@ at the slow corner and 1.446 ns at the fast corner, clk_mod 2.553 /
 ns, TopMetal2 spacing 0 violations, scan flush, the four-state run,
 throughput and the views' read-back.
 
+Both scratch ``make signoff`` runs exited 1 with every check passed. The
+target printed the last line of a summary file that signoff 1.6d does
+not write, and under the shell's -e that failing line ended the recipe.
+It now prints the verdict from report.json (4a4579e).
+
 4 Not checked
 =============
 
