@@ -1219,6 +1219,8 @@ package sre_tb_env;
       core_mod_together("reset_all core and mod");
       core_in_together("reset_all core and in");
       all_together("reset_all all three");
+
+      stalled_resets();
     endtask
 
     // ------------------------------------------------------------------
@@ -1362,6 +1364,293 @@ package sre_tb_env;
       core_released(phase);
       bench_ok($sformatf("%s: every domain cleared, settings kept, receiver stopped", phase));
       run_stroke($sformatf("%s, stroke after release", phase));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Soft resets in a stalled stroke, asleep and back to back
+    // ------------------------------------------------------------------
+
+    // Starts a stroke with the transmitter held and returns once the core
+    // stands at the output FIFO threshold, with PERF_CYCLES and PERF_WORDS
+    // unchanged across two samples. The monitor expects no word from here.
+    task automatic stall_stroke(input string phase, output int unsigned words);
+      logic [31:0] value;
+      logic [31:0] cycles  [2];
+      logic [31:0] written [2];
+      int          tries;
+
+      setting_write(REG_MOD_LINE, MOD_LINE_HOLD, phase);
+      load_command(load_start, phase);
+      reg_read(REG_MOD_STATUS, value);
+      mod_lines_before = value[31:16];
+      underflow_before = value[0];
+      // words counted from this stroke, none expected
+      mon.arm();
+      mon.abandon();
+      ring.write_expect(REG_STROKE, 32'h1, STROKE_BUSY, phase);
+      stream_begin(0, case_rows);
+
+      tries = 0;
+      #10000;
+      perf_sample(cycles[1], written[1]);
+      do begin
+        cycles[0]  = cycles[1];
+        written[0] = written[1];
+        #2000;
+        perf_sample(cycles[1], written[1]);
+        tries++;
+      end while ((cycles[1] != cycles[0] || written[1] != written[0]) && tries < 20);
+      if (cycles[1] != cycles[0] || written[1] != written[0] ||
+          written[1] < OUT_DEPTH - OUT_MARGIN || written[1] > OUT_DEPTH)
+        bench_fail($sformatf("%s: no stall at the output FIFO threshold, PERF_WORDS %0d to %0d, PERF_CYCLES %0d to %0d",
+                             phase, written[0], written[1], cycles[0], cycles[1]));
+      if (written[1] >= case_lines * line_words)
+        bench_fail($sformatf("%s: %0d words fill the whole stroke, no stall inside it", phase, written[1]));
+      words = written[1];
+      $display("info: %s: core stalled with %0d of %0d words written, PERF_CYCLES held at %0d, %0d rows sent",
+               phase, words, case_lines * line_words, cycles[1], rows_sent);
+    endtask
+
+    // The ring is held across both CONTROL frames, so the clearing request
+    // follows the setting response at once and the reset is as short as
+    // the sequence allows. With host_stop the host stops sending as soon
+    // as the reset has taken effect.
+    task automatic soft_pulse(input logic [31:0] bits, input logic host_stop, input string context_name,
+                              output logic sending);
+      logic [31:0] value [2];
+      logic [5:0]  status [2];
+      logic [31:0] held;
+
+      held = control_value | bits;
+      ring.lock.get();
+      ring.access_locked(OP_WRITE, REG_CONTROL, held, value[0], status[0]);
+      sending = stream_running;
+      if (host_stop) stream_abort = 1'b1;
+      ring.access_locked(OP_WRITE, REG_CONTROL, control_value, value[1], status[1]);
+      ring.lock.put();
+      if (status[0] != 6'h0 || value[0] != held || status[1] != 6'h0 || value[1] != control_value)
+        bench_fail($sformatf("%s: CONTROL 0x%08h then 0x%08h answered 0x%08h status 0x%02h, 0x%08h status 0x%02h",
+                             context_name, held, control_value, value[0], status[0], value[1], status[1]));
+    endtask
+
+    // Core state after CORE_RESET is released: stroke, loader and counters
+    // cleared, receiver stopped.
+    task automatic core_cleared(input string phase);
+      string context_name;
+      context_name = $sformatf("%s: core after release", phase);
+      reg_expect(REG_STROKE,      32'h0, $sformatf("%s: first frame after release", phase));
+      reg_expect(REG_LOAD,        32'h0, context_name);
+      reg_expect(REG_RETIRED,     32'h0, context_name);
+      reg_expect(REG_UNDERRUNS,   32'h0, context_name);
+      reg_expect(REG_PERF_CYCLES, 32'h0, context_name);
+      reg_expect(REG_PERF_WORDS,  32'h0, context_name);
+      reg_expect(REG_HOST_STATUS, 32'h0, context_name);
+    endtask
+
+    task automatic mod_unchanged(input string context_name);
+      reg_expect(REG_MOD_STATUS, {mod_lines_before, 15'h0, underflow_before}, context_name);
+    endtask
+
+    // CORE_RESET held in a stalled stroke. The transmitter is let go while
+    // the core is still in reset, so a word left in the flushed output
+    // FIFO would reach the monitor, which expects none.
+    task automatic stalled_core(input string phase, input logic [31:0] line_setting);
+      logic [31:0] dropped;
+      int unsigned words;
+      int unsigned sent;
+
+      stall_stroke(phase, words);
+      soft_reset(CTRL_CORE_RESET, 1'b1, phase);
+      stream_abort = 1'b1;
+      stream_kill();
+
+      // no transfer on any port
+      ring.expect_refused(OP_READ,  REG_PERF_WORDS, 32'h0, phase);
+      ring.expect_refused(OP_WRITE, REG_LOAD,       32'(load_start), phase);
+      ring.expect_refused(OP_WRITE, REG_STROKE,     32'h1, phase);
+      reg_read(REG_HOST_DROP, dropped);
+      flood(40, sent);
+      reg_expect(REG_HOST_DROP, dropped + sent, $sformatf("%s: bytes in reset", phase));
+      setting_write(REG_MOD_LINE, line_setting, phase);
+      #2000;
+
+      soft_reset(CTRL_CORE_RESET, 1'b0, phase);
+      core_cleared(phase);
+      settings_kept(phase);
+      mod_unchanged($sformatf("%s: transmitter free since the reset", phase));
+      bench_ok($sformatf("%s: core cleared from a stall at %0d words, no stale word, settings kept", phase, words));
+      run_stroke($sformatf("%s, stroke after release", phase));
+    endtask
+
+    // Every soft reset in one write during a stalled stroke.
+    task automatic stalled_all(input string phase, input logic [31:0] line_setting);
+      logic [31:0] all_resets;
+      int unsigned words;
+      int unsigned sent;
+
+      all_resets = CTRL_CORE_RESET | CTRL_MOD_RESET | CTRL_IN_RESET;
+      stall_stroke(phase, words);
+      soft_reset(all_resets, 1'b1, phase);
+      stream_abort = 1'b1;
+      stream_kill();
+
+      ring.expect_refused(OP_WRITE, REG_STROKE,    32'h1, phase);
+      ring.expect_refused(OP_WRITE, REG_LOAD,      32'(load_start), phase);
+      ring.expect_refused(OP_READ,  REG_HOST_DROP, 32'h0, phase);
+      ring.expect_refused(OP_WRITE, REG_MOD_LINE,  line_setting, phase);
+      flood(40, sent);
+
+      soft_reset(all_resets, 1'b0, phase);
+      reg_expect(REG_HOST_DROP, 32'h0, $sformatf("%s: first frame after release", phase));
+      core_cleared(phase);
+      settings_kept(phase);
+      setting_write(REG_MOD_LINE, line_setting, phase);
+      #2000;
+      reg_expect(REG_MOD_STATUS, 32'h0, $sformatf("%s: transmitter free after release", phase));
+      bench_ok($sformatf("%s: every domain cleared from a stall at %0d words, no stale word, settings kept",
+                         phase, words));
+      run_stroke($sformatf("%s, stroke after release", phase));
+    endtask
+
+    // Every soft reset in one write with both main gates closed. Each
+    // domain holds state for the reset to clear: DONE and the PERF values
+    // of the last stroke check, rows in the band with the receiver on, and
+    // the lines sent.
+    task automatic asleep_all(input string phase);
+      logic [31:0] all_resets;
+      logic [31:0] lines;
+      int unsigned sent;
+
+      all_resets = CTRL_CORE_RESET | CTRL_MOD_RESET | CTRL_IN_RESET;
+      load_command(load_start, phase);
+      stream_rows(0, 4);
+      reg_read(REG_MOD_STATUS, lines);
+      reg_expect(REG_LOAD, {16'h0, load_start + 16'd4}, phase);
+      if (lines[31:16] == 0)
+        bench_fail($sformatf("%s: MOD_STATUS counts no line, nothing to clear", phase));
+      if (control_value != CONTROL_RESET)
+        bench_fail($sformatf("%s: CONTROL 0x%08h, expected both idle enables", phase, control_value));
+      #(ASLEEP_NS);
+
+      soft_reset(all_resets, 1'b1, phase);
+      ring.expect_refused(OP_READ,  REG_STROKE,      32'h0, phase);
+      ring.expect_refused(OP_WRITE, REG_LOAD,        32'(load_start), phase);
+      ring.expect_refused(OP_READ,  REG_HOST_STATUS, 32'h0, phase);
+      ring.expect_refused(OP_WRITE, REG_MOD_LINE,    setting[REG_MOD_LINE] ^ 32'h0003_0005, phase);
+      flood(40, sent);
+      soft_reset(all_resets, 1'b0, phase);
+
+      reg_expect(REG_HOST_DROP,  32'h0, $sformatf("%s: first frame after release", phase));
+      reg_expect(REG_MOD_STATUS, 32'h0, phase);
+      reg_expect(REG_CONTROL, CONTROL_RESET, phase);
+      core_cleared(phase);
+      settings_kept(phase);
+      bench_ok($sformatf("%s: every domain cleared with both gates closed, settings kept", phase));
+
+      #(ASLEEP_NS);
+      run_stroke($sformatf("%s, stroke after release", phase));
+    endtask
+
+    // CORE_RESET back to back in a stalled stroke, with the host rows
+    // still on their way.
+    task automatic pulse_core(input string phase, input logic [31:0] line_setting);
+      logic [31:0] dropped;
+      int unsigned words;
+      int unsigned sent;
+      logic        sending;
+
+      stall_stroke(phase, words);
+      soft_pulse(CTRL_CORE_RESET, 1'b1, phase, sending);
+      stream_kill();
+      $display("info: %s: reset set and cleared with %0d rows sent, host stream running %0b", phase, rows_sent,
+               sending);
+      core_cleared(phase);
+      reg_read(REG_HOST_DROP, dropped);
+      flood(24, sent);
+      reg_expect(REG_HOST_DROP, dropped + sent, $sformatf("%s: bytes before LOAD", phase));
+      setting_write(REG_MOD_LINE, line_setting, phase);
+      #2000;
+      mod_unchanged($sformatf("%s: transmitter free after release", phase));
+      bench_ok($sformatf("%s: core cleared by the shortest reset from a stall at %0d words", phase, words));
+      run_stroke($sformatf("%s, stroke after release", phase));
+    endtask
+
+    // MOD_RESET back to back in a stalled stroke. The flush lets the core
+    // go on, and once the transmitter is free it must send exactly the
+    // lines that start after the flushed words, then the stroke ends.
+    task automatic pulse_mod(input string phase, input logic [31:0] line_setting);
+      int unsigned words;
+      int unsigned resumed;
+      logic        sending;
+
+      stall_stroke(phase, words);
+      if (mod_lines_before == 0)
+        bench_fail($sformatf("%s: MOD_STATUS counts no line, nothing to clear", phase));
+      soft_pulse(CTRL_MOD_RESET, 1'b0, phase, sending);
+      reg_expect(REG_MOD_STATUS, 32'h0, $sformatf("%s: first frame after release", phase));
+      reg_expect(REG_MOD_LINE, MOD_LINE_HOLD, phase);
+      underflow_before = 1'b0;
+
+      resumed = case_lines - (words + line_words - 1) / line_words;
+      mon.start_resync();
+      setting_write(REG_MOD_LINE, line_setting, phase);
+      wait_idle(phase);
+      mon.wait_quiet(200, stroke_budget_ns(), phase);
+      stream_end();
+      mon.finish_resync(resumed, phase);
+      if (mon.resync_count != resumed * line_words)
+        bench_fail($sformatf("%s: %0d words after the flush, expected the %0d lines after word %0d",
+                             phase, mon.resync_count, resumed, words));
+      stroke_check(phase, 1'b0);
+      reg_expect(REG_MOD_STATUS, {16'(resumed), 16'h0}, phase);
+      bench_ok($sformatf("%s: modulator cleared by the shortest reset, %0d lines after the flush", phase, resumed));
+      run_stroke($sformatf("%s, stroke after release", phase));
+    endtask
+
+    // IN_RESET back to back during a row.
+    task automatic pulse_in(input string phase);
+      logic [31:0] earlier;
+      logic [31:0] loaded;
+      int unsigned cut;
+      int unsigned sent;
+      logic        sending;
+
+      reg_read(REG_HOST_DROP, earlier);
+      if (earlier == 0) bench_fail($sformatf("%s: HOST_DROPPED 0, nothing to clear", phase));
+      load_command(load_start, phase);
+      stream_begin(0, case_rows);
+      cut = $urandom % (16 * row_words * 8);
+      #(real'(cut) * IN_PERIOD / 2.0);
+      soft_pulse(CTRL_IN_RESET, 1'b1, phase, sending);
+      stream_kill();
+      if (!sending)
+        bench_fail($sformatf("%s: host rows over before the reset took effect", phase));
+      $display("info: %s: reset requested after %0d byte slots, set and cleared with %0d rows sent",
+               phase, cut, rows_sent);
+
+      reg_expect(REG_HOST_STATUS, 32'h0, $sformatf("%s: first frame after release", phase));
+      reg_expect(REG_HOST_DROP, 32'h0, phase);
+      reg_read(REG_LOAD, loaded);
+      flood(24, sent);
+      reg_expect(REG_HOST_DROP, 32'(sent), $sformatf("%s: bytes before LOAD", phase));
+      reg_expect(REG_LOAD, loaded, $sformatf("%s: bytes before LOAD", phase));
+      bench_ok($sformatf("%s: receiver cleared by the shortest reset, HOST_DROPPED %0d to 0, bytes counted",
+                         phase, earlier));
+      run_stroke($sformatf("%s, stroke after release", phase));
+    endtask
+
+    task automatic stalled_resets();
+      logic [31:0] line_setting;
+
+      load_case("edges");
+      send_frames();
+      line_setting = setting[REG_MOD_LINE];
+      stalled_core("reset_all stalled, core", line_setting);
+      stalled_all("reset_all stalled, all three", line_setting);
+      asleep_all("reset_all asleep, all three");
+      pulse_core("reset_all shortest, core", line_setting);
+      pulse_mod("reset_all shortest, mod", line_setting);
+      pulse_in("reset_all shortest, in");
     endtask
 
     // ------------------------------------------------------------------
@@ -1958,7 +2247,7 @@ package sre_tb_env;
         "reset_core":       begin deadline_ns = 3.0e6; test_reset_core();       end
         "reset_mod":        begin deadline_ns = 3.0e6; test_reset_mod();        end
         "reset_in":         begin deadline_ns = 3.0e6; test_reset_in();         end
-        "reset_all":        begin deadline_ns = 4.0e6; test_reset_all();        end
+        "reset_all":        begin deadline_ns = 5.0e6; test_reset_all();        end
         "overrun_underrun": begin deadline_ns = 3.0e6; test_overrun_underrun(); end
         "rows3_edges":      begin deadline_ns = 3.0e6; test_rows3_edges();      end
         "band":             begin deadline_ns = 3.0e6; test_band();             end

@@ -65,6 +65,10 @@ package sre_tb_pkg;
   localparam logic [31:0] THRESHOLD_RESET   = 32'h0000_0800;
   localparam logic [31:0] MOD_LINE_RESET    = 32'h0100_0000;
 
+  // A start level above the output FIFO depth holds the transmitter, so
+  // the FIFO fills and the core stalls at its threshold.
+  localparam logic [31:0] MOD_LINE_HOLD     = 32'h03FF_07FF;
+
   localparam logic [31:0] CTRL_CORE_RESET   = 32'h01;
   localparam logic [31:0] CTRL_MOD_RESET    = 32'h02;
   localparam logic [31:0] CTRL_IN_RESET     = 32'h04;
