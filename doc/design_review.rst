@@ -484,7 +484,7 @@ access to a closed domain is printed by the bench but not judged.
    * - H8
      - A soft reset that starts with a gate closed could leave gated flops short of reset edges.
      - medium
-     - The bench's reset tests and the idle_ring case (core reset with the gate closed, then an exact stroke) pass, and the four-state run leaves no control output unknown. The reset_all run adds six cases on the edges image. CORE_RESET alone and all three resets together are held while the core stands stalled at the output FIFO threshold, with the transmitter held by a start level above the FIFO depth. All three are set together with both main gates closed after a quiet stretch. Each soft reset is set and cleared in back-to-back frames (CORE_RESET and MOD_RESET in the stall, IN_RESET during a row). After every release the bench reads the registers that section 10 of the specification clears, and during each held reset it checks that ring accesses are refused, host bytes are dropped and no stale word leaves the modulator port. Every release is followed by an exact stroke, and after the MOD_RESET the rest of the stalled stroke is also exact. The gated flops themselves are judged only through those strokes; passes on the RTL; closed
+     - The bench's reset tests and the idle_ring case (core reset with the gate closed, then an exact stroke) pass, and the four-state run leaves no control output unknown. The reset_all run adds six cases on the edges image. CORE_RESET alone and all three resets together are held while the core stands stalled at the output FIFO threshold, with the transmitter held by a start level above the FIFO depth. All three are set together with both main gates closed after a quiet stretch. Each soft reset is set and cleared in back-to-back frames (CORE_RESET and MOD_RESET in the stall, IN_RESET during a row). After every release the bench reads the registers that section 10 of the specification clears, and during each held reset it checks that ring accesses are refused, host bytes are dropped and no stale word leaves the modulator port. Every release is followed by an exact stroke, and after the MOD_RESET the rest of the stalled stroke is also exact. The gated flops themselves are judged only through those strokes; passes on the RTL, and in sign-off's gate-level runs on the final netlist of the first closing-rounds scratch build (gatesim 24 of 24, the reset_all run 293 s); closed
    * - H9
      - The strips between bank pairs leave little room for the read registers, funnels and stall gates, and the main gate sits in the table's halo.
      - high
