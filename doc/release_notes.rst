@@ -73,9 +73,6 @@ then changed as follows, with no clean run yet.
 - 394d272: the main-gate form of the sixth attempt is the default
   (``CLOCK_AROUND`` lists all four domains, ``CLOCK_RULE`` is 1), and the
   specification's sections 9 and 13.3 describe it.
-- fca4640: the bench resets the domains while the core is stalled at the
-  output FIFO threshold, with both main gates closed, and in
-  back-to-back set and clear frames, each followed by an exact stroke.
 - 4a4579e: ``make signoff`` prints the verdict from
   report.json. It had printed the last line of a summary file that
   signoff 1.6d does not write, and under the shell's -e that ended every
@@ -83,6 +80,9 @@ then changed as follows, with no clean run yet.
   In the releases so far the failing clock tree report gave exit 1 as
   well; both scratch sign-offs of the closing rounds ended so with every
   check passed.
+- fca4640: the bench resets the domains while the core is stalled at the
+  output FIFO threshold, with both main gates closed, and in
+  back-to-back set and clear frames, each followed by an exact stroke.
 
 2 Clean run of 08df5fb
 ======================
