@@ -360,7 +360,9 @@ CLOCK_AROUND= CLOCK_RULE=0``), and the specification describes it. The
 last column names the runs that cover each finding: the scratch
 sign-off of the main-gate form with the ECO's closing rounds (run record
 'ECO closing rounds', section 3, called the scratch sign-off below) and
-its own checks. The clean run of the next release repeats each of them.
+its own checks. The clean run of release 1.5 (run record 'clean make
+signoff run at a074079') repeated each of them with the same figures,
+since its databases equal the scratch build's.
 
 .. list-table:: Findings of the review of the clock-gate placement change
    :header-rows: 1

@@ -7,7 +7,7 @@ Release notes
 =============
 
 A release of sre_chip is one commit built by one ``make signoff`` from a
-clean clone with build/ empty. Five releases (1.0 to 1.4) have been made,
+clean clone with build/ empty. Six releases (1.0 to 1.5) have been made,
 and none of them is signed off. Clean runs that did not become a release
 are kept here too, since the flow changes between releases were decided
 by them. Each run is cited by the title of its run record, and each flow
@@ -20,20 +20,47 @@ The table lists the releases and runs, newest first.
    =======  ==========================  ===========  ========================================
    Section  Commit                      Release      Result
    =======  ==========================  ===========  ========================================
-   1        424a07e                     1.4          SIGNOFF OPEN on crossings
-   2        08df5fb                     none         SIGNOFF FAIL on electrical
-   3        cb874a5                     none         stopped in the ECO with DRT-0206
-   4        49c9be4                     none         stopped in the route stage with EST-0104
-   5        33588f7                     1.3          SIGNOFF OPEN on crossings
-   6        69e421f                     1.2          SIGNOFF FAIL on antenna
-   7        13c5372                     none         SIGNOFF FAIL on one hold endpoint
-   8        a915dbd, 8aa13a6, 4021014,  none         stopped, no figures
+   1        a074079                     1.5          SIGNOFF OPEN on crossings
+   2        424a07e                     1.4          SIGNOFF OPEN on crossings
+   3        08df5fb                     none         SIGNOFF FAIL on electrical
+   4        cb874a5                     none         stopped in the ECO with DRT-0206
+   5        49c9be4                     none         stopped in the route stage with EST-0104
+   6        33588f7                     1.3          SIGNOFF OPEN on crossings
+   7        69e421f                     1.2          SIGNOFF FAIL on antenna
+   8        13c5372                     none         SIGNOFF FAIL on one hold endpoint
+   9        a915dbd, 8aa13a6, 4021014,  none         stopped, no figures
             68ebebf
-   9        1b25ca1                     1.1          SIGNOFF FAIL on lvs, stale electrical row
-   10       284a45e                     1.0          not signed off
+   10       1b25ca1                     1.1          SIGNOFF FAIL on lvs, stale electrical row
+   11       284a45e                     1.0          not signed off
    =======  ==========================  ===========  ========================================
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 is commit a074079, built by one ``make signoff
+THREADS=10`` from a clean clone with build/ and HOME empty, from 19:24
+to 22:06 (run record 'clean make signoff run at a074079'). The
+sign-off run ended:
+
+::
+
+   SIGNOFF OPEN sre_chip (not signed off): 28 passed; open: crossings;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+The crossings item is the scan_en tool row, tried again in this run
+with the same result. Every own check passes, the clock tree report
+among them: clk_core reads 3.360 ns of insertion and 0.335 ns of skew at
+the slow corner, against 3.790 and 0.521 ns in release 1.4. The kit's
+extra DRC rules gave 0 markers on its GDS. The release is not signed
+off.
+
+The flow changes since release 1.4 are listed at the end of section 2.
+Its place database equals release 1.4's, and its tree, route and ECO
+databases equal those of the scratch builds of the run record 'ECO
+closing rounds' byte for byte. The bench cases of fca4640 came after
+this run.
+
+2 Release 1.4
 =============
 
 Release 1.4 is commit 424a07e, built by one ``make signoff
@@ -61,7 +88,7 @@ typical-corner hold (+0.127 ns against +0.126 ns) equals that run's.
 After this run the sixth clk_core attempt was built in scratch builds
 (run record 'clock tree rebuilt for global routing', sixth attempt), and
 the ECO now holds the wires of nets under a non-default rule. The flow
-then changed as follows, with no clean run yet.
+then changed as follows, up to release 1.5 (a074079) but for fca4640.
 
 - 7258fbc and 2ee4545: the ECO ends with closing rounds (run record 'ECO
   closing rounds'), and its electrical round and slew buffers find nets
@@ -84,7 +111,7 @@ then changed as follows, with no clean run yet.
   output FIFO threshold, with both main gates closed, and in
   back-to-back set and clear frames, each followed by an exact stroke.
 
-2 Clean run of 08df5fb
+3 Clean run of 08df5fb
 ======================
 
 One ``make signoff THREADS=10`` from a clean clone of 08df5fb, with
@@ -116,7 +143,7 @@ layout picture drawn by this run is runs/sre_chip_layout_08df5fb.png.
 Release 1.3 stays the release, since its sign-off run has no failed
 item.
 
-2.1 Figures
+3.1 Figures
 -----------
 
 The table gives every target of the specification against the figures
@@ -174,7 +201,7 @@ change no output, and ``make mutant-proofs-fault`` that the proof finds a
 real change in each place (run record 'bench baseline in the Yosys view
 of the RTL').
 
-2.2 Flow changes since release 1.3
+3.2 Flow changes since release 1.3
 ----------------------------------
 
 The flow changed between release 1.3 and this run as follows:
@@ -205,12 +232,12 @@ The flow changed between release 1.3 and this run as follows:
   session stopped with DRT-0206. Routing them afresh in the ECO detoured
   them (clk_core 5.376 ns). 8720f6f took the rule out (run record 'clock
   tree rebuilt for global routing', the wide rule after its removal).
-- The bench catches one more mutant (section 2.1), and ``make
+- The bench catches one more mutant (section 3.1), and ``make
   mutant-proofs`` with its faults runs in ``make ci``.
 - The own clock tree report adds a histogram of cells below the OCC mux
   and the arrival at each cell of the latest path.
 
-2.3 The clk_core tree
+3.3 The clk_core tree
 ---------------------
 
 The clk_core tree is over its limits at the slow corner in every release.
@@ -239,7 +266,7 @@ below the gate. The wide rule on the upper clock nets, worth about
 0.2 ns, did not survive the ECO's routing sessions, which left those nets
 open in the two sessions read.
 
-2.4 After this run
+3.4 After this run
 ------------------
 
 347903a has the ECO's electrical round look a pin up by its plain name
@@ -247,7 +274,7 @@ first, and stop on a pin that it cannot find. A scratch ECO of 347903a on
 this run's routed database buffered the pin's driver. Sign-off
 electrical, slack, antenna, routing and clocks then pass on that scratch
 database, and the other checks were not run on it. At the time no clean
-run of 347903a existed; release 1.4 (section 1) is that run.
+run of 347903a existed; release 1.4 (section 2) is that run.
 
 The kit's extra DRC rules, which sign-off leaves out of a design of this
 size, were run by ``signoff run --only drc`` with extra_rules set in a
@@ -255,21 +282,21 @@ scratch copy of the configuration. The 863 KLayout rules gave 0 markers
 on release 1.3's GDS (2,352 s at 4 cores) and on this run's GDS
 (2,236 s). These were scratch runs only, not a sign-off run.
 
-3 Clean run of cb874a5
+4 Clean run of cb874a5
 ======================
 
 The clean run of cb874a5 (run record 'clean make signoff run at
 cb874a5') stopped in the ECO's electrical round with DRT-0206, on clock
-wires drawn under the wide rule of section 2.2. It gave no sign-off
+wires drawn under the wide rule of section 3.2. It gave no sign-off
 figures.
 
-4 Clean run of 49c9be4
+5 Clean run of 49c9be4
 ======================
 
 The clean run of 49c9be4 stopped in the route stage with EST-0104. The
 fix is in cb874a5.
 
-5 Release 1.3
+6 Release 1.3
 =============
 
 Release 1.3 is commit 33588f7, built by one ``make signoff`` from a
@@ -299,7 +326,7 @@ corner, +0.105 ns typical and +0.162 ns slow, output budgets +0.133 /
 lvs, drc, routing, electrical, port skew, clock slew, IR drop and power.
 Every own check was seen to fail on its damaged input in the same run.
 ``signoff run --release`` was not run, since an item is open. The other
-figures are in the table of section 2.1, and releases 1.1 and 1.2 are
+figures are in the table of section 3.1, and releases 1.1 and 1.2 are
 compared with this one in its run record, section 3.
 
 RTL freeze is declared at commit 4b580cd, and rtl/ has not changed since
@@ -315,10 +342,10 @@ placement, tree and routing equal that run's byte for byte (run record
 'clean make signoff run at 33588f7', section 4). Its figures therefore
 come from a placement with optimize_mirroring, which the flow has left
 out since daf0cd4 (run record 'repeatable placement'). No antenna round
-stopped in this run, so the session that a71d876 adds (section 6) did not
+stopped in this run, so the session that a71d876 adds (section 7) did not
 run. The release's layout is that of 33588f7.
 
-6 Release 1.2
+7 Release 1.2
 =============
 
 Release 1.2 is commit 69e421f (run record 'clean make signoff run at
@@ -329,11 +356,11 @@ release 1.2's database that session repaired all 11 nets (same record,
 section 8).
 
 69e421f has the ECO's late round keep 0.08 ns of hold slack
-(ECO_LATE_HOLD_MARGIN), the fix for the hold miss of section 7. The
+(ECO_LATE_HOLD_MARGIN), the fix for the hold miss of section 8. The
 scan_en crossing was tried again in this run and on the final database
 of release 1.2 by itself, with the same result.
 
-7 Clean run of 13c5372
+8 Clean run of 13c5372
 ======================
 
 The clean run of 13c5372 (run record 'clean make signoff run at
@@ -342,7 +369,7 @@ corner on the warp-table SRAM's A_DIN[24]. The ECO's late round had left
 that endpoint at 0.041 ns on the flow's extraction. The scan_en crossing
 was tried again in this run with the same result.
 
-8 Flow and stopped runs after release 1.1
+9 Flow and stopped runs after release 1.1
 =========================================
 
 The flow changed between releases 1.1 and 1.2 as follows (run record
@@ -359,8 +386,8 @@ The flow changed between releases 1.1 and 1.2 as follows (run record
 Clean runs of 8aa13a6 and 4021014 were stopped by a kill signal that
 reached every process group, and they gave no figures.
 
-9 Release 1.1
-=============
+10 Release 1.1
+==============
 
 Release 1.1 is commit 1b25ca1 (run record 'clean make signoff run at
 1b25ca1'). It ended SIGNOFF FAIL on lvs, from two Via1 cuts that the
@@ -368,7 +395,7 @@ check's Magic reading joins (run record 'LVS short at two Via1 cuts'),
 and on a stale electrical row. Setup missed by 0.425 ns, three antenna
 nets were left, and the clk_scan port skew was 1.276 ns in shift.
 
-10 Release 1.0
+11 Release 1.0
 ==============
 
 Release 1.0 is commit 284a45e, described in the run record 'clean make

@@ -250,6 +250,14 @@ target printed the last line of a summary file that signoff 1.6d does
 not write, and under the shell's -e that failing line ended the recipe.
 It now prints the verdict from report.json (4a4579e).
 
+3.3 Clean run
+-------------
+
+The clean run of release 1.5 (run record 'clean make signoff run at
+a074079', 10 threads) gave an ECO result equal byte for byte to that
+of section 3.2, with the same closing rounds (3 delay cells in round
+1, nothing in round 2), and the same sign-off figures.
+
 4 Not checked
 =============
 

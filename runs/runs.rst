@@ -48,6 +48,7 @@ count are empty until the design is routed.
    10ebefe  routed     -1.161 / -10.64     0.000 / 0.0         -1.161 / -10.64     -0.052   0         0                  'clock tree rebuilt for global routing' (9)
    85b81b1  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.062   0         0    1,849,266     'ECO closing rounds' (10)
    337cc2c  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.060   0         0    1,849,271     'ECO closing rounds' (11)
+   a074079  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.060   0         0    1,849,271     'clean make signoff run at a074079' (12)
    =======  =========  ==================  ==================  ==================  =======  ========  ===  ============  ===========================
 
 (1) Standard-cell area only, as that run's report gave it.
@@ -98,6 +99,11 @@ closing rounds (7 threads) on the routed database of (9), then the
 final stage, sign-off and own checks of 337cc2c with the main-gate
 switches (7 threads). SIGNOFF OPEN with the scan_en tool row alone. Hold
 and area as in (10).
+
+(12) Release 1.5, a clean ``make signoff`` run (10 threads). Its ECO
+result equals that of (11) byte for byte. Hold is the worst of every
+mode at the fast corner; area is the final database's cells and macros
+(make utilization).
 
 The global-route rows of e836394 and 412461d are after the repair at global route.
 The routed rows are sign-off runs on the final database with extracted

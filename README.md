@@ -18,30 +18,22 @@ record 'floorplan picture of the layout').
 
 ## 1 Release
 
-The release is 1.4, commit 424a07e, built by one `make signoff` (10
-threads, empty HOME, 11:35 to 15:41) in a clean clone of that commit with
-build/ empty. Its run record is 'clean make signoff run at 424a07e', and
-every figure in this README comes from that run unless another is named.
-The sign-off run ended with this verdict:
+The release is 1.5, commit a074079, built by one `make signoff` (10
+threads, empty HOME, 19:24 to 22:06) in a clean clone of that commit
+with build/ empty. Its run record is 'clean make signoff run at
+a074079', and every figure in this README comes from that run unless
+another is named. The sign-off run ended with this verdict:
 
     SIGNOFF OPEN sre_chip (not signed off): 28 passed; open: crossings;
     not applicable: frozen, rebuilt, levels, faults, record
 
 **The release is not signed off.** The scan_en crossing is open as a tool
-row, and the own clock tree report fails on clk_core (section 3). Every
-other sign-off check passes. `signoff run --release` was not run, since
-an item is open. RTL freeze is declared at commit 4b580cd, and rtl/ has
-not changed since fd66d6b. Earlier releases and later runs are described
-in 'Release notes'.
-
-The flow has changed since the release, and its figures are not yet
-from a clean run. The default clk_core tree now has its main gate past
-the warp table, and the ECO ends with closing rounds that repair and
-name whatever its own readings still find under their margins. A
-scratch sign-off of that flow ended SIGNOFF OPEN with the scan_en tool
-row alone, with clk_core at 3.360 / 0.335 ns, and every own check passed
-(run record 'ECO closing rounds', section 3). The next clean run decides
-release 1.5.
+row (section 3). Every other sign-off check and every own check passes,
+the clk_core clock tree among them. `signoff run --release` was not run,
+since an item is open. RTL freeze is declared at commit 4b580cd, and
+rtl/ has not changed since fd66d6b. The commits after a074079 add bench
+cases and records only. Earlier releases and later runs are described in
+'Release notes'.
 
 ## 2 Targets
 
@@ -59,56 +51,50 @@ pass without a number.
 | Mutants caught, all / control          | 85% / 70%        | pass                                   | §1                         | `signoff` mutants (in CI)  |
 | Setup WNS, func and capture, slow      | >= 0             | 0 ns (lockup latch borrowing)          | §3, setup_slack_ns         | `signoff` slack            |
 | Setup, shift; typical and fast corners | >= 0             | pass                                   | §1                         | `signoff` slack            |
-| Output budgets (mod_*), slow / fast    | >= 0             | +0.056 / +3.475 ns                     | §3                         | `signoff` slack            |
-| Hold WNS, slow / typical / fast        | >= 0             | +0.190 / +0.127 / +0.025 ns            | §3, hold_slack_ns          | `signoff` slack            |
-| Recovery / removal                     | >= 0             | +4.076 / +0.490 ns                     | §3                         | `signoff` slack            |
+| Output budgets (mod_*), slow / fast    | >= 0             | +0.300 / +3.523 ns                     | §3                         | `signoff` slack            |
+| Hold WNS, slow / typical / fast        | >= 0             | +0.233 / +0.128 / +0.060 ns            | §3, hold_slack_ns          | `signoff` slack            |
+| Recovery / removal                     | >= 0             | +4.228 / +0.485 ns                     | §3                         | `signoff` slack            |
 | Router violations, DRC, LVS, antenna   | 0, 0, clean, 0   | 0, 0 markers, clean, 0 nets            | §3                         | `signoff` routing, drc, lvs, antenna |
 | Slew / load / fanout                   | 0 pins over      | 0 / 0 / 0                              | §3                         | `signoff` electrical       |
-| Port skew, clk_in / clk_scan in shift  | 0.6 / 1.2 ns     | 0.102 / 0.285 ns                       | §3                         | `signoff` clocks           |
-| Clock slew                             | 150 ps           | 122.9 ps                               | §3                         | `signoff` clocks           |
+| Port skew, clk_in / clk_scan in shift  | 0.6 / 1.2 ns     | 0.160 / 0.140 ns                       | §3                         | `signoff` clocks           |
+| Clock slew                             | 150 ps           | 126.7 ps                               | §3                         | `signoff` clocks           |
 | Crossings                              | pass             | open (scan_en, tool row)               | §1, §4                     | `signoff` crossings        |
-| Clock insertion / skew, clk_core, slow | 3.5 / 0.6 ns     | **3.790 / 0.521 ns** (fail)            | §5                         | `make clock-tree-report`   |
-| Clock insertion / skew, clk_core, fast | 3.5 / 0.6 ns     | 1.685 / 0.258 ns                       | §5                         | `make clock-tree-report`   |
-| Clock insertion / skew, clk_mod, slow  | 3.5 / 0.6 ns     | 2.582 / 0.166 ns                       | §5                         | `make clock-tree-report`   |
-| Idle over full-load cell power         | <= 15%           | 5.40% (typical corner)                 | §5                         | `make idle-power`          |
-| Static IR drop                         | <= 3%            | 0.07% (worst net)                      | §3                         | `signoff` ir               |
-| Core utilization at floorplan          | 53%              | 52.89% (final 62.27%)                  | §5                         | `make utilization`         |
+| Clock insertion / skew, clk_core, slow | 3.5 / 0.6 ns     | 3.360 / 0.335 ns                       | §5                         | `make clock-tree-report`   |
+| Clock insertion / skew, clk_core, fast | 3.5 / 0.6 ns     | 1.446 / 0.150 ns                       | §5                         | `make clock-tree-report`   |
+| Clock insertion / skew, clk_mod, slow  | 3.5 / 0.6 ns     | 2.553 / 0.138 ns                       | §5                         | `make clock-tree-report`   |
+| Idle over full-load cell power         | <= 15%           | 5.77% (typical corner)                 | §5                         | `make idle-power`          |
+| Static IR drop                         | <= 3%            | 0.05% (worst net)                      | §3                         | `signoff` ir               |
+| Core utilization at floorplan          | 53%              | 52.89% (final 62.09%)                  | §5                         | `make utilization`         |
 | TopMetal2 spacing                      | 0 violations     | 0                                      | §5                         | `make tm2-spacing`         |
 | Scan chains                            | 4, balanced +-1  | 1,598 flops each, flush passes         | §5                         | `make scan-flush`          |
 | Capture pulses, no delays              | exactly 2        | 2 in each of 64 captures               | §5                         | `make capture-pulses`      |
-| Capture pulses with SDF, slow / fast   | exactly 2        | 2, narrowest clk_core 4.822 / 4.471 ns | §5                         | `make capture-pulses-sdf`  |
+| Capture pulses with SDF, slow / fast   | exactly 2        | 2, narrowest clk_core 4.823 / 4.475 ns | §5                         | `make capture-pulses-sdf`  |
 | Control outputs known after reset      | no X             | none unknown (9 outputs)               | §5                         | `make xcheck`              |
 | Hand-off views read back               | pass             | pass, each fault rejected              | §5                         | `make views-check`         |
 | Equivalence, gate simulation           | pass             | pass                                   | §1                         | `signoff` equiv, gatesim   |
 
-The placed size is 43,412 instances, above the estimate of about 31,000.
+The placed size is 42,989 instances, above the estimate of about 31,000.
 LANES stays 16, because fewer lanes cannot reach the throughput target
 (run record 'first synthesis at 16 lanes'). Every own check was also seen
 to fail on its damaged input in the same run.
 
 ## 3 Open items
 
-The first two items stand in signoff/pending with figure and reason,
-after their recorded attempts. **The design is not signed off.**
+The first item stands in signoff/pending with its reason, after its
+recorded attempts. **The design is not signed off.**
 
-- clk_core insertion is 3.790 ns and skew 0.521 ns at the slow corner
-  in the release (limits 3.5 and 0.6 ns), so the insertion is 0.290 ns
-  over. Six attempts are recorded (run record 'clock tree rebuilt for
-  global routing'). The sixth, with the main gate past the warp table and
-  the wide rule's wires held through the ECO, is now the default flow.
-  Its scratch sign-off read 3.360 / 0.335 ns and passed every item but
-  the tool row (run record 'ECO closing rounds'). The item stays open
-  until a clean run confirms it.
 - The scan_en crossing into the OCC synchronizers stays a tool row
   (signoff 1.6d takes scan_en as 0 once scan flops exist), and a bench
   check stands in (run record 'scan_en crossing into the OCC
-  synchronizers'). Every retry gave the same result.
+  synchronizers'). Every retry gave the same result, this release's
+  included.
 - A simultaneous-switching simulation of the right-edge pads and ATPG
-  were not run. The kit's extra DRC rules ran on the GDS of release 1.3
-  and of the clean run of 08df5fb in scratch runs only, not on this
-  release's GDS, which differs from that of 08df5fb by one buffer.
+  were not run.
 - The throughput target 13.6 is above what the 16-bit, 100 MHz port
   carries (13.56). See 'Starflower-SRE integration notes', section 6.
+- The review finding H7 closes on the RTL bench only, and the bench
+  prints but does not judge the one-cycle response delay of an access to
+  a sleeping domain ('Design review results', section 7).
 
 ## 4 Build and run
 
