@@ -9,6 +9,11 @@ Starflower-SRE interface
 1 Ports
 =======
 
+The interface has two revisions. Revision 1 is the released design and
+reads version 1 in ID. Revision 2 reads version 2 and differs from it only
+in the write protection of section 6, which is marked where it changes a
+table below. Ports, pins and pin timing are the same in both.
+
 Every port is a pad cell in ``sre_chip``. Inputs use sg13g2_IOPadIn and
 outputs sg13g2_IOPadOut16mA. The table gives the signal ports.
 
@@ -53,7 +58,7 @@ marker.
 Bytes are dropped and counted in HOST_DROPPED, without entering the FIFO,
 while reception is stopped: after rst_n, after any flush of the host FIFO
 (IN_RESET or CORE_RESET), after an overflow, and until a LOAD command
-completes. A byte that meets a full FIFO is dropped and sets OVERFLOW,
+completes (in revision 2, a LOAD command that is not refused). A byte that meets a full FIFO is dropped and sets OVERFLOW,
 which stops reception. The host sends row L only after it has read
 RETIRED > L - 32.
 
@@ -90,7 +95,8 @@ launched on the rising edge of clk_ring. The table gives the layout.
    =====  ======  ===============================================================
    47:46  OP      01 write, 10 read; 00 and 11 are ignored and get no response
    45:40  STATUS  0 in requests; in responses bit 40 is 1 for an unknown address,
-                  bit 41 for a domain held in soft reset
+                  bit 41 for a domain held in soft reset, and in revision 2 bit 42
+                  for a write refused during a stroke (section 6)
    39:32  ADDR    register address
    31:0   DATA    write data; in a response the register's value after the access
    =====  ======  ===============================================================
@@ -115,14 +121,16 @@ first. The table gives the map.
    ====  ============  ======  ======  ==========  ===========================================================
    Addr  Name          Access  Domain  Reset       Fields
    ====  ============  ======  ======  ==========  ===========================================================
-   0x00  ID            R       ring    0x53520110  [31:16] 0x5352, [15:8] version 1, [7:0] LANES
+   0x00  ID            R       ring    0x53520110  [31:16] 0x5352, [15:8] version 1, [7:0] LANES;
+                                                   revision 2 reads 0x53520210 (version 2)
    0x01  CONTROL       RW      ring    0x00000030  [0] CORE_RESET, [1] MOD_RESET, [2] IN_RESET,
                                                    [4] CORE_IDLE_EN, [5] MOD_IDLE_EN
    0x10  IMAGE         RW      core    0           [12:0] IMAGE_W, [29:16] IMAGE_H
    0x11  PANEL         RW      core    0           [15:0] PANEL_W, [31:16] PANEL_H
    0x12  COPIES        RW      core    0           [7:0] COPY_COUNT (1 to 128)
    0x13  THRESHOLD     RW      core    0x00000800  [12:0] THRESHOLD
-   0x14  STROKE        RW      core    0           write [0] START; read [0] BUSY, [1] BAND_ERROR, [2] DONE
+   0x14  STROKE        RW      core    0           write [0] START; read [0] BUSY, [1] BAND_ERROR, [2] DONE;
+                                                   revision 2: read [3] REFUSED
    0x15  LOAD          RW      core    0           write [15:0] start index (LOAD command); read [15:0] LOADED
    0x16  RETIRED       R       core    0           [15:0] RETIRED
    0x17  UNDERRUNS     R       core    0           [31:0] groups that waited for a row, cleared by START
@@ -158,8 +166,8 @@ returns after the last:
    RETIRED to the written index and clears its word position.
 3. The host receiver clears OVERFLOW and starts receiving.
 
-A LOAD command while BUSY is 1 is a host error and leaves the image
-undefined. Bytes that arrive before step 3 are dropped and counted. The
+In revision 1 a LOAD command while BUSY is 1 is a host error and leaves
+the image undefined. Revision 2 refuses it (section 6). Bytes that arrive before step 3 are dropped and counted. The
 host sends its first row only after the response has ended, and bytes
 sent between step 3 and the end of the response may be either taken or
 dropped (the order is free).
@@ -208,8 +216,17 @@ or resource.
                                         slot that is being written, because it waits for LOADED and the loader
                                         waits for RETIRED
    ring table access and prefetch read  the prefetch read goes first and the ring access takes the next free
-                                        cycle; a copy record rewritten during a stroke that uses it gives an
-                                        undefined image (the host must not do this)
+                                        cycle; revision 1: a copy record rewritten during a stroke that uses
+                                        it gives an undefined image (the host must not do this); revision 2:
+                                        a WARP_HI write to a copy below COPY_COUNT is refused while BUSY is 1
+   setting write and running stroke     revision 1: undefined image; revision 2: IMAGE, PANEL, COPIES and
+                                        THRESHOLD writes are refused while BUSY is 1 (section 6)
+   CORE_RESET and running stroke        the stroke ends: BUSY, BAND_ERROR and DONE read 0, and in revision 2
+                                        REFUSED reads 0
+   LOAD command and running stroke      revision 1: host error, undefined image; revision 2: refused while
+                                        BUSY is 1, and the host receiver keeps its state (section 6)
+   access and end of stroke             revision 2: BUSY in the clk_core cycle in which the core takes the
+                                        access decides; see section 6
    two ring requests                    the second is ignored until the first response has ended
    soft reset and a ring transfer       the soft reset is itself a frame, so no transfer is in flight
    soft reset and a FIFO transfer       both FIFO sides stop before either clears; a word is either fully
@@ -221,3 +238,81 @@ or resource.
    ring access to a domain in reset     answered at once with STATUS bit 41, no effect
    rst_n and anything                   every domain resets at once
    ===================================  ======================================================================
+
+6 Revision 2: writes during a stroke
+====================================
+
+While STROKE.BUSY is 1, revision 2 refuses every ring write that would
+change what the running stroke reads. The table lists the writes that are
+refused. Every other access behaves as in revision 1, reads included, and
+no write is refused while BUSY is 0.
+
+.. table:: Writes refused while BUSY is 1
+
+   =========  ========================================================================
+   Register   Refused write
+   =========  ========================================================================
+   IMAGE      every write
+   PANEL      every write
+   COPIES     every write
+   THRESHOLD  every write
+   WARP_HI    a write to a table word of a copy below COPY_COUNT, that is one for
+              which {1'b0, WARP_ADDR[8:2]} < COPY_COUNT at the time of the access
+   LOAD       every write (the LOAD command)
+   =========  ========================================================================
+
+A refused write has no effect. The registers, the table word, WARP_ADDR,
+LOADED, RETIRED, the host receiver (reception, byte packing, OVERFLOW and
+HOST_DROPPED) and the loader keep their state. The response carries
+STATUS bit 42 and, in DATA, the register's unchanged value. For a refused
+LOAD command DATA is LOADED. For a WARP_HI write DATA is the held high
+half of the table word, which is the written DATA if the write is
+accepted and the previous high half if it is refused. STATUS bit 42 is 0
+in every other response, and is never set together with bit 40 or 41.
+
+A refusal also sets REFUSED, STROKE read bit 3. REFUSED stays set until a
+START that starts a stroke, a CORE_RESET or rst_n clears it, so it reports
+every refusal since the last START. A host that rewrites a refused
+setting after BUSY has fallen can confirm it from the DATA of that
+write's response.
+
+The compare for WARP_HI is made on eight bits, so COPY_COUNT 0 protects
+no table word and a value above 128 protects every word. COPY_COUNT
+outside 1 to 128 stays a host error, as in revision 1. Table writes to
+copies at or above COPY_COUNT are accepted during a stroke, so copies
+that the running stroke does not read can be loaded for the next one.
+WARP_ADDR and WARP_LO writes, WARP_HI reads, START (ignored while BUSY is
+1, as in revision 1), PERF, CONTROL and the registers of clk_in and
+clk_mod are never refused. MOD_LINE in particular is not protected, and
+the output of a stroke has left the chip only when the lines-sent count
+of MOD_STATUS has advanced by PANEL_H (P + 1 after BAND_ERROR), so the
+host writes MOD_LINE only then.
+
+The value of BUSY in the clk_core cycle in which the core takes the
+access decides. The core takes an access in the second clk_core cycle
+after its ring port has seen the request, and one cycle later if the
+main gate was closed. BUSY is unchanged while the gate is closed, so the
+wake does not change the decision. A write that the core takes in the
+first cycle after BUSY has fallen is accepted. BUSY rises only through
+START, and the ring handles one frame at a time, so BUSY cannot rise
+while another access is in progress.
+
+The LOAD command of revision 2 starts with a check step, ahead of the
+three steps of section 4.3. The ring asks the core whether a stroke is
+running. If BUSY is 1, the core sets REFUSED, the command ends with
+STATUS bit 42, and the host receiver is never stopped. Otherwise the
+three steps follow as in revision 1, and BUSY stays 0 until they have
+completed. A LOAD command while CORE_RESET or IN_RESET is set is answered
+with STATUS bit 41 as in revision 1, and sets neither STATUS bit 42 nor
+REFUSED.
+
+A stroke that cannot finish, for example one that waits for rows after
+the host receiver has stopped on an overflow, is ended by setting and
+clearing CORE_RESET. The stroke then stops, BUSY, BAND_ERROR, DONE and
+REFUSED read 0, and the next LOAD command is accepted.
+
+Every response starts at least two clk_ring cycles after the last
+request bit, as in revision 1. A refused LOAD command returns after its
+check step. An accepted one makes one core access more than in revision
+1, and each core access of the command may wake the core, which adds at
+most one clk_core cycle to that access.

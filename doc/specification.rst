@@ -609,3 +609,54 @@ table gives the main figures.
 
 The die is set by the pad frame of the right edge and not by the core,
 so the frame stands about 360 um away from the core ring on every side.
+
+15 Revision 2
+=============
+
+Revision 2 is the first functional change after the release. It makes
+host writes during a stroke defined: while BUSY is 1 the core refuses
+every write that would change what the running stroke reads
+('Starflower-SRE interface', section 6). It is delivered as an ECO. The
+released RTL, flow scripts and databases stay as they are, the RTL and
+bench changes are patches that make applies to a copy, and the layout
+change is a scripted stage on the released final database.
+
+15.1 Function
+-------------
+
+``sre_core_regs`` decides in the cycle in which it takes an access, from
+the address, the write flag, BUSY, WARP_ADDR and COPY_COUNT of that
+cycle. A refused write leaves every register, the access sequence's table
+write and the WARP_ADDR increment out, sets the sticky REFUSED flop, and
+returns its response with a refused flag beside the unknown-address flag.
+The core's ring port carries that flag with the response data, and
+``sre_ring`` places it in STATUS bit 42. REFUSED is cleared by a START
+that starts a stroke, by the core's soft reset and by rst_n.
+
+The ring's LOAD sequence gains a check step ahead of its three steps. It
+is a core write to the internal address 0x95, which the core answers
+with LOADED. While BUSY is 1 the core refuses it like any other
+protected write, so it sets REFUSED and returns the refused flag. The
+ring forwards only addresses 0x10 to 0x1F to the core port, so the host
+cannot reach 0x95. On a refused check the ring replies at once, and the
+host receiver and the loader see no access. START comes only through the
+ring, so BUSY stays 0 from an accepted check until the command's last
+step.
+
+CORE_RESET clears the sequencer, so it ends a running stroke with BUSY,
+BAND_ERROR and DONE at 0, as in revision 1. It also clears REFUSED,
+although the other flops of ``sre_core_regs`` that hold settings keep
+their values through a soft reset.
+
+ID reads 0x53520210. No other unit, port, clock or memory changes.
+
+15.2 Size
+---------
+
+The change adds the REFUSED flop, the held refusal of the access in
+flight, and the refused flag of the core's response in ``sre_core_regs``,
+its copy in the core's ring port and the result flag in ``sre_ring``,
+with their decode and compare logic. The settings registers keep their
+flops and gain a term in their write enable. The bounds of the layout
+change are derived from the synthesized difference in the run record of
+the ECO.
