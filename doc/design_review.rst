@@ -445,7 +445,7 @@ gate is closed). Those sections were reviewed against the requirements
 alone, with no other document, and the review gave the twelve findings
 below, each with the runs that cover it. "Scratch sign-off" is the run of
 section 6. The one-cycle response delay that section 9 gives for an
-access to a closed domain is printed by the bench but not judged.
+access to a closed domain is judged by the bench (H7).
 
 .. list-table:: Findings of the review of the rewritten clock sections
    :header-rows: 1
@@ -482,7 +482,7 @@ access to a closed domain is printed by the bench but not judged.
    * - H7
      - A ring access that arrives in the cycle the gate closes could be lost if the synchronized request is a single pulse.
      - high
-     - Bench sweep idle_close (run at the end of the idle test): after one host word, ring accesses to the core (plain and table, writes and reads) end at 73 offsets from -135.6 to +169.5 ns after the last host byte in steps of half a clk_core period, 292 accesses, each with status 0 and the exact word; the gate closes at an offset of about +34 to +42 ns (seen once with an uncommitted probe inside the design), so the sweep covers the quiet counts before, at and after the closing cycle; passes on the RTL; closed
+     - Bench sweep idle_close (run in the idle test): after one host word, ring accesses to the core (plain and table, writes and reads) end at 73 offsets from -135.6 to +169.5 ns after the last host byte in steps of half a clk_core period, 292 accesses, each with status 0 and the exact word; the gate closes at an offset of about +34 to +42 ns (seen once with an uncommitted probe inside the design), so the sweep covers the quiet counts before, at and after the closing cycle; passes on the RTL. The bench case idle_delay, run after the sweep in the idle test, judges the response delay of section 9 of the specification. A THRESHOLD write and read, a table write and read (WARP_HI) and a MOD_LINE write are each placed at four phases of their domain clock, once with both idle enables clear and once after a quiet stretch with both set, and for every kind the latest response with the gate closed must start at most one clk_ring cycle after the earliest with it open. On the RTL the table read takes 10 to 11 clk_ring cycles from the last request bit to the first response bit awake and 11 asleep, and every other kind 10 in both passes, so the check passes. An uncommitted probe inside the design showed both gates closed at the end of every measured request of the asleep pass and open in the awake pass. With the allowance tightened to -1 cycle (+wake_allowance=-1) the check fails on every kind; closed
    * - H8
      - A soft reset that starts with a gate closed could leave gated flops short of reset edges.
      - medium

@@ -21,13 +21,15 @@ package sre_tb_bfm;
     int unsigned      accesses;
     int unsigned      requests_sent;
     int unsigned      rx_taken;
+    int               response_delay;
 
     function new(virtual sre_tb_if bus);
-      vif           = bus;
-      lock          = new(1);
-      accesses      = 0;
-      requests_sent = 0;
-      rx_taken      = 0;
+      vif            = bus;
+      lock           = new(1);
+      accesses       = 0;
+      requests_sent  = 0;
+      rx_taken       = 0;
+      response_delay = 0;
       foreach (domain_count[i]) domain_count[i] = 0;
     endfunction
 
@@ -102,9 +104,12 @@ package sre_tb_bfm;
 
       if (length != 48)
         bench_fail($sformatf("ring: %s response frame has %0d bits, expected 48", what, length));
-      if (start < last + 3)
+      // clk_ring cycles from the edge that samples the last request bit
+      // to the edge that launches the first response bit
+      response_delay = int'(start) - int'(last) - 1;
+      if (response_delay < 2)
         bench_fail($sformatf("ring: %s response starts %0d cycles after the last request bit, expected at least 2",
-                             what, int'(start) - int'(last) - 1));
+                             what, response_delay));
       if (response[47:46] != op || response[39:32] != addr)
         bench_fail($sformatf("ring: %s response echoes op %b addr 0x%02h", what, response[47:46], response[39:32]));
 

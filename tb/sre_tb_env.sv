@@ -630,6 +630,7 @@ package sre_tb_env;
 
       test_idle_ring();
       test_idle_close();
+      test_idle_delay();
     endtask
 
     // ------------------------------------------------------------------
@@ -832,6 +833,144 @@ package sre_tb_env;
                gap_min[0], gap_max[0], gap_min[1], gap_max[1], gap_min[2], gap_max[2], gap_min[3], gap_max[3]);
       bench_ok($sformatf("idle_close: %0d accesses at %0d offsets from %0.3f to %0.3f ns after the last host byte, data and status exact",
                          4 * STEPS, STEPS, -real'(EARLY_PERIODS) * core_period, real'(LATE_PERIODS) * core_period));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Response delay with the main gates closed
+    // ------------------------------------------------------------------
+
+    typedef enum int {CORE_WRITE, CORE_READ, TABLE_WRITE, TABLE_READ, MOD_WRITE} delay_kind_t;
+
+    localparam int DELAY_KINDS = 5;
+
+    function automatic string delay_kind_name(input delay_kind_t kind);
+      case (kind)
+        CORE_WRITE:  return "core write THRESHOLD";
+        CORE_READ:   return "core read THRESHOLD";
+        TABLE_WRITE: return "table write WARP_HI";
+        TABLE_READ:  return "table read WARP_HI";
+        default:     return "mod write MOD_LINE";
+      endcase
+    endfunction
+
+    // Sets a one-off stretch of clk_ring so that the edge that samples the
+    // last bit of the next request comes at the given phase of the domain
+    // clock. That request starts on the next clk_ring edge, so its last
+    // bit is sampled 49 edges from here.
+    task automatic align_last_bit(input domain_t domain, input real domain_phase);
+      real period;
+      real clock_edge;
+      real position;
+
+      period = domain == DOM_MOD ? MOD_PERIOD : core_period;
+      if (domain == DOM_MOD) @(posedge vif.clk_mod);
+      else                   @(posedge vif.clk_core);
+      clock_edge = $realtime;
+      @(posedge vif.ring_clock);
+      position = ($realtime + 49.0 * RING_PERIOD - clock_edge) / period;
+      position = domain_phase - (position - $floor(position));
+      vif.ring_stretch = period * (position - $floor(position));
+    endtask
+
+    // One access of the given kind after a quiet stretch, returning the
+    // delay of its response. A table access first sets the address, and
+    // a table write its low half, in frames that are not measured.
+    task automatic delay_access(input delay_kind_t kind, input logic [8:0] word_address, input real domain_phase,
+                                input string context_name, output int delay);
+      logic [31:0] low;
+      logic [31:0] high;
+
+      low  = 32'h6A09_E667 ^ 32'(word_address);
+      high = 32'hBB67_AE85 ^ {word_address, 23'h0};
+      if (kind == TABLE_WRITE || kind == TABLE_READ)
+        setting_write(REG_WARP_ADDR, 32'(word_address), context_name);
+      if (kind == TABLE_WRITE)
+        setting_write(REG_WARP_LO, low, context_name);
+      #(ASLEEP_NS);
+
+      align_last_bit(kind == MOD_WRITE ? DOM_MOD : DOM_CORE, domain_phase);
+      case (kind)
+        CORE_WRITE:  setting_write(REG_THRESHOLD, setting[REG_THRESHOLD], context_name);
+        CORE_READ:   reg_expect(REG_THRESHOLD, setting[REG_THRESHOLD], context_name);
+        TABLE_WRITE: setting_write(REG_WARP_HI, high, context_name);
+        TABLE_READ:  reg_expect(REG_WARP_HI, table_word[word_address][63:32], context_name);
+        default:     setting_write(REG_MOD_LINE, setting[REG_MOD_LINE], context_name);
+      endcase
+      delay = ring.response_delay;
+
+      // a table read loads WARP_LO and steps WARP_ADDR
+      if (kind == TABLE_READ) begin
+        table_lo               = table_word[word_address][31:0];
+        table_addr             = word_address + 9'd1;
+        setting[REG_WARP_LO]   = table_lo;
+        setting[REG_WARP_ADDR] = 32'(table_addr);
+      end
+      $display("info: %s, %s at phase %0.3f, %0d clk_ring cycles", context_name, delay_kind_name(kind),
+               domain_phase, delay);
+    endtask
+
+    // Every kind of access is measured at four phases of its domain clock,
+    // first with both idle enables clear and then with both set. In the
+    // second pass each measured request follows a quiet stretch far longer
+    // than the 16 cycles that close the gate. The rule judged for each
+    // kind is that the latest response with the gate closed starts at most
+    // one clk_ring cycle after the earliest with the gate open. The
+    // plusarg +wake_allowance=N replaces the one cycle.
+    task automatic test_idle_delay();
+      localparam logic [8:0] FIRST_WORD = 9'd480;
+      localparam int         REPEATS    = 4;
+      int          awake_min  [DELAY_KINDS];
+      int          awake_max  [DELAY_KINDS];
+      int          asleep_min [DELAY_KINDS];
+      int          asleep_max [DELAY_KINDS];
+      int          allowance;
+      int          delay;
+      real         domain_phase;
+      logic        asleep;
+      string       context_name;
+      logic [8:0]  word_address;
+      delay_kind_t kind;
+
+      if (!$value$plusargs("wake_allowance=%d", allowance)) allowance = 1;
+      foreach (awake_min[k]) begin
+        awake_min[k]  = 1 << 30;
+        awake_max[k]  = -1;
+        asleep_min[k] = 1 << 30;
+        asleep_max[k] = -1;
+      end
+
+      for (int pass = 0; pass < 2; pass++) begin
+        asleep       = pass == 1;
+        context_name = asleep ? "idle_delay asleep" : "idle_delay awake";
+        setting_write(REG_CONTROL, asleep ? CONTROL_RESET : 32'h0, context_name);
+
+        for (int r = 0; r < REPEATS; r++) begin
+          domain_phase = (real'(r) + 0.5) / real'(REPEATS);
+          word_address = FIRST_WORD + 9'(REPEATS * pass + r);
+          for (int k = 0; k < DELAY_KINDS; k++) begin
+            kind = delay_kind_t'(k);
+            delay_access(kind, word_address, domain_phase, context_name, delay);
+            if (asleep) begin
+              if (delay < asleep_min[k]) asleep_min[k] = delay;
+              if (delay > asleep_max[k]) asleep_max[k] = delay;
+            end else begin
+              if (delay < awake_min[k]) awake_min[k] = delay;
+              if (delay > awake_max[k]) awake_max[k] = delay;
+            end
+          end
+        end
+      end
+
+      // judged per kind
+      for (int k = 0; k < DELAY_KINDS; k++) begin
+        kind = delay_kind_t'(k);
+        if (asleep_max[k] > awake_min[k] + allowance)
+          bench_fail($sformatf("idle_delay: %s response starts %0d clk_ring cycles after the last request bit with the gate closed, %0d with it open, allowed %0d more",
+                               delay_kind_name(kind), asleep_max[k], awake_min[k], allowance));
+        else
+          bench_ok($sformatf("idle_delay: %s response %0d to %0d clk_ring cycles awake, %0d to %0d asleep, allowed %0d more",
+                             delay_kind_name(kind), awake_min[k], awake_max[k], asleep_min[k], asleep_max[k], allowance));
+      end
     endtask
 
     // ------------------------------------------------------------------
@@ -2244,6 +2383,7 @@ package sre_tb_env;
         "idle":             begin deadline_ns = 4.0e6; test_idle();             end
         "idle_ring":        begin deadline_ns = 1.0e6; test_idle_ring();        end
         "idle_close":       begin deadline_ns = 3.0e6; test_idle_close();       end
+        "idle_delay":       begin deadline_ns = 1.0e6; test_idle_delay();       end
         "reset_core":       begin deadline_ns = 3.0e6; test_reset_core();       end
         "reset_mod":        begin deadline_ns = 3.0e6; test_reset_mod();        end
         "reset_in":         begin deadline_ns = 3.0e6; test_reset_in();         end

@@ -92,9 +92,6 @@ recorded attempts. **The design is not signed off.**
   were not run.
 - The throughput target 13.6 is above what the 16-bit, 100 MHz port
   carries (13.56). See 'Starflower-SRE integration notes', section 6.
-- The bench prints but does not judge the one-cycle response delay of
-  an access to a sleeping domain that the specification gives ('Design
-  review results', section 7, H7).
 
 ## 4 Build and run
 
