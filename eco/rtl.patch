@@ -1,0 +1,392 @@
+diff -ruN a/rtl/sre_core.sv b/rtl/sre_core.sv
+--- a/rtl/sre_core.sv
++++ b/rtl/sre_core.sv
+@@ -149,6 +149,7 @@
+   logic [2:0]  port_acknowledge;
+   logic [2:0]  port_unknown;
+   logic [31:0] core_response;
++  logic        core_response_refused;
+   logic [31:0] in_response;
+   logic [31:0] mod_response;
+   logic        core_idle_enable;
+@@ -178,6 +179,7 @@
+     .in_rdata         (in_response),
+     .mod_rdata        (mod_response),
+     .port_unknown     (port_unknown),
++    .core_refused     (core_response_refused),
+     .core_idle_enable (core_idle_enable),
+     .mod_idle_enable  (mod_idle_enable),
+     .wake             (wake),
+@@ -303,6 +305,7 @@
+   logic        core_reg_ack;
+   logic [31:0] core_reg_rdata;
+   logic        core_reg_unknown;
++  logic        core_reg_refused;
+   logic        core_active;
+ 
+   sre_engine u_engine (
+@@ -323,6 +326,7 @@
+     .reg_ack         (core_reg_ack),
+     .reg_rdata       (core_reg_rdata),
+     .reg_unknown     (core_reg_unknown),
++    .reg_refused     (core_reg_refused),
+     .active          (core_active)
+   );
+ 
+@@ -416,6 +420,7 @@
+     .acknowledge_toggle (port_acknowledge[0]),
+     .response_data      (core_response),
+     .response_unknown   (port_unknown[0]),
++    .response_refused   (core_response_refused),
+     .pending            (core_port_pending),
+     .awake              (core_awake),
+     .reg_req            (core_reg_req),
+@@ -424,7 +429,8 @@
+     .reg_wdata          (core_bus_wdata),
+     .reg_ack            (core_reg_ack),
+     .reg_rdata          (core_reg_rdata),
+-    .reg_unknown        (core_reg_unknown)
++    .reg_unknown        (core_reg_unknown),
++    .reg_refused        (core_reg_refused)
+   );
+ 
+   sre_ring_port u_port_in (
+@@ -438,6 +444,7 @@
+     .acknowledge_toggle (port_acknowledge[1]),
+     .response_data      (in_response),
+     .response_unknown   (port_unknown[1]),
++    .response_refused   (),
+     .pending            (),
+     .awake              (1'b1),
+     .reg_req            (in_reg_req),
+@@ -446,7 +453,8 @@
+     .reg_wdata          (in_bus_wdata),
+     .reg_ack            (in_reg_ack),
+     .reg_rdata          (in_reg_rdata),
+-    .reg_unknown        (in_reg_unknown)
++    .reg_unknown        (in_reg_unknown),
++    .reg_refused        (1'b0)
+   );
+ 
+   sre_ring_port u_port_mod (
+@@ -460,6 +468,7 @@
+     .acknowledge_toggle (port_acknowledge[2]),
+     .response_data      (mod_response),
+     .response_unknown   (port_unknown[2]),
++    .response_refused   (),
+     .pending            (mod_port_pending),
+     .awake              (mod_awake),
+     .reg_req            (mod_reg_req),
+@@ -468,7 +477,8 @@
+     .reg_wdata          (mod_bus_wdata),
+     .reg_ack            (mod_reg_ack),
+     .reg_rdata          (mod_reg_rdata),
+-    .reg_unknown        (mod_reg_unknown)
++    .reg_unknown        (mod_reg_unknown),
++    .reg_refused        (1'b0)
+   );
+ 
+   sre_idle_ctrl u_idle_core (
+diff -ruN a/rtl/sre_core_regs.sv b/rtl/sre_core_regs.sv
+--- a/rtl/sre_core_regs.sv
++++ b/rtl/sre_core_regs.sv
+@@ -17,6 +17,7 @@
+   output logic                 reg_ack,
+   output logic [31:0]          reg_rdata,
+   output logic                 reg_unknown,
++  output logic                 reg_refused,
+ 
+   // settings
+   output logic [12:0]          image_width,
+@@ -66,6 +67,7 @@
+   access_state_t access_state;
+   logic [15:0]   panel_width;
+   logic          access_write;
++  logic          access_refused;
+   logic [7:0]    access_addr;
+   logic [31:0]   access_wdata;
+   logic [8:0]    warp_addr;
+@@ -78,6 +80,9 @@
+   logic          accept;
+   logic          accept_write;
+   logic          stroke_start;
++  logic          protect;
++  logic          refuse;
++  logic          refused;
+ 
+   assign panel_groups = panel_width[15:4];
+   assign accept       = (access_state == ACCESS_IDLE) && reg_req;
+@@ -104,27 +109,60 @@
+   assign stroke_start = start && !busy;
+ 
+   // ------------------------------------------------------------------
++  // Writes refused during a stroke
++  // ------------------------------------------------------------------
++
++  always_comb begin
++    case (reg_addr)
++      REG_IMAGE:      protect = 1'b1;
++      REG_PANEL:      protect = 1'b1;
++      REG_COPIES:     protect = 1'b1;
++      REG_THRESHOLD:  protect = 1'b1;
++      REG_LOAD_CHECK: protect = 1'b1;
++      REG_WARP_HI:    protect = {1'b0, warp_addr[8:2]} < copy_count;
++      default:        protect = 1'b0;
++    endcase
++  end
++
++  assign refuse = accept_write && busy && protect;
++
++  // REFUSED, sticky until a stroke starts
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      refused <= 1'b0;
++    end else if (soft_rst) begin
++      refused <= 1'b0;
++    end else if (stroke_start) begin
++      refused <= 1'b0;
++    end else if (refuse) begin
++      refused <= 1'b1;
++    end
++  end
++
++  // ------------------------------------------------------------------
+   // Access sequence
+   // ------------------------------------------------------------------
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      access_state <= ACCESS_IDLE;
+-      access_write <= 1'b0;
+-      access_addr  <= '0;
+-      access_wdata <= '0;
++      access_state   <= ACCESS_IDLE;
++      access_write   <= 1'b0;
++      access_refused <= 1'b0;
++      access_addr    <= '0;
++      access_wdata   <= '0;
+     end else if (soft_rst) begin
+       access_state <= ACCESS_IDLE;
+     end else begin
+       case (access_state)
+         ACCESS_IDLE: begin
+           if (reg_req) begin
+-            access_write <= reg_write;
+-            access_addr  <= reg_addr;
+-            access_wdata <= reg_wdata;
++            access_write   <= reg_write;
++            access_refused <= refuse;
++            access_addr    <= reg_addr;
++            access_wdata   <= reg_wdata;
+             if (reg_write && reg_addr == REG_LOAD) begin
+               access_state <= ACCESS_LOAD;
+-            end else if (reg_addr == REG_WARP_HI) begin
++            end else if (reg_addr == REG_WARP_HI && !refuse) begin
+               access_state <= ACCESS_TABLE;
+             end else begin
+               access_state <= ACCESS_SETTLE;
+@@ -181,7 +219,7 @@
+       warp_low     <= '0;
+       warp_high    <= '0;
+     end else begin
+-      if (accept_write) begin
++      if (accept_write && !refuse) begin
+         case (reg_addr)
+           REG_IMAGE: begin
+             image_width  <= reg_wdata[12:0];
+@@ -270,8 +308,9 @@
+       REG_PANEL:       read_value = {panel_height, panel_width};
+       REG_COPIES:      read_value = {24'd0, copy_count};
+       REG_THRESHOLD:   read_value = {19'd0, threshold};
+-      REG_STROKE:      read_value = {29'd0, done, band_error, busy};
++      REG_STROKE:      read_value = {28'd0, refused, done, band_error, busy};
+       REG_LOAD:        read_value = {16'd0, loaded};
++      REG_LOAD_CHECK:  read_value = {16'd0, loaded};
+       REG_RETIRED:     read_value = {16'd0, retired};
+       REG_UNDERRUNS:   read_value = underruns;
+       REG_WARP_ADDR:   read_value = {23'd0, warp_addr};
+@@ -289,12 +328,15 @@
+       reg_ack     <= 1'b0;
+       reg_rdata   <= '0;
+       reg_unknown <= 1'b0;
++      reg_refused <= 1'b0;
+     end else if (soft_rst) begin
+       reg_ack     <= 1'b0;
+       reg_unknown <= 1'b0;
++      reg_refused <= 1'b0;
+     end else begin
+       reg_ack     <= access_state == ACCESS_RESPOND;
+       reg_unknown <= (access_state == ACCESS_RESPOND) && !known;
++      reg_refused <= (access_state == ACCESS_RESPOND) && access_refused;
+       if (access_state == ACCESS_RESPOND) begin
+         reg_rdata <= read_value;
+       end
+diff -ruN a/rtl/sre_engine.sv b/rtl/sre_engine.sv
+--- a/rtl/sre_engine.sv
++++ b/rtl/sre_engine.sv
+@@ -28,6 +28,7 @@
+   output logic        reg_ack,
+   output logic [31:0] reg_rdata,
+   output logic        reg_unknown,
++  output logic        reg_refused,
+ 
+   output logic        active
+ );
+@@ -157,6 +158,7 @@
+     .reg_ack          (reg_ack),
+     .reg_rdata        (reg_rdata),
+     .reg_unknown      (reg_unknown),
++    .reg_refused      (reg_refused),
+     .image_width      (image_width),
+     .image_height     (image_height),
+     .panel_groups     (panel_groups),
+diff -ruN a/rtl/sre_pkg.sv b/rtl/sre_pkg.sv
+--- a/rtl/sre_pkg.sv
++++ b/rtl/sre_pkg.sv
+@@ -49,4 +49,7 @@
+   localparam logic [7:0] REG_MOD_LINE    = 8'h30;
+   localparam logic [7:0] REG_MOD_STATUS  = 8'h31;
+ 
++  // LOAD check step, outside the ring's core range
++  localparam logic [7:0] REG_LOAD_CHECK  = 8'h95;
++
+ endpackage
+diff -ruN a/rtl/sre_ring.sv b/rtl/sre_ring.sv
+--- a/rtl/sre_ring.sv
++++ b/rtl/sre_ring.sv
+@@ -24,6 +24,7 @@
+   input  logic [31:0] in_rdata,
+   input  logic [31:0] mod_rdata,
+   input  logic [2:0]  port_unknown,
++  input  logic        core_refused,
+ 
+   // idle control
+   output logic        core_idle_enable,
+@@ -50,7 +51,7 @@
+   localparam int PORT_IN   = 1;
+   localparam int PORT_MOD  = 2;
+ 
+-  localparam logic [31:0] ID_VALUE      = {16'h5352, 8'h01, 8'(LANES)};
++  localparam logic [31:0] ID_VALUE      = {16'h5352, 8'h02, 8'(LANES)};
+   localparam logic [31:0] CONTROL_MASK  = 32'h0000_0037;
+   localparam logic [31:0] CONTROL_RESET = 32'h0000_0030;
+ 
+@@ -155,6 +156,7 @@
+   logic [31:0] request_data;
+   logic [31:0] result_data;
+   logic        result_unknown;
++  logic        result_refused;
+   logic        result_in_reset;
+   logic        target_in_reset;
+   logic [1:0]  access_port;
+@@ -208,6 +210,7 @@
+       request_data   <= '0;
+       result_data    <= '0;
+       result_unknown <= 1'b0;
++      result_refused <= 1'b0;
+       result_in_reset <= 1'b0;
+       access_port    <= '0;
+       load_command   <= 1'b0;
+@@ -250,6 +253,7 @@
+         // --------------------------------------------------------------
+         S_DECODE: begin
+           result_unknown <= 1'b0;
++          result_refused <= 1'b0;
+           result_in_reset <= 1'b0;
+           load_command   <= 1'b0;
+           load_step      <= '0;
+@@ -276,10 +280,10 @@
+             result_in_reset <= 1'b1;
+             state           <= S_REPLY;
+           end else if (request_addr == REG_LOAD && request_op == OP_WRITE) begin
+-            // LOAD step 1: stop the host receiver
++            // LOAD check: the core refuses it during a stroke
+             load_command <= 1'b1;
+-            access_port  <= 2'(PORT_IN);
+-            reg_wdata    <= 32'd0;
++            access_port  <= 2'(PORT_CORE);
++            reg_addr     <= REG_LOAD_CHECK;
+             state        <= S_ACCESS;
+           end else if (request_addr[7:4] == 4'h1) begin
+             access_port <= 2'(PORT_CORE);
+@@ -310,18 +314,31 @@
+             if (!load_command) begin
+               result_data    <= port_rdata;
+               result_unknown <= port_unknown[access_port];
++              result_refused <= access_port == 2'(PORT_CORE) && core_refused;
++              state          <= S_REPLY;
++            end else if (load_step == 2'd0 && core_refused) begin
++              // refused check, answered with LOADED
++              result_data    <= port_rdata;
++              result_refused <= 1'b1;
+               state          <= S_REPLY;
+             end else if (load_step == 2'd0) begin
+-              // LOAD step 2: the loader takes the start index
++              // LOAD step 1: stop the host receiver
+               load_step   <= 2'd1;
++              access_port <= 2'(PORT_IN);
++              reg_addr    <= REG_LOAD;
++              reg_wdata   <= 32'd0;
++              state       <= S_ACCESS;
++            end else if (load_step == 2'd1) begin
++              // LOAD step 2: the loader takes the start index
++              load_step   <= 2'd2;
+               access_port <= 2'(PORT_CORE);
+               reg_wdata   <= request_data;
+               state       <= S_ACCESS;
+-            end else if (load_step == 2'd1) begin
++            end else if (load_step == 2'd2) begin
+               // LOAD step 3: the host receiver starts
+               result_data    <= port_rdata;
+               result_unknown <= port_unknown[access_port];
+-              load_step      <= 2'd2;
++              load_step      <= 2'd3;
+               access_port    <= 2'(PORT_IN);
+               reg_wdata      <= 32'd1;
+               state          <= S_ACCESS;
+@@ -362,7 +379,7 @@
+         // Response frame
+         // --------------------------------------------------------------
+         S_REPLY: begin
+-          tx_shift <= {request_op, 4'd0, result_in_reset, result_unknown, request_addr, result_data};
++          tx_shift <= {request_op, 3'd0, result_refused, result_in_reset, result_unknown, request_addr, result_data};
+           tx_count <= 6'(FRAME_BITS);
+           state    <= S_SEND;
+         end
+diff -ruN a/rtl/sre_ring_port.sv b/rtl/sre_ring_port.sv
+--- a/rtl/sre_ring_port.sv
++++ b/rtl/sre_ring_port.sv
+@@ -15,6 +15,7 @@
+   output logic        acknowledge_toggle,
+   output logic [31:0] response_data,
+   output logic        response_unknown,
++  output logic        response_refused,
+ 
+   // idle control
+   output logic        pending,
+@@ -27,7 +28,8 @@
+   output logic [31:0] reg_wdata,
+   input  logic        reg_ack,
+   input  logic [31:0] reg_rdata,
+-  input  logic        reg_unknown
++  input  logic        reg_unknown,
++  input  logic        reg_refused
+ );
+ 
+   logic request_level;
+@@ -58,6 +60,7 @@
+       acknowledge_toggle <= 1'b0;
+       response_data      <= '0;
+       response_unknown   <= 1'b0;
++      response_refused   <= 1'b0;
+     end else begin
+       reg_req <= 1'b0;
+       if (!waiting) begin
+@@ -76,6 +79,7 @@
+         acknowledge_toggle <= request_level;
+         response_data      <= reg_rdata;
+         response_unknown   <= reg_unknown;
++        response_refused   <= reg_refused;
+       end
+     end
+   end
