@@ -836,3 +836,4 @@ signoff: $(BUILD)/synth/$(TOP).v $(FINAL_DB) $(BUILD)/final/$(TOP).gds $(BUILD)/
 include flow/test.mk
 include flow/checks.mk
 include flow/views.mk
+include flow/eco1.mk

@@ -265,9 +265,11 @@ A refused write has no effect. The registers, the table word, WARP_ADDR,
 LOADED, RETIRED, the host receiver (reception, byte packing, OVERFLOW and
 HOST_DROPPED) and the loader keep their state. The response carries
 STATUS bit 42 and, in DATA, the register's unchanged value. For a refused
-LOAD command DATA is LOADED. For a WARP_HI write DATA is the held high
-half of the table word, which is the written DATA if the write is
-accepted and the previous high half if it is refused. STATUS bit 42 is 0
+LOAD command DATA is LOADED, as the core holds it when it answers the
+check step. For a WARP_HI write DATA is the WARP_HI holding register,
+which holds the high half last written or read through WARP_HI. An
+accepted write leaves the written DATA there, and a refused one leaves
+it unchanged. STATUS bit 42 is 0
 in every other response, and is never set together with bit 40 or 41.
 
 A refusal also sets REFUSED, STROKE read bit 3. REFUSED stays set until a

@@ -1,0 +1,144 @@
+# ====================================================================
+# eco1.mk   functional ECO 1 (revision 2) on the released database
+# ====================================================================
+
+# The released RTL and bench stay as they are. make patches a copy of
+# them, synthesizes the copy with the released synthesis script, and
+# applies the logic difference to the released final database, where
+# every released cell keeps its place.
+
+ECO1       := $(BUILD)/eco1
+ECO1_SRC   := $(ECO1)/src
+ECO1_FILES := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(SYNTH_FILES))
+ECO1_DB    := $(ECO1)/final/$(TOP).odb
+
+ECO1_LIBS := $(STD_LIB) $(MACRO_LIBS)
+
+.PHONY: eco1 eco1-source eco1-synth eco1-patch eco1-final eco1-gds eco1-signoff
+
+eco1: $(ECO1_DB) $(ECO1)/final/$(TOP).gds
+	@cat $(ECO1)/patch/patch.rpt $(ECO1)/edit/edit.rpt $(ECO1)/edit/stitch.rpt | grep -v '^  '
+
+# --------------------------------------------------------------------
+# Patched sources
+# --------------------------------------------------------------------
+
+eco1-source: $(ECO1_SRC)/patched
+
+$(ECO1_SRC)/inputs.sha256: FORCE
+	$(call stamp,$(wildcard rtl/*.sv tb/*.sv) eco/rtl.patch eco/tb.patch,)
+
+$(ECO1_SRC)/patched: $(ECO1_SRC)/inputs.sha256
+	rm -rf $(@D)/rtl $(@D)/tb
+	cp -r rtl tb $(@D)/
+	cd $(@D) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch
+	cd $(@D) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/tb.patch
+	touch $@
+
+# --------------------------------------------------------------------
+# Synthesis of the patched RTL, with the released settings
+# --------------------------------------------------------------------
+
+eco1-synth: $(ECO1)/synth/$(TOP).v
+
+$(ECO1)/synth/inputs.sha256: $(ECO1_SRC)/patched FORCE
+	$(call stamp,$(ECO1_FILES) flow/synth.tcl scripts/synth_report.py,$(SYNTH_SETTINGS))
+
+$(ECO1)/synth/$(TOP).v: $(ECO1)/synth/inputs.sha256
+	@rm -f $(@D)/time.txt
+	STAGE_DIR=$(@D) SYNTH_FILES="$(ECO1_FILES)" \
+	  $(call timed,eco1/synth) $(YOSYS) -c flow/synth.tcl > $(@D)/yosys.log 2>&1 || \
+	  { tail -20 $(@D)/yosys.log; exit 1; }
+	$(PYTHON) scripts/synth_report.py $(@D)/stat.json > $(@D)/cells.rpt
+	@cat $(@D)/cells.rpt
+
+# --------------------------------------------------------------------
+# Logic difference
+# --------------------------------------------------------------------
+
+eco1-patch: $(ECO1)/patch/patch.json
+
+$(ECO1)/patch/patch.json: $(BUILD)/synth/$(TOP).v $(ECO1)/synth/$(TOP).v scripts/eco_patch.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_patch.py $(BUILD)/synth/$(TOP).v $(ECO1)/synth/$(TOP).v $@ $(@D)/patch.rpt \
+	  $(ECO1_LIBS) > $(@D)/patch.log 2>&1 || { tail -5 $(@D)/patch.log; exit 1; }
+	@cat $(@D)/patch.log
+
+# --------------------------------------------------------------------
+# Edit, legal places and scan chains
+# --------------------------------------------------------------------
+
+# The fill cells come out, the patch goes in, the new cells are
+# legalized with every released cell locked, and each new flop joins a
+# scan chain beside a flop of its clock domain.
+$(ECO1)/edit/$(TOP).odb: $(BUILD)/final/$(TOP).odb $(ECO1)/patch/patch.json $(BUILD)/place/scan_chains.json \
+                         scripts/eco_apply.py flow/eco1_place.tcl
+	@mkdir -p $(@D)
+	@rm -f $(@D)/time.txt
+	$(call timed,eco1/edit) $(ODBPY) scripts/eco_apply.py edit $(BUILD)/final/$(TOP).odb \
+	  $(ECO1)/patch/patch.json $(@D)/patched.odb $(@D)/new_cells.txt $(@D)/edit.rpt > $(@D)/edit.log 2>&1 || \
+	  { tail -5 $(@D)/edit.log; exit 1; }
+	STAGE_DIR=$(@D) INPUT_DB=$(@D)/patched.odb OUTPUT_DB=$(@D)/placed.odb NEW_CELLS=$(@D)/new_cells.txt \
+	  $(call timed,eco1/edit) $(OPENROAD) -log $(@D)/place.log flow/eco1_place.tcl > /dev/null
+	$(call timed,eco1/edit) $(ODBPY) scripts/eco_apply.py stitch $(@D)/placed.odb $(@D)/new_cells.txt \
+	  $(BUILD)/place/scan_chains.json $(@D)/scan_chains.json $@ $(@D)/stitch.rpt > $(@D)/stitch.log 2>&1 || \
+	  { tail -5 $(@D)/stitch.log; exit 1; }
+	rm -f $(@D)/patched.odb $(@D)/placed.odb
+	@cat $(@D)/edit.rpt | grep -v '^  ' ; cat $(@D)/stitch.rpt
+
+$(ECO1)/edit/scan_chains.json: $(ECO1)/edit/$(TOP).odb
+
+# --------------------------------------------------------------------
+# Routing of the changed nets
+# --------------------------------------------------------------------
+
+# Only the nets whose pins changed lose their wires. The router keeps
+# every other wire, and the antenna rounds of eco_route.tcl follow.
+$(ECO1)/route/$(TOP).odb: $(ECO1)/edit/$(TOP).odb $(BUILD)/final/$(TOP).odb flow/eco_route.tcl \
+                          scripts/eco_nets.py flow/eco1_release.tcl
+	@mkdir -p $(@D)
+	@rm -f $(@D)/time.txt $(@D)/steps.rpt
+	$(call timed,eco1/route) $(ODBPY) scripts/eco_nets.py unroute $(BUILD)/final/$(TOP).odb $< \
+	  $(@D)/unrouted.odb $(@D)/eco_nets.rpt > $(@D)/eco_nets.log 2>&1 || { tail -5 $(@D)/eco_nets.log; exit 1; }
+	STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow \
+	  VIA1_SPACING=$(ECO_VIA1_SPACING) $(call timed,eco1/route) \
+	  $(OPENROAD) -log $(@D)/route.log flow/eco_route.tcl > /dev/null
+	if [ -f $(@D)/antenna_stopped ]; then \
+	  STAGE_DIR=$(@D) INPUT_DB=$(@D)/rerouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow ANTENNA_ONLY=1 \
+	    VIA1_SPACING=$(ECO_VIA1_SPACING) $(call timed,eco1/route) \
+	    $(OPENROAD) -log $(@D)/route_antenna.log flow/eco_route.tcl > /dev/null; \
+	fi
+	INPUT_DB=$(@D)/rerouted.odb OUTPUT_DB=$@ $(call timed,eco1/route) \
+	  $(OPENROAD) -log $(@D)/release.log flow/eco1_release.tcl > /dev/null
+	rm -f $(@D)/unrouted.odb $(@D)/rerouted.odb
+	@cat $(@D)/eco_nets.rpt $(@D)/steps.rpt
+
+# --------------------------------------------------------------------
+# Final database, GDS and views
+# --------------------------------------------------------------------
+
+eco1-final: $(ECO1_DB)
+
+$(ECO1_DB): $(ECO1)/route/$(TOP).odb flow/final.tcl
+	@mkdir -p $(@D)
+	@rm -f $(@D)/time.txt
+	STAGE_DIR=$(@D) INPUT_DB=$< $(call timed,eco1/final) $(OPENROAD) -log $(@D)/final.log flow/final.tcl > /dev/null
+
+$(ECO1)/final/$(TOP).def $(ECO1)/final/$(TOP).v: $(ECO1_DB)
+
+eco1-gds: $(ECO1)/final/$(TOP).gds
+
+$(ECO1)/final/$(TOP).gds: $(ECO1)/final/$(TOP).def scripts/stream_gds.py scripts/fill_gds.py
+	read -r width height <<< "$$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $<)"; \
+	  $(call timed,eco1/final) $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py \
+	  -rd width=$$width -rd height=$$height -rd output=$(@D)/sealring.gds \
+	  > $(@D)/sealring.log 2>&1 || { cat $(@D)/sealring.log; exit 1; }
+	$(call timed,eco1/final) klayout -zz -r scripts/stream_gds.py -rd def=$< \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd gds="$(GDS_VIEWS)" -rd seal=$(@D)/sealring.gds \
+	  -rd top=$(TOP) -rd output=$(@D)/stream.gds > $(@D)/stream.log 2>&1 || \
+	  { tail -20 $(@D)/stream.log; exit 1; }
+	$(call timed,eco1/final) klayout -zz -r scripts/fill_gds.py -rd input=$(@D)/stream.gds -rd top=$(TOP) \
+	  -rd output=$@ -rd report=$(@D)/fill.rpt > $(@D)/fill.log 2>&1 || \
+	  { tail -20 $(@D)/fill.log; exit 1; }
+	rm $(@D)/stream.gds

@@ -1,0 +1,53 @@
+# ====================================================================
+# eco1_place.tcl   legal places for the cells of the patch
+# ====================================================================
+
+set stage_dir $::env(STAGE_DIR)
+
+read_db $::env(INPUT_DB)
+set block [ord::get_db_block]
+
+set new_cells {}
+set handle [open $::env(NEW_CELLS)]
+foreach name [split [read $handle] "\n"] {
+  if {$name ne ""} {
+    dict set new_cells $name 1
+  }
+}
+close $handle
+
+# --------------------------------------------------------------------
+# Every released cell locked
+# --------------------------------------------------------------------
+
+# The cells stay locked through routing and antenna repair, so that no
+# tool moves them, and are placed again in the final step.
+set locked 0
+foreach inst [$block getInsts] {
+  if {![dict exists $new_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  }
+}
+puts "cells locked: $locked"
+
+# --------------------------------------------------------------------
+# Legal placement of the new cells
+# --------------------------------------------------------------------
+
+detailed_placement -max_displacement {600 600}
+check_placement -verbose
+
+set report [open $stage_dir/place.rpt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $new_cells [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  puts $report [format "%-60s %-20s %10.3f %10.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+close $report
+
+global_connect
+write_db $::env(OUTPUT_DB)

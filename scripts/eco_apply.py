@@ -1,0 +1,369 @@
+#!/usr/bin/env python3
+# ====================================================================
+# eco_apply.py   functional patch on the released database
+# ====================================================================
+
+# Run as: openroad -python -exit eco_apply.py edit IN.odb PATCH.json OUT.odb NEW_CELLS REPORT
+#         openroad -python -exit eco_apply.py stitch IN.odb NEW_CELLS CHAINS_IN CHAINS_OUT OUT.odb REPORT
+#
+# edit copies the gates of the patch into the database, rewires the
+# changed endpoints, adds the new flops on the clock, reset and scan
+# enable nets of a nearby flop of the same branch, sweeps the gates left
+# without loads and puts each new cell at the centre of what it
+# connects to. The new cells are legalized afterwards with every other
+# cell locked. stitch then puts each new flop into a scan chain, after
+# the nearest flop of its clock domain, keeping the chains within one
+# flop of each other.
+
+import itertools
+import json
+import re
+import sys
+
+import odb
+
+SCAN_FLOP = "sg13g2_sdfrbpq_1"
+KEPT = re.compile(r"sg13g2_(s?dfrbp|dllrq|slgcp|lgcp|IOPad|fill|decap|antenna)|RM_IHPSG13|bondpad")
+
+
+def escaped(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def read(path):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    return database, database.getChip().getBlock()
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+def is_gate(inst):
+    return not KEPT.match(inst.getMaster().getName()) and inst.getMaster().getType() == "CORE"
+
+
+def outputs(inst):
+    return [it for it in inst.getITerms() if it.isOutputSignal() and it.getNet() is not None]
+
+
+def loads(net, ignore=()):
+    return [it for it in net.getITerms() if it.isInputSignal() and it.getInst() not in ignore
+            and not it.getInst().getMaster().getName().startswith("sg13g2_antenna")] + list(net.getBTerms())
+
+
+# --------------------------------------------------------------------
+# Edit
+# --------------------------------------------------------------------
+
+def edit(in_path, patch_path, out_path, list_path, report_path):
+    database, block = read(in_path)
+    patch = json.load(open(patch_path))
+    report = []
+
+    # Filler cells come back after routing.
+    fillers = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_fill_")]
+    for inst in fillers:
+        odb.dbInst_destroy(inst)
+    report.append(("filler cells taken out", len(fillers)))
+
+    def master(name):
+        found = database.findMaster(name)
+        if found is None:
+            sys.exit("eco_apply: no master %s" % name)
+        return found
+
+    def db_net(name):
+        """The database net of a net name of the released netlist."""
+        if name.startswith("const:"):
+            return None
+        net = block.findNet(escaped(name))
+        if net is None:
+            sys.exit("eco_apply: net %s of the released netlist is not in the database" % name)
+        return net
+
+    new_cells = []
+    created = {}
+    constants = {}
+
+    # Nets of the copied gates and added flops
+    def new_net(netlist_name):
+        if netlist_name in created:
+            return created[netlist_name]
+        net = odb.dbNet_create(block, "eco1_" + escaped(netlist_name).replace("\\", "").replace("[", "_").replace("]", "_"))
+        if net is None:
+            sys.exit("eco_apply: net for %s exists already" % netlist_name)
+        net.setSigType("SIGNAL")
+        created[netlist_name] = net
+        return net
+
+    gate_outputs = {}
+    for name, gate in patch["gates"].items():
+        for pin, net in gate["pins"].items():
+            if master(gate["type"]).findMTerm(pin).getIoType() == "OUTPUT":
+                gate_outputs[net] = name
+    flop_outputs = {}
+    for name, flop in patch["added_flops"].items():
+        flop_outputs[flop["pins"]["Q"]] = name
+
+    def resolve(net_name, inst):
+        """The database net that a pin of the patch connects to."""
+        if net_name in gate_outputs:
+            return new_net(net_name)
+        if net_name in flop_outputs:
+            net = created.get(net_name)
+            if net is None:
+                net = odb.dbNet_create(block, escaped(net_name))
+                if net is None:
+                    sys.exit("eco_apply: net %s exists already" % net_name)
+                net.setSigType("SIGNAL")
+                created[net_name] = net
+            return net
+        reused = patch["reused_nets"].get(net_name)
+        if reused is None:
+            sys.exit("eco_apply: net %s is neither copied nor reused" % net_name)
+        if reused.startswith("const:"):
+            kind = reused.split(":", 1)[1]
+            tie = odb.dbInst_create(block, master(kind), "eco1_tie_%d" % len(constants))
+            constants[len(constants)] = tie
+            new_cells.append(tie)
+            net = odb.dbNet_create(block, "eco1_tie_net_%d" % len(constants))
+            net.setSigType("SIGNAL")
+            tie.findITerm("L_HI" if kind.endswith("tiehi") else "L_LO").connect(net)
+            return net
+        return db_net(reused)
+
+    # Copied gates
+    for index, (name, gate) in enumerate(sorted(patch["gates"].items())):
+        inst = odb.dbInst_create(block, master(gate["type"]), "eco1_cell_%d" % index)
+        new_cells.append(inst)
+        for pin, net_name in sorted(gate["pins"].items()):
+            inst.findITerm(pin).connect(resolve(net_name, inst))
+    report.append(("gates copied", len(patch["gates"])))
+
+    # Added flops, on the branch of a flop with the same clock and reset
+    siblings_used = {}
+    for name, flop in sorted(patch["added_flops"].items()):
+        inst = odb.dbInst_create(block, master(SCAN_FLOP), escaped(name))
+        if inst is None:
+            sys.exit("eco_apply: flop %s exists already" % name)
+        new_cells.append(inst)
+        for pin in ("D", "Q"):
+            inst.findITerm(pin).connect(resolve(flop["pins"][pin], inst))
+        siblings_used[inst] = [block.findInst(escaped(n)) for n in patch["siblings"][name]]
+        if any(s is None for s in siblings_used[inst]):
+            sys.exit("eco_apply: a flop beside %s is missing from the database" % name)
+    report.append(("flops added", len(patch["added_flops"])))
+
+    # Changed endpoints
+    before = {}
+    for name, pin, net_name in patch["changed_endpoints"]:
+        inst = block.findInst(escaped(name))
+        if inst is None:
+            sys.exit("eco_apply: endpoint cell %s is not in the database" % name)
+        iterm = inst.findITerm(pin)
+        old = iterm.getNet()
+        if old is not None:
+            before[(name, pin)] = old
+        iterm.disconnect()
+        iterm.connect(resolve(net_name, inst))
+    report.append(("endpoints rewired", len(patch["changed_endpoints"])))
+
+    for name in patch["removed_flops"]:
+        inst = block.findInst(escaped(name))
+        for iterm in inst.getITerms():
+            if iterm.getNet() is not None and iterm.isInputSignal():
+                before[(name, iterm.getMTerm().getName())] = iterm.getNet()
+        odb.dbInst_destroy(inst)
+    report.append(("flops removed", len(patch["removed_flops"])))
+
+    # Sweep the gates and buffers left without loads. Nets go by name,
+    # since a swept net is destroyed while it may still be listed.
+    work = [net.getName() for net in before.values()]
+    for name in patch["dead_gates"]:
+        inst = block.findInst(escaped(name))
+        if inst is not None:
+            work.extend(it.getNet().getName() for it in outputs(inst))
+    swept = []
+    new_set = set(new_cells)
+    while work:
+        net = block.findNet(work.pop())
+        if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+            continue
+        if loads(net):
+            continue
+        drivers = [it for it in net.getITerms() if it.isOutputSignal()]
+        if len(drivers) != 1:
+            continue
+        inst = drivers[0].getInst()
+        if inst in new_set or not is_gate(inst):
+            continue
+        if any(loads(it.getNet()) for it in outputs(inst)):
+            continue
+        inputs = [it.getNet().getName() for it in inst.getITerms()
+                  if it.isInputSignal() and it.getNet() is not None]
+        for out in outputs(inst):
+            for diode in [it.getInst() for it in out.getNet().getITerms()
+                          if it.getInst().getMaster().getName().startswith("sg13g2_antenna")]:
+                swept.append((diode.getName(), diode.getMaster().getName()))
+                odb.dbInst_destroy(diode)
+        swept.append((inst.getName(), inst.getMaster().getName()))
+        out_nets = [it.getNet() for it in outputs(inst)]
+        odb.dbInst_destroy(inst)
+        for out in out_nets:
+            if not out.getITerms() and not out.getBTerms():
+                odb.dbNet_destroy(out)
+        work.extend(inputs)
+    report.append(("cells swept", len(swept)))
+
+    # First places: the centre of the connected cells that stand already
+    placed = {}
+    for inst in block.getInsts():
+        if inst not in new_set and inst.getPlacementStatus() in ("PLACED", "LOCKED", "FIRM", "COVER"):
+            placed[inst] = centre(inst)
+    for _ in range(6):
+        for inst in new_cells:
+            points = []
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if net is None or net.getSigType() in ("POWER", "GROUND"):
+                    continue
+                for other in net.getITerms():
+                    if other.getInst() is not inst and other.getInst() in placed:
+                        points.append(placed[other.getInst()])
+            if inst in siblings_used:
+                points.extend(centre(s) for s in siblings_used[inst][:8])
+            if points:
+                placed[inst] = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+    for inst in new_cells:
+        if inst not in placed:
+            sys.exit("eco_apply: %s connects to nothing placed" % inst.getName())
+        x, y = placed[inst]
+        inst.setLocation(x - inst.getMaster().getWidth() // 2, y - inst.getMaster().getHeight() // 2)
+        inst.setPlacementStatus("PLACED")
+
+    # Clock, reset and scan enable of each added flop from the nearest
+    # flop on the same branch
+    for inst, siblings in siblings_used.items():
+        x, y = placed[inst]
+        nearest = min(siblings, key=lambda s: abs(centre(s)[0] - x) + abs(centre(s)[1] - y))
+        for pin in ("CLK", "RESET_B", "SCE"):
+            inst.findITerm(pin).connect(nearest.findITerm(pin).getNet())
+        report.append(("branch of " + inst.getName(), nearest.getName()))
+
+    odb.write_db(database, out_path)
+    with open(list_path, "w") as handle:
+        for inst in new_cells:
+            handle.write(inst.getName() + "\n")
+    with open(report_path, "w") as handle:
+        for label, value in report:
+            handle.write("%-40s %s\n" % (label, value))
+        handle.write("\nswept cells\n")
+        for name, kind in swept:
+            handle.write("  %s %s\n" % (name, kind))
+    print(open(report_path).read().split("\nswept cells")[0])
+
+
+# --------------------------------------------------------------------
+# Scan stitching
+# --------------------------------------------------------------------
+
+def stitch(in_path, list_path, chains_in, chains_out, out_path, report_path):
+    database, block = read(in_path)
+    chains = json.load(open(chains_in))
+    new_names = [line.strip() for line in open(list_path) if line.strip()]
+    flops = [block.findInst(n) for n in new_names if block.findInst(n).getMaster().getName() == SCAN_FLOP]
+    lines = []
+
+    def domain_of(inst):
+        """Clock domain of a flop: that of a chain flop on the same clock net."""
+        net = inst.findITerm("CLK").getNet()
+        for it in net.getITerms():
+            other = it.getInst()
+            if other is inst:
+                continue
+            for chain in chains["chains"]:
+                for element in chain["elements"]:
+                    if element["name"] == other.getName():
+                        return element["domain"], element["edge"]
+        sys.exit("eco_apply: no chain flop shares the clock of %s" % inst.getName())
+
+    # The nearest place in each chain: after a flop of the same domain
+    # whose successor is of that domain too
+    best = {}
+    for inst in flops:
+        domain, edge = domain_of(inst)
+        x, y = centre(inst)
+        for chain in chains["chains"]:
+            elements = chain["elements"]
+            for position, element in enumerate(elements[:-1]):
+                after = elements[position + 1]
+                if element["kind"] != "flop" or after["kind"] != "flop":
+                    continue
+                if element["domain"] != domain or after["domain"] != domain:
+                    continue
+                ox, oy = centre(block.findInst(element["name"]))
+                distance = abs(ox - x) + abs(oy - y)
+                key = (inst.getName(), chain["index"])
+                if key not in best or distance < best[key][0]:
+                    best[key] = (distance, element["name"], domain, edge)
+
+    # The assignment of flops to chains with the least scan wire that
+    # keeps the chains within one flop of each other
+    indexes = [chain["index"] for chain in chains["chains"]]
+    start_lengths = {chain["index"]: chain["length"] for chain in chains["chains"]}
+    choice = None
+    for assignment in itertools.product(indexes, repeat=len(flops)):
+        if any((inst.getName(), index) not in best for inst, index in zip(flops, assignment)):
+            continue
+        lengths = dict(start_lengths)
+        for index in assignment:
+            lengths[index] += 1
+        if max(lengths.values()) - min(lengths.values()) > 1:
+            continue
+        total = sum(best[(inst.getName(), index)][0] for inst, index in zip(flops, assignment))
+        if choice is None or total < choice[0]:
+            choice = (total, assignment)
+    if choice is None:
+        sys.exit("eco_apply: no balanced place in the chains for the new flops")
+
+    for inst, index in zip(flops, choice[1]):
+        distance, previous, domain, edge = best[(inst.getName(), index)]
+        chain = [c for c in chains["chains"] if c["index"] == index][0]
+        position = [e["name"] for e in chain["elements"]].index(previous)
+        after = block.findInst(chain["elements"][position + 1]["name"])
+        scan_in = after.findITerm("SCD")
+        net = scan_in.getNet()
+        scan_in.disconnect()
+        inst.findITerm("SCD").connect(net)
+        scan_in.connect(inst.findITerm("Q").getNet())
+        chain["elements"].insert(position + 1, {"name": inst.getName(), "kind": "flop", "domain": domain, "edge": edge})
+        chain["length"] += 1
+        chain["shift_cycles"] += 1
+        for entry in chain["domains"]:
+            if entry["domain"] == domain:
+                entry["flops"] += 1
+        lines.append("%-50s chain %d after %s (%.1f um)" % (inst.getName(), index, previous, distance / 1000))
+
+    lengths = [chain["length"] for chain in chains["chains"]]
+    lines.append("chain lengths " + " ".join(str(n) for n in lengths))
+    if max(lengths) - min(lengths) > 1:
+        lines.append("FAIL: chains differ by %d flops" % (max(lengths) - min(lengths)))
+    chains["database"] = out_path
+    odb.write_db(database, out_path)
+    json.dump(chains, open(chains_out, "w"), indent=2)
+    open(report_path, "w").write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    if max(lengths) - min(lengths) > 1:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    if sys.argv[1] == "edit":
+        edit(*sys.argv[2:7])
+    elif sys.argv[1] == "stitch":
+        stitch(*sys.argv[2:8])
+    else:
+        sys.exit("eco_apply: unknown step %s" % sys.argv[1])
