@@ -503,3 +503,84 @@ access to a closed domain is judged by the bench (H7).
      - clk_mod goes round the SRAMs too, and its latency sets the modulator data offset against mod_clk_out.
      - low
      - Scratch sign-off: output budgets +0.300 ns (slow) and +3.523 ns (fast), output hold +0.100 ns; clk_mod 2.555 / 0.138 ns at the slow corner; closed
+
+8 Review of revision 2
+======================
+
+Revision 2 ('Starflower-SRE interface', section 6, and 'Starflower-SRE
+expander specification', section 15) was reviewed before its RTL patch
+was written, against the requirements and those sections alone. The
+review gave the twelve findings below. Each names the part of the bench
+test write_protect that covers it (run with ring_regs as
+``+test=ring_regs_protect`` in revision 2's bench, or alone as
+``+test=write_protect +part=NAME``).
+
+.. list-table:: Findings of the review of revision 2
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - A stroke that waits for rows after the host receiver stopped on an overflow keeps BUSY at 1, and the LOAD command that would restart reception is refused, so the chip could not move on. The text also gave the receiver after a refused LOAD three ways.
+     - high
+     - Section 6 gives the recovery (CORE_RESET set and cleared ends the stroke, then LOAD), a refused LOAD leaves the receiver in its state, and sections 2 and 5 name an accepted LOAD.
+     - part stall: overflow in a stalled stroke, LOAD refused with RECEIVING 0, CORE_RESET ends the stroke, LOAD accepted and a second stroke exact
+   * - J2
+     - What CORE_RESET does to BUSY, BAND_ERROR, DONE and REFUSED was not given, and "every write is accepted while BUSY is 0" contradicted the STATUS bit 41 answer in a soft reset.
+     - medium
+     - CORE_RESET ends a stroke and clears the four bits (interface section 5 and 6, specification 15.1). The sentence now reads "no write is refused while BUSY is 0".
+     - part reset: refusal and CORE_RESET with and without BAND_ERROR, STROKE 0 after the release, IMAGE accepted, new stroke exact; part status: bit 41 alone during a soft reset
+   * - J3
+     - COPY_COUNT 0 protects no word, values above 128 were open, and a seven-bit compare would protect nothing at 128.
+     - medium
+     - The compare is {1'b0, WARP_ADDR[8:2]} < COPY_COUNT on eight bits. COPY_COUNT outside 1 to 128 stays a host error.
+     - part table: COPY_COUNT 1, 127 and 128, words 3 and 4, 507 and 508, 511 and the wrap to 0. Strokes with COPY_COUNT 0 or above 128 are host errors and are not run.
+   * - J4
+     - The DATA of a WARP_HI write response was not defined, since WARP_HI holds no value of its own.
+     - medium
+     - DATA is the WARP_HI holding register, the high half last written or read, which a refused write leaves unchanged.
+     - part table: refused writes after a read of the word and right after an accepted write to word 511
+   * - J5
+     - The LOAD check step might not set REFUSED, since the specification described it like a read.
+     - medium
+     - Specification 15.1: the check is a core write to 0x95 and a refused check sets REFUSED.
+     - part load: REFUSED set, LOADED, RETIRED and HOST_DROPPED unchanged
+   * - J6
+     - An IMAGE write between the LOAD command and START is accepted while the band is loading.
+     - medium
+     - None. Revision 2 protects the running stroke only, and the host writes IMAGE before the LOAD command as in revision 1.
+     - not covered by a bench case, since the outcome stays a host error
+   * - J7
+     - REFUSED can be cleared only by START or CORE_RESET, so a host cannot confirm a setting rewritten after BUSY fell.
+     - low
+     - None. REFUSED reports refusals since the last START. The host confirms a rewritten setting from the DATA of that write's response (section 6).
+     - part settings: REFUSED kept after BUSY falls and across DONE, cleared by the next START
+   * - J8
+     - An ignored START answers like an accepted one.
+     - low
+     - None. START while BUSY is 1 stays ignored with STATUS 0 as in revision 1, since it changes nothing that the stroke reads.
+     - part settings: START while BUSY answered with status 0
+   * - J9
+     - A queued line still depends on MOD_LINE after BUSY falls.
+     - low
+     - Section 6 states that MOD_LINE is not protected and that the output has left the chip once the lines-sent count has advanced by PANEL_H.
+     - parts status and table: MOD_LINE, WARP_ADDR and WARP_LO writes and WARP_HI reads during a stroke are accepted
+   * - J10
+     - Loading the next stroke's table during a stroke only adds copies above COPY_COUNT.
+     - low
+     - Section 6 words the purpose as loading copies that the running stroke does not read.
+     - part table: copies 1 and 2 (words 4 to 11) written during a stroke with COPY_COUNT 1, then the case band_ok run on them, exact
+   * - J11
+     - The response timing of revision 2 gave no figure a bench could check, and a wake could repeat within the LOAD command.
+     - low
+     - Section 6 gives the two-cycle minimum, that a refused LOAD returns after its check step, and that each core access of the command may add one clk_core cycle for a wake.
+     - part timing: response starts of accepted and refused LOAD commands and IMAGE writes, gate open and closed
+   * - J12
+     - The register map's revision 2 ID line ran past its column, and the table did not build.
+     - medium
+     - The line moved into the fields column. Both documents build with docutils at warning level.
+     - part id: ID reads 0x53520210
