@@ -268,7 +268,7 @@ ci-early: $(CHECK_DB)
 	signoff run signoff/$(TOP).toml --early $(CHECK_DB) --out $(BUILD)/signoff/early -j $(THREADS)
 
 ci: ci-model ci-function ci-flow ci-early check-floorplan check-floorplan-fault mutant-proofs mutant-proofs-fault \
-    check-chains-fault xcheck xcheck-fault utilization utilization-fault
+    check-chains-fault xcheck xcheck-fault utilization utilization-fault ci-eco1
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn \
@@ -820,13 +820,20 @@ FINAL_CHECKS := scan-checks own-checks own-checks-fault scan-description scan-de
                 throughput throughput-fault views views-check views-check-fault picture \
                 capture-pulses-sdf capture-pulses-sdf-fault
 
+# Revision 2 follows: its ECO on the final database, its sign-off and the
+# same own checks on its final database (flow/eco1.mk).
 signoff: $(BUILD)/synth/$(TOP).v $(FINAL_DB) $(BUILD)/final/$(TOP).gds $(BUILD)/final/via_pairs.rpt
 	@status=0; \
 	 signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	 $(MAKE) -k $(FINAL_CHECKS) SCAN_DB=$(FINAL_DB) CLOCK_TREE_DB=$(FINAL_DB) \
 	   POWER_DB=$(FINAL_DB) || status=1; \
-	 $(PYTHON) -c 'import json, sys; print("sign-off verdict:", json.load(open(sys.argv[1]))["verdict"])' \
-	   $(BUILD)/signoff/$(TOP)/report.json || status=1; \
+	 $(MAKE) eco1 eco1-except || status=1; \
+	 $(MAKE) eco1-signoff || status=1; \
+	 $(MAKE) -k eco1-checks || status=1; \
+	 for report in $(BUILD)/signoff/$(TOP)/report.json $(BUILD)/eco1/signoff/$(TOP)/report.json; do \
+	   $(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); print("sign-off verdict:", r["name"], r["verdict"])' \
+	     $$report || status=1; \
+	 done; \
 	 exit $$status
 
 # --------------------------------------------------------------------

@@ -14,7 +14,7 @@ ECO1_DB    := $(ECO1)/final/$(TOP).odb
 
 ECO1_LIBS := $(STD_LIB) $(MACRO_LIBS)
 
-.PHONY: eco1 eco1-source eco1-synth eco1-patch eco1-final eco1-gds eco1-signoff
+.PHONY: eco1 eco1-source eco1-synth eco1-patch eco1-final eco1-gds eco1-signoff eco1-except ci-eco1
 
 eco1: $(ECO1_DB) $(ECO1)/final/$(TOP).gds
 	@cat $(ECO1)/patch/patch.rpt $(ECO1)/edit/edit.rpt $(ECO1)/edit/stitch.rpt | grep -v '^  '
@@ -92,10 +92,68 @@ $(ECO1)/edit/scan_chains.json: $(ECO1)/edit/$(TOP).odb
 # Routing of the changed nets
 # --------------------------------------------------------------------
 
+# Closing rounds as in the release's ECO (eco_check.tcl, eco_close.py),
+# with the released cells still locked: a delay cell ahead of each hold
+# endpoint, a diode beside each antenna gate and a buffer for each load
+# over its limit, placed in free sites, then the changed nets routed
+# again. Setup is read and reported, never repaired here, since sizing
+# would change released cells. close.rpt names what is left.
+ECO1_CLOSE_ROUNDS := 2
+
+define eco1_close_rounds
+	rm -rf $(@D)/close; mkdir -p $(@D)/close
+	round=0; while :; do \
+	  round=$$((round + 1)); dir=$(@D)/close/round_$$round; mkdir -p $$dir; \
+	  for corner in $(ECO_LATE_CORNERS); do \
+	    INPUT_DB=$(@D)/rerouted.odb CORNERS=$$corner SPEF_FILE=$$dir/$$corner.spef \
+	      $(call timed,eco1/route) $(OPENROAD) -log $$dir/extract_$$corner.log flow/extract.tcl > /dev/null; \
+	  done; \
+	  for mode in $(MODES); do \
+	    pids=; \
+	    for corner in $(ECO_LATE_CORNERS); do \
+	      nets=0; [ $$mode = func ] && [ $$corner = slow ] && nets=1; \
+	      INPUT_DB=$(@D)/rerouted.odb MODE=$$mode CORNERS=$$corner SDC_FILE=$(SDC_DIR)/$(TOP)_$$mode.sdc \
+	        SPEF_FILE=$$dir/$$corner.spef CHECK_FILE=$$dir/check_$${mode}_$$corner.txt \
+	        CHECK_NETS=$$nets CHECK_ANTENNA=$$nets $(call timed,eco1/route) \
+	        $(OPENROAD) -log $$dir/check_$${mode}_$$corner.log flow/eco_check.tcl > /dev/null & \
+	      pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || exit 1; done; \
+	  done; \
+	  items=$$($(PYTHON) scripts/eco_close.py $(STD_LIB) $$dir $$dir/items.rpt); \
+	  cat $$dir/items.rpt; \
+	  cp $$dir/items.rpt $(@D)/close.rpt; \
+	  if [ $$items -eq 0 ] || [ $$round -gt $(ECO1_CLOSE_ROUNDS) ]; then break; fi; \
+	  cp $(@D)/rerouted.odb $(@D)/repair.odb; \
+	  if [ -s $$dir/load_pins.txt ]; then \
+	    STAGE_DIR=$$dir INPUT_DB=$(@D)/rerouted.odb OUTPUT_DB=$(@D)/repair.odb CORNERS=slow \
+	      SDC_FILE=$(SDC_FUNC) SPEF_FILE=$$dir/slow.spef PINS_FILE=$$dir/load_pins.txt \
+	      BUFFER_PREFIX=eco1_load_$$round $(call timed,eco1/route) \
+	      $(OPENROAD) -log $$dir/electrical.log flow/eco_electrical.tcl > /dev/null; \
+	  fi; \
+	  if [ -s $$dir/hold_pins.txt ] || [ -s $$dir/antenna_pins.txt ]; then \
+	    STAGE_DIR=$$dir INPUT_DB=$(@D)/repair.odb CORNERS=slow SDC_FILE=$(SDC_FUNC) \
+	      SPEF_FILE=$$dir/slow.spef CLOSE_ROUND=eco1_$$round CLOSE_DIR=$$dir $(call timed,eco1/route) \
+	      $(OPENROAD) -log $$dir/fix.log flow/eco_close_fix.tcl > /dev/null; \
+	  fi; \
+	  $(call timed,eco1/route) $(ODBPY) scripts/eco_nets.py unroute $(@D)/rerouted.odb $(@D)/repair.odb \
+	    $(@D)/unrouted.odb $$dir/eco_nets.rpt >> $(@D)/eco_nets.log 2>&1; \
+	  rm -f $(@D)/repair.odb; \
+	  if ! awk '/^cells (added|removed)/ {n += $$NF} END {exit n == 0}' $$dir/eco_nets.rpt; then \
+	    echo "closing round $$round changed no cell"; rm -f $(@D)/unrouted.odb; break; \
+	  fi; \
+	  STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow \
+	    VIA1_SPACING=$(ECO_VIA1_SPACING) $(call timed,eco1/route) \
+	    $(OPENROAD) -log $$dir/route.log flow/eco_route.tcl > /dev/null; \
+	  rm -f $(@D)/unrouted.odb; \
+	done
+endef
+
 # Only the nets whose pins changed lose their wires. The router keeps
 # every other wire, and the antenna rounds of eco_route.tcl follow.
 $(ECO1)/route/$(TOP).odb: $(ECO1)/edit/$(TOP).odb $(BUILD)/final/$(TOP).odb flow/eco_route.tcl \
-                          scripts/eco_nets.py flow/eco1_release.tcl
+                          scripts/eco_nets.py flow/eco1_release.tcl flow/eco_check.tcl scripts/eco_close.py \
+                          flow/eco_close_fix.tcl flow/eco_electrical.tcl scripts/via_pairs.py
 	@mkdir -p $(@D)
 	@rm -f $(@D)/time.txt $(@D)/steps.rpt
 	$(call timed,eco1/route) $(ODBPY) scripts/eco_nets.py unroute $(BUILD)/final/$(TOP).odb $< \
@@ -108,10 +166,13 @@ $(ECO1)/route/$(TOP).odb: $(ECO1)/edit/$(TOP).odb $(BUILD)/final/$(TOP).odb flow
 	    VIA1_SPACING=$(ECO_VIA1_SPACING) $(call timed,eco1/route) \
 	    $(OPENROAD) -log $(@D)/route_antenna.log flow/eco_route.tcl > /dev/null; \
 	fi
+	$(eco1_close_rounds)
+	$(call timed,eco1/route) $(ODBPY) scripts/via_pairs.py $(@D)/rerouted.odb $(@D)/via_pairs.rpt \
+	  > $(@D)/via_pairs.log 2>&1 || { cat $(@D)/via_pairs.log; exit 1; }
 	INPUT_DB=$(@D)/rerouted.odb OUTPUT_DB=$@ $(call timed,eco1/route) \
 	  $(OPENROAD) -log $(@D)/release.log flow/eco1_release.tcl > /dev/null
 	rm -f $(@D)/unrouted.odb $(@D)/rerouted.odb
-	@cat $(@D)/eco_nets.rpt $(@D)/steps.rpt
+	@head -4 $(@D)/eco_nets.rpt; cat $(@D)/steps.rpt $(@D)/close.rpt $(@D)/via_pairs.rpt
 
 # --------------------------------------------------------------------
 # Final database, GDS and views
@@ -142,3 +203,27 @@ $(ECO1)/final/$(TOP).gds: $(ECO1)/final/$(TOP).def scripts/stream_gds.py scripts
 	  -rd output=$@ -rd report=$(@D)/fill.rpt > $(@D)/fill.log 2>&1 || \
 	  { tail -20 $(@D)/fill.log; exit 1; }
 	rm $(@D)/stream.gds
+
+# --------------------------------------------------------------------
+# Sign-off of revision 2
+# --------------------------------------------------------------------
+
+ECO1_SIGNOFF := $(ECO1)/signoff/$(TOP)
+
+# The bench of the patched copy, as CI runs it
+ci-eco1: $(ECO1_SRC)/patched
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench \
+	  --out $(BUILD)/signoff/function_eco1 -j $(THREADS)
+
+# The frozen table's exception list is written by the edit step and
+# committed beside the configuration, so a changed ECO shows here.
+eco1-except: $(ECO1)/edit/$(TOP).odb
+	@if cmp -s $(ECO1)/edit/frozen_except.toml eco/$(TOP)_eco1_except.toml; then \
+	   echo "PASS: the frozen exceptions equal eco/$(TOP)_eco1_except.toml"; \
+	 else \
+	   diff $(ECO1)/edit/frozen_except.toml eco/$(TOP)_eco1_except.toml | head -20; \
+	   echo "FAIL: the frozen exceptions of this ECO differ from eco/$(TOP)_eco1_except.toml"; exit 1; \
+	 fi
+
+eco1-signoff: $(ECO1)/synth/$(TOP).v $(ECO1_DB) $(ECO1)/final/$(TOP).gds
+	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF)

@@ -114,6 +114,27 @@ behind the closing round's delay cells. The worst setup endpoint is the
 lockup latch scan_lockup_1_1 (0 ns, borrowing), and the narrowest output
 budget mod_data[12] (+0.300 ns at the slow corner).
 
+Setup reads 0 ns in func and capture because the lockup latch
+scan_lockup_1_1 borrows from its D pin (u_core.u_host_rx.fall_valid_reg/Q).
+The table gives the worst setup slack between two flip-flops in each mode
+at the slow corner, read from sign-off's path list of this run
+(timing/MODE/slow_1p08V_125C/sta.tsv), latches and ports left out.
+
+.. table:: Worst register-to-register setup slack, slow corner
+
+   =======  ==========  =========================================================================================
+   Mode     Slack       Path (launch flop to capture pin)
+   =======  ==========  =========================================================================================
+   func     +0.036 ns   u_core.u_engine.u_fetch.s3_shift[0]_reg/Q to u_core.u_engine.u_fetch.s4_top[0]_reg/D
+   capture  +0.036 ns   u_core.u_engine.u_fetch.s3_shift[0]_reg/Q to u_core.u_engine.u_fetch.s4_top[0]_reg/D
+   shift    +7.037 ns   u_core.u_occ_core.capture_armed_reg/Q to u_core.u_occ_core.pulse_count[1]_reg/D
+   =======  ==========  =========================================================================================
+
+In shift the worst such path is between the OCC control flops on the
+clk_core pad clock. The scan paths from a flop to the next flop's SCD pin
+at clk_scan have +35.720 ns or more, and those from a lockup latch
++16.131 ns or more.
+
 4 Crossings
 ===========
 

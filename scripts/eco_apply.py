@@ -17,6 +17,7 @@
 
 import itertools
 import json
+import os
 import re
 import sys
 
@@ -264,6 +265,20 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
         for name, kind in swept:
             handle.write("  %s %s\n" % (name, kind))
     print(open(report_path).read().split("\nswept cells")[0])
+
+    # The cells that the frozen placement and clock tree may lack or
+    # gain: the swept cells (their antenna diodes aside, which placement
+    # does not count) and the added flops
+    removed = sorted(name.replace("\\", "") for name, kind in swept if not kind.startswith("sg13g2_antenna"))
+    added = sorted(patch["added_flops"])
+    with open(os.path.join(os.path.dirname(report_path), "frozen_except.toml"), "w") as handle:
+        handle.write("# Written by scripts/eco_apply.py (make eco1): the flops that revision 2\n")
+        handle.write("# adds and the cells that its patch leaves without loads.\n\n")
+        handle.write("[frozen]\n")
+        handle.write("except = [\n")
+        for name in added + removed:
+            handle.write('  "%s",\n' % name)
+        handle.write("]\n")
 
 
 # --------------------------------------------------------------------

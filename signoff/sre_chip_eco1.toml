@@ -2,7 +2,7 @@
 # sre_chip_eco1.toml   sign-off of revision 2 (functional ECO 1)
 # ------------------------------------------------------------------
 
-include = "signoff/sre_chip.limits.toml"
+include = ["signoff/sre_chip.limits.toml", "eco/sre_chip_eco1_except.toml"]
 name    = "sre_chip_eco1"
 design  = "eco/sre_chip_eco1.json"
 
@@ -18,9 +18,12 @@ gds   = "build/eco1/final/sre_chip.gds"
 # Frozen release database
 # ------------------------------------------------------------------
 
+# The exception list, in eco/sre_chip_eco1_except.toml, is written by the
+# ECO's edit step and compared with the build by make eco1-except.
 [frozen]
-start = "build/final/sre_chip.odb"
-keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+start  = "build/final/sre_chip.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "The five flops of revision 2 are new sinks of the clock tree, placed in free sites beside their logic. The other cells listed are the gates and buffers that the patch leaves without loads, swept from the layout."
 
 # ------------------------------------------------------------------
 # Corners, with the pad library of each
@@ -196,3 +199,32 @@ reason = "Lockup latches (sg13g2_dllrq_1) join chain segments of different clock
 # out as at a release run of a design over 10,000 cells.
 [decks]
 extra_rules = false
+
+# ------------------------------------------------------------------
+# Goals of the ECO
+# ------------------------------------------------------------------
+
+# Derived from the synthesized difference of revision 2 (run record
+# 'Functional ECO 1: revision 2 on the released database', section 3):
+# 544 gates copied, 5 flops added, 451 gates left dead, 505 nets reused
+# and 179 endpoints rewired.
+
+# copied gates and flops, and 5% of them for closing cells
+[[goal]]
+figure = "cells_added"
+max    = 577
+
+# dead gates times 1.359 placed cells per synthesized cell in the release
+[[goal]]
+figure = "cells_removed"
+max    = 613
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# new nets, rewired endpoints, reused nets with a new load, scan nets and
+# two nets for each closing cell
+[[goal]]
+figure = "nets_rerouted"
+max    = 1299

@@ -50,6 +50,7 @@ pass without a number.
 | Line and branch coverage               | >= 90%           | pass                                   | §1                         | `signoff` coverage (in CI) |
 | Mutants caught, all / control          | 85% / 70%        | pass                                   | §1                         | `signoff` mutants (in CI)  |
 | Setup WNS, func and capture, slow      | >= 0             | 0 ns (lockup latch borrowing)          | §3, setup_slack_ns         | `signoff` slack            |
+| Setup, flop to flop, func / capture / shift, slow | >= 0  | +0.036 / +0.036 / +7.037 ns            | §3                         | `signoff` slack            |
 | Setup, shift; typical and fast corners | >= 0             | pass                                   | §1                         | `signoff` slack            |
 | Output budgets (mod_*), slow / fast    | >= 0             | +0.300 / +3.523 ns                     | §3                         | `signoff` slack            |
 | Hold WNS, slow / typical / fast        | >= 0             | +0.233 / +0.128 / +0.060 ns            | §3, hold_slack_ns          | `signoff` slack            |
