@@ -549,3 +549,34 @@ of 4,096 pixels need 27.6 rows and fit. Four need 35.8. Where a panel
 row does not fit, the sequencer sets BAND_ERROR instead of waiting, the
 rest of that panel row is output as 0, and the stroke ends with it. At
 2 mrad the widest panel row that fits is about 14,500 pixels.
+
+7 Revision 2
+============
+
+Revision 2 is the released layout with one functional ECO
+('Starflower-SRE interface', section 6). It has the same ports, pad
+cells, pin shapes, pin order, die, clock tree and port timing
+constraints as the release. What changes at the ports is listed below.
+
+.. table:: Changes of revision 2 seen at the ports
+
+   ==============================  ==============================  =====================================================
+   Item                            Release                         Revision 2
+   ==============================  ==============================  =====================================================
+   ID register                     0x53520110                      0x53520210
+   Ring response STATUS bit 42     always 0                        1 for a write refused during a stroke
+   STROKE read bit 3               0                               REFUSED, sticky, cleared by START and CORE_RESET
+   Writes during a stroke          undefined image                 IMAGE, PANEL, COPIES, THRESHOLD, WARP_HI below
+                                                                   COPY_COUNT and LOAD refused without effect
+   LOAD command response           after three steps               after a check step, then the three steps; a
+                                                                   refused one after the check step alone
+   Scan chain lengths              1,598 flops each                1,600, 1,599, 1,599 and 1,599 flops
+   ==============================  ==============================  =====================================================
+
+Host software that never writes these registers during a stroke sees no
+difference but the ID. Software that polls STATUS should treat bit 42 as
+a refusal and rewrite the setting after BUSY has fallen. A tester loads
+and unloads each chain with 1,600 shift cycles, the longest chain's
+length, and takes the chain order from ``make scan-description`` on the
+revision 2 netlist. The hand-off views of revision 2 are written from its
+own final database.

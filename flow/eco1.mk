@@ -14,7 +14,7 @@ ECO1_DB    := $(ECO1)/final/$(TOP).odb
 
 ECO1_LIBS := $(STD_LIB) $(MACRO_LIBS)
 
-.PHONY: eco1 eco1-source eco1-synth eco1-patch eco1-final eco1-gds eco1-signoff eco1-except ci-eco1
+.PHONY: eco1 eco1-source eco1-synth eco1-patch eco1-final eco1-gds eco1-signoff eco1-except ci-eco1 eco1-picture
 
 eco1: $(ECO1_DB) $(ECO1)/final/$(TOP).gds
 	@cat $(ECO1)/patch/patch.rpt $(ECO1)/edit/edit.rpt $(ECO1)/edit/stitch.rpt | grep -v '^  '
@@ -69,10 +69,11 @@ $(ECO1)/patch/patch.json: $(BUILD)/synth/$(TOP).v $(ECO1)/synth/$(TOP).v scripts
 # --------------------------------------------------------------------
 
 # The fill cells come out, the patch goes in, the new cells are
-# legalized with every released cell locked, and each new flop joins a
-# scan chain beside a flop of its clock domain.
+# legalized with every released cell locked, each new flop joins a scan
+# chain beside a flop of its clock domain, and the patch's nets are
+# buffered and its cells sized.
 $(ECO1)/edit/$(TOP).odb: $(BUILD)/final/$(TOP).odb $(ECO1)/patch/patch.json $(BUILD)/place/scan_chains.json \
-                         scripts/eco_apply.py flow/eco1_place.tcl
+                         scripts/eco_apply.py flow/eco1_place.tcl flow/eco1_repair.tcl
 	@mkdir -p $(@D)
 	@rm -f $(@D)/time.txt
 	$(call timed,eco1/edit) $(ODBPY) scripts/eco_apply.py edit $(BUILD)/final/$(TOP).odb \
@@ -81,10 +82,12 @@ $(ECO1)/edit/$(TOP).odb: $(BUILD)/final/$(TOP).odb $(ECO1)/patch/patch.json $(BU
 	STAGE_DIR=$(@D) INPUT_DB=$(@D)/patched.odb OUTPUT_DB=$(@D)/placed.odb NEW_CELLS=$(@D)/new_cells.txt \
 	  $(call timed,eco1/edit) $(OPENROAD) -log $(@D)/place.log flow/eco1_place.tcl > /dev/null
 	$(call timed,eco1/edit) $(ODBPY) scripts/eco_apply.py stitch $(@D)/placed.odb $(@D)/new_cells.txt \
-	  $(BUILD)/place/scan_chains.json $(@D)/scan_chains.json $@ $(@D)/stitch.rpt > $(@D)/stitch.log 2>&1 || \
-	  { tail -5 $(@D)/stitch.log; exit 1; }
-	rm -f $(@D)/patched.odb $(@D)/placed.odb
-	@cat $(@D)/edit.rpt | grep -v '^  ' ; cat $(@D)/stitch.rpt
+	  $(BUILD)/place/scan_chains.json $(@D)/scan_chains.json $(@D)/stitched.odb $(@D)/stitch.rpt \
+	  > $(@D)/stitch.log 2>&1 || { tail -5 $(@D)/stitch.log; exit 1; }
+	STAGE_DIR=$(@D) INPUT_DB=$(@D)/stitched.odb OUTPUT_DB=$@ NEW_CELLS=$(@D)/new_cells.txt CORNERS=slow \
+	  SDC_DIR=$(SDC_DIR) $(call timed,eco1/edit) $(OPENROAD) -log $(@D)/repair.log flow/eco1_repair.tcl > /dev/null
+	rm -f $(@D)/patched.odb $(@D)/placed.odb $(@D)/stitched.odb
+	@cat $(@D)/edit.rpt | grep -v '^  ' ; cat $(@D)/stitch.rpt $(@D)/repair.rpt
 
 $(ECO1)/edit/scan_chains.json: $(ECO1)/edit/$(TOP).odb
 
@@ -143,14 +146,18 @@ define eco1_close_rounds
 	    echo "closing round $$round changed no cell"; rm -f $(@D)/unrouted.odb; break; \
 	  fi; \
 	  STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow \
-	    VIA1_SPACING=$(ECO_VIA1_SPACING) $(call timed,eco1/route) \
+	    VIA1_SPACING=$(ECO_VIA1_SPACING) ECO_ANTENNA_ROUNDS=0 $(call timed,eco1/route) \
 	    $(OPENROAD) -log $$dir/route.log flow/eco_route.tcl > /dev/null; \
 	  rm -f $(@D)/unrouted.odb; \
 	done
 endef
 
-# Only the nets whose pins changed lose their wires. The router keeps
-# every other wire, and the antenna rounds of eco_route.tcl follow.
+# Only the nets whose pins changed lose their wires, and the router keeps
+# every other wire. The router's own antenna repair is left out: with
+# the released cells locked it stopped with a segmentation fault while
+# placing its first diode (run record 'Functional ECO 1: revision 2 on
+# the released database', section 4). The closing rounds put a diode
+# beside each gate that the antenna check lists instead.
 $(ECO1)/route/$(TOP).odb: $(ECO1)/edit/$(TOP).odb $(BUILD)/final/$(TOP).odb flow/eco_route.tcl \
                           scripts/eco_nets.py flow/eco1_release.tcl flow/eco_check.tcl scripts/eco_close.py \
                           flow/eco_close_fix.tcl flow/eco_electrical.tcl scripts/via_pairs.py
@@ -159,13 +166,8 @@ $(ECO1)/route/$(TOP).odb: $(ECO1)/edit/$(TOP).odb $(BUILD)/final/$(TOP).odb flow
 	$(call timed,eco1/route) $(ODBPY) scripts/eco_nets.py unroute $(BUILD)/final/$(TOP).odb $< \
 	  $(@D)/unrouted.odb $(@D)/eco_nets.rpt > $(@D)/eco_nets.log 2>&1 || { tail -5 $(@D)/eco_nets.log; exit 1; }
 	STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow \
-	  VIA1_SPACING=$(ECO_VIA1_SPACING) $(call timed,eco1/route) \
+	  VIA1_SPACING=$(ECO_VIA1_SPACING) ECO_ANTENNA_ROUNDS=0 $(call timed,eco1/route) \
 	  $(OPENROAD) -log $(@D)/route.log flow/eco_route.tcl > /dev/null
-	if [ -f $(@D)/antenna_stopped ]; then \
-	  STAGE_DIR=$(@D) INPUT_DB=$(@D)/rerouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow ANTENNA_ONLY=1 \
-	    VIA1_SPACING=$(ECO_VIA1_SPACING) $(call timed,eco1/route) \
-	    $(OPENROAD) -log $(@D)/route_antenna.log flow/eco_route.tcl > /dev/null; \
-	fi
 	$(eco1_close_rounds)
 	$(call timed,eco1/route) $(ODBPY) scripts/via_pairs.py $(@D)/rerouted.odb $(@D)/via_pairs.rpt \
 	  > $(@D)/via_pairs.log 2>&1 || { cat $(@D)/via_pairs.log; exit 1; }
@@ -227,3 +229,23 @@ eco1-except: $(ECO1)/edit/$(TOP).odb
 
 eco1-signoff: $(ECO1)/synth/$(TOP).v $(ECO1_DB) $(ECO1)/final/$(TOP).gds
 	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF)
+
+# --------------------------------------------------------------------
+# Layout picture with the cells that the ECO added
+# --------------------------------------------------------------------
+
+ECO1_PICTURE := $(ECO1)/final/$(TOP)_layout.png
+
+# every cell of the ECO's DEF that the released DEF lacks, fill aside
+def_cells = awk '/^COMPONENTS/,/^END COMPONENTS/' $(1) | awk '$$1 == "-" && $$3 !~ /^sg13g2_fill_/ {print $$2}' | sort
+
+eco1-picture: $(ECO1)/final/$(TOP).def $(BUILD)/final/$(TOP).def scripts/layout_picture.py
+	comm -13 <($(call def_cells,$(BUILD)/final/$(TOP).def)) <($(call def_cells,$(ECO1)/final/$(TOP).def)) \
+	  > $(ECO1)/final/added_cells.txt
+	$(or $(PYTHON_EXE),$(error PYTHON_EXE is not set, so KLayout cannot draw the picture)) \
+	  scripts/layout_picture.py --def $(ECO1)/final/$(TOP).def --lefs "$(TECH_LEF) $(CELL_LEFS)" \
+	  --output $(ECO1_PICTURE) --mark $(ECO1)/final/added_cells.txt \
+	  --title "sre_chip revision 2: final layout, cells added by the ECO marked" \
+	  > $(basename $(ECO1_PICTURE)).log 2>&1 || \
+	  { grep -v '^Warning: No mapping' $(basename $(ECO1_PICTURE)).log | tail -20; exit 1; }
+	@grep '^picture:' $(basename $(ECO1_PICTURE)).log

@@ -24,6 +24,8 @@ import sys
 import odb
 
 SCAN_FLOP = "sg13g2_sdfrbpq_1"
+TAP_BUFFER = "sg13g2_buf_2"
+MAX_FANOUT = 8
 KEPT = re.compile(r"sg13g2_(s?dfrbp|dllrq|slgcp|lgcp|IOPad|fill|decap|antenna)|RM_IHPSG13|bondpad")
 
 
@@ -134,7 +136,33 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
             net.setSigType("SIGNAL")
             tie.findITerm("L_HI" if kind.endswith("tiehi") else "L_LO").connect(net)
             return net
-        return db_net(reused)
+        return tap(db_net(reused))
+
+    # A released net that the patch reads gets one tap buffer beside its
+    # driver, and the patch's loads hang on the buffer. The released
+    # driver then sees one small load next to it, however far the new
+    # loads are, and repair can buffer the tap's net freely.
+    taps = {}
+    tap_drivers = {}
+
+    def tap(net):
+        if net.getName() in taps:
+            return taps[net.getName()]
+        buffer = odb.dbInst_create(block, master(TAP_BUFFER), "eco1_tap_%d" % len(taps))
+        out = odb.dbNet_create(block, "eco1_tap_net_%d" % len(taps))
+        out.setSigType("SIGNAL")
+        buffer.findITerm("A").connect(net)
+        buffer.findITerm("X").connect(out)
+        drivers = [it.getInst() for it in net.getITerms() if it.isOutputSignal()]
+        if drivers:
+            tap_drivers[buffer] = drivers[0]
+        elif net.getBTerms():
+            tap_drivers[buffer] = None
+        else:
+            sys.exit("eco_apply: net %s has no driver" % net.getName())
+        new_cells.append(buffer)
+        taps[net.getName()] = out
+        return out
 
     # Copied gates
     for index, (name, gate) in enumerate(sorted(patch["gates"].items())):
@@ -171,6 +199,7 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
         iterm.disconnect()
         iterm.connect(resolve(net_name, inst))
     report.append(("endpoints rewired", len(patch["changed_endpoints"])))
+    report.append(("tap buffers", len(taps)))
 
     for name in patch["removed_flops"]:
         inst = block.findInst(escaped(name))
@@ -224,8 +253,13 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
     for inst in block.getInsts():
         if inst not in new_set and inst.getPlacementStatus() in ("PLACED", "LOCKED", "FIRM", "COVER"):
             placed[inst] = centre(inst)
+    for buffer, driver in tap_drivers.items():
+        if driver is not None:
+            placed[buffer] = centre(driver)
     for _ in range(6):
         for inst in new_cells:
+            if inst in tap_drivers and tap_drivers[inst] is not None:
+                continue
             points = []
             for iterm in inst.getITerms():
                 net = iterm.getNet()
@@ -247,12 +281,39 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
 
     # Clock, reset and scan enable of each added flop from the nearest
     # flop on the same branch
+    # A net of the clock, reset or scan enable tree takes at most
+    # MAX_FANOUT sinks (the cells' fanout limit). The new flop joins the
+    # nearest flop whose clock net has room. Every reset and scan enable
+    # net is full, so that flop's pin moves onto a new buffer on its net,
+    # which drives both flops.
+    splits = 0
     for inst, siblings in siblings_used.items():
         x, y = placed[inst]
-        nearest = min(siblings, key=lambda s: abs(centre(s)[0] - x) + abs(centre(s)[1] - y))
-        for pin in ("CLK", "RESET_B", "SCE"):
-            inst.findITerm(pin).connect(nearest.findITerm(pin).getNet())
+        room = [s for s in siblings if len(loads(s.findITerm("CLK").getNet())) < MAX_FANOUT]
+        if not room:
+            sys.exit("eco_apply: every clock net of the branch of %s is full" % inst.getName())
+        nearest = min(room, key=lambda s: abs(centre(s)[0] - x) + abs(centre(s)[1] - y))
+        inst.findITerm("CLK").connect(nearest.findITerm("CLK").getNet())
+        for pin in ("RESET_B", "SCE"):
+            net = nearest.findITerm(pin).getNet()
+            if len(loads(net)) < MAX_FANOUT:
+                inst.findITerm(pin).connect(net)
+                continue
+            buffer = odb.dbInst_create(block, master(TAP_BUFFER), "eco1_tap_split_%d" % splits)
+            out = odb.dbNet_create(block, "eco1_tap_split_net_%d" % splits)
+            out.setSigType("SIGNAL")
+            buffer.findITerm("A").connect(net)
+            buffer.findITerm("X").connect(out)
+            nearest.findITerm(pin).disconnect()
+            nearest.findITerm(pin).connect(out)
+            inst.findITerm(pin).connect(out)
+            bx, by = centre(nearest)
+            buffer.setLocation(bx - buffer.getMaster().getWidth() // 2, by)
+            buffer.setPlacementStatus("PLACED")
+            new_cells.append(buffer)
+            splits += 1
         report.append(("branch of " + inst.getName(), nearest.getName()))
+    report.append(("reset and scan enable nets split", splits))
 
     odb.write_db(database, out_path)
     with open(list_path, "w") as handle:

@@ -4,6 +4,7 @@
 # ====================================================================
 
 # Run as: $PYTHON_EXE layout_picture.py --def X.def --lefs "A.lef B.lef" --output X.png
+#         [--mark CELLS --title TEXT]   CELLS: instance names, one a line, drawn as squares
 
 import argparse
 import re
@@ -16,6 +17,7 @@ SIZE = 900
 BIN = 40.0
 LABEL = 48.0
 MACRO_FILL = 0xa9bfdf
+MARK_SIDE = 24.0
 BANKS = ["u_bank_00", "u_bank_01", "u_bank_10", "u_bank_11"]
 PAIRS = [("u_bank_00", "u_bank_01"), ("u_bank_10", "u_bank_11")]
 
@@ -90,7 +92,13 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lefs", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--mark")
+    parser.add_argument("--title",
+                        default="sre_chip final layout: pads, SRAM macros, band strips, cell density")
     args = parser.parse_args()
+    wanted = set()
+    if args.mark:
+        wanted = {line.strip().replace("\\", "") for line in open(args.mark) if line.strip()}
 
     # ----------------------------------------------------------------
     # Database
@@ -101,12 +109,14 @@ def main():
     die = top.dbbox()
     core = core_box(args.def_file)
 
-    pads, macros, cells = [], {}, []
+    pads, macros, cells, marked = [], {}, [], []
     for inst in top.each_inst():
         master = inst.cell.name
         if master.startswith("VIA") or FILL_CELL.match(master):
             continue
         box = inst.dbbox()
+        if wanted and str(inst.property(1)).replace("\\", "") in wanted:
+            marked.append(box.center())
         if PAD_CELL.match(master) or master.startswith("bondpad"):
             pads.append((master, box))
         elif master.startswith("RM_IHPSG13"):
@@ -182,6 +192,7 @@ def main():
         ("macro", MACRO_FILL, 0x27436e),
         ("strip", 0x1f3f8f, 0x1f3f8f),
         ("region", 0xd0108a, 0xd0108a),
+        ("mark", 0x19c3d6, 0x0b3b44),
         ("text_white", 0xffffff, 0xffffff),
         ("text_die", 0xeeeeee, 0xeeeeee),
         ("text_macro", MACRO_FILL, MACRO_FILL),
@@ -223,13 +234,17 @@ def main():
              db.HAlign.HAlignRight)
     for box in regions:
         put("region", box)
+    if wanted and len(marked) != len(wanted):
+        sys.exit(f"FAIL: {len(marked)} of {len(wanted)} cells to mark found in the DEF")
+    for point in marked:
+        put("mark", db.DBox(point.x - MARK_SIDE / 2, point.y - MARK_SIDE / 2,
+                            point.x + MARK_SIDE / 2, point.y + MARK_SIDE / 2))
 
     # ----------------------------------------------------------------
     # Legend
     # ----------------------------------------------------------------
 
-    text("text_white", "sre_chip final layout: pads, SRAM macros, band strips, cell density",
-         die.center().x, die.top + 90, LABEL * 1.1)
+    text("text_white", args.title, die.center().x, die.top + 90, LABEL * 1.1)
 
     key_y = die.bottom - 150
     key_width = 150.0
@@ -245,6 +260,8 @@ def main():
 
     items = [("macro", "SRAM macro"), ("strip", "band strip"), ("region", "capture region"),
              ("pad", "pad ring")]
+    if marked:
+        items.append(("mark", "ECO cell"))
     for index, (name, caption) in enumerate(items):
         left = die.left + 1400 + (index % 2) * 850
         y = key_y + 50 - (index // 2) * 120
@@ -287,6 +304,8 @@ def main():
     dense = sum(1 for _, density in bins if density >= 0.70)
     print(f"picture: {len(pads)} pad-ring cells, {len(macros)} macros, {len(regions)} regions, "
           f"{len(cells)} standard cells, {len(bins)} bins of {BIN:.0f} um, {dense} at 70% or more")
+    if wanted:
+        print(f"picture: {len(marked)} cells marked")
     print(f"picture: {args.output}")
 
 

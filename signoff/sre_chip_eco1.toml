@@ -206,13 +206,15 @@ extra_rules = false
 
 # Derived from the synthesized difference of revision 2 (run record
 # 'Functional ECO 1: revision 2 on the released database', section 3):
-# 544 gates copied, 5 flops added, 451 gates left dead, 505 nets reused
-# and 179 endpoints rewired.
+# 544 gates copied, 5 flops added, 505 released nets that the patch
+# reads (one tap buffer each), 451 gates left dead and 179 endpoints
+# rewired.
 
-# copied gates and flops, and 5% of them for closing cells
+# copied gates, flops, taps and two split buffers a flop, and 15% of
+# them for the buffering of the patch's nets and the closing cells
 [[goal]]
 figure = "cells_added"
-max    = 577
+max    = 1224
 
 # dead gates times 1.359 placed cells per synthesized cell in the release
 [[goal]]
@@ -223,8 +225,8 @@ max    = 613
 figure = "cells_moved"
 max    = 0
 
-# new nets, rewired endpoints, reused nets with a new load, scan nets and
-# two nets for each closing cell
+# a new net for each added cell, and the released nets that gain or lose
+# a pin: rewired endpoints, tapped nets and the scan and split nets
 [[goal]]
 figure = "nets_rerouted"
-max    = 1299
+max    = 1918

@@ -1,0 +1,147 @@
+# ====================================================================
+# eco1_repair.tcl   buffering and sizing of the patch's nets
+# ====================================================================
+
+set stage_dir $::env(STAGE_DIR)
+
+read_db $::env(INPUT_DB)
+source flow/corners.tcl
+source $::env(RC_TCL)
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_wire_rc -clock -layers [split $::env(CLOCK_LAYERS) -]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------
+# Released cells and nets held
+# --------------------------------------------------------------------
+
+# The copied gates come from an unbuffered netlist, and the nets that
+# they share with released cells gain loads far from their drivers. Only
+# those nets and the new cells may change: every released cell and every
+# other net is held, so that repair buffers the patch's nets and sizes
+# the new cells alone.
+set new_cells [dict create]
+set handle [open $::env(NEW_CELLS)]
+foreach name [split [read $handle] "\n"] {
+  if {$name ne ""} {
+    dict set new_cells $name 1
+  }
+}
+close $handle
+
+# The clock, reset and scan enable nets of the new flops belong to the
+# released trees, and the inputs of the tap buffers to released nets, so
+# those stay held.
+set eco_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $new_cells [$inst getName]]} {
+    continue
+  }
+  set tap [string match eco1_tap_* [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $pin in {CLK RESET_B SCE}} {
+      continue
+    }
+    if {$tap && [$iterm isInputSignal]} {
+      continue
+    }
+    dict set eco_nets [$net getName] 1
+  }
+}
+
+# A buffer goes in ahead of loads only where no load is held, so the
+# released cells that a patch net reaches stay free. Their own output
+# nets are held, so repair never sizes them for those.
+set loads [dict create]
+dict for {name flag} $eco_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set loads [[$iterm getInst] getName] 1
+    }
+  }
+}
+
+set held_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $new_cells $name] && ![dict exists $loads $name] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $eco_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "nets of the patch: [dict size $eco_nets], cells held: [llength $held_cells], nets held: [llength $held_nets]"
+
+# --------------------------------------------------------------------
+# Repair, functional mode first
+# --------------------------------------------------------------------
+
+set ::clock_tree_built 1
+set before [llength [$block getInsts]]
+
+read_sdc $::env(SDC_DIR)/sre_chip_func.sdc
+estimate_parasitics -placement
+repair_design -slew_margin 30 -cap_margin 20
+
+# Setup repair sizes the new cells only: the released loads are held
+# now too, and no move rewires a net.
+foreach inst [$block getInsts] {
+  if {![dict exists $new_cells [$inst getName]] && [$inst getPlacementStatus] ne "PLACED" &&
+      ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+foreach mode {func capture shift} {
+  sta::clear_sta
+  read_sdc $::env(SDC_DIR)/sre_chip_$mode.sdc
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $::env(CLOSE_SETUP_MARGIN) -max_passes 50 -sequence "sizeup"
+}
+
+# --------------------------------------------------------------------
+# Legal places, holds taken off
+# --------------------------------------------------------------------
+
+# The released cells are still locked, so only new cells move, and a
+# released cell that repair resized would show here as an overlap.
+detailed_placement -max_displacement {600 600}
+check_placement -verbose
+
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+set report [open $stage_dir/repair.rpt w]
+puts $report [format "%-40s %8d" "cells added by repair" [expr {[llength [$block getInsts]] - $before}]]
+close $report
+sta::clear_sta
+read_sdc $::env(SDC_DIR)/sre_chip_func.sdc
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# The repair's buffers join the list of new cells.
+set handle [open $::env(NEW_CELLS) a]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]]} {
+    puts $handle [$inst getName]
+  }
+}
+close $handle
+
+write_db $::env(OUTPUT_DB)

@@ -1,0 +1,143 @@
+.. ====================================================================
+.. eco1_revision2.rst   functional ECO 1 on the released database
+.. ====================================================================
+
+=================================================================
+Run record: Functional ECO 1: revision 2 on the released database
+=================================================================
+
+Revision 2 ('Starflower-SRE interface', section 6) refuses the core
+writes that would change a running stroke. It was built as a functional
+ECO on the final database of release 1.5. The released RTL, bench and
+flow scripts are unchanged, so ``make`` still rebuilds release 1.5's
+databases. ``make eco1`` patches a copy of the RTL and bench
+(eco/rtl.patch, eco/tb.patch), synthesizes the copy with the released
+synthesis script, and applies the logic difference to the released
+final database in a stage of its own (flow/eco1.mk). Its sign-off
+configuration is sre_chip_eco1, with a frozen table against the released
+final database and goals on the size of the change.
+
+The scratch build of this record ran in a build folder whose base stages
+were copied from the clean run of release 1.5 (run record 'clean make
+signoff run at a074079'). Their content stamps matched, so no base stage
+ran again. Figures below name the step that gave them.
+
+1 The patch and its bench
+=========================
+
+The RTL patch adds five flops and changes six files (sre_pkg, sre_core,
+sre_core_regs, sre_engine, sre_ring_port, sre_ring). The bench patch adds
+the test write_protect in a file of its own. Revision 2's design
+description (eco/sre_chip_eco1.json) runs it with ring_regs as
+``+test=ring_regs_protect``, so that the bench stays within its twelve
+runs.
+
+.. table:: Function checks of revision 2 (signoff run sre_chip_eco1 --only ...)
+
+   ==========  ============================================================  ========
+   Check       Result                                                        Time
+   ==========  ============================================================  ========
+   lock        pass                                                          0 s
+   design      pass, 14 of 14                                                1 s
+   bench       pass, 19 of 19                                                47 s
+   coverage    pass, 3 of 3                                                  45 s
+   mutants     90% (27 of 30), control 100% (20 of 20)                       305 s
+   ==========  ============================================================  ========
+
+The first mutant run left one new survivor, a control mutant that kept
+STATUS bit 42 set past the ring's decode state. No bench case read a
+ring register right after a refusal. Each refusal in write_protect is
+now followed by an ID read that must answer status 0, and the mutant is
+caught. The three survivors that remain are those of release 1.5, which
+``make mutant-proofs`` proves change no output. Run on the released RTL,
+write_protect fails at its first part (ID read 0x53520110, expected
+0x53520210), and each part fails alone on revision 1.
+
+2 The ECO stage
+===============
+
+The stage runs these steps, each with the released cells locked.
+
+1. Synthesis of the patched copy with flow/synth.tcl and the released
+   settings.
+2. Logic difference (scripts/eco_patch.py). Every input pin of a named
+   cell (register, pad, SRAM, clock gate) is an endpoint. An endpoint
+   whose fan-in cone differs in structure is compared in function,
+   first over 4,096 random patterns on the shared leaves and then by ABC
+   on a miter of the two cones. Only endpoints that differ count as
+   changed. Their new cones are copied, down to nets that the released
+   netlist already has with the same structure, or the same function
+   proved by ABC.
+3. Edit (scripts/eco_apply.py). Fill cells come out, the copied gates
+   and the new flops go in, the changed endpoints are rewired, and the
+   gates left without loads are swept. Each released net that the patch
+   reads gets a tap buffer beside its driver. Each new flop joins the
+   clock net of the nearest flop of its branch that has room under the
+   fanout limit of 8, and the reset and scan enable nets, which are all
+   full, are split with one buffer each.
+4. Legal places (flow/eco1_place.tcl). Every released cell is set
+   LOCKED, and detailed placement moves only the new cells.
+5. Scan stitching. Each new flop goes in after the nearest flop of its
+   clock domain, in the assignment to chains with the least scan wire
+   that keeps the chains within one flop of each other. The chain
+   description is written anew.
+6. Repair of the patch's nets (flow/eco1_repair.tcl), with every other
+   net and every released cell held: repair_design, then setup repair
+   by sizing the new cells alone, in each mode.
+7. Routing of the changed nets (flow/eco_route.tcl, as in the release's
+   ECO), then closing rounds that read every mode and corner on the
+   result's own extraction and add delay cells, diodes and load buffers
+   in free sites.
+8. The released cells are placed again (PLACED), and the final step of
+   the release (flow/final.tcl) adds fill and writes the database, DEF,
+   netlist and GDS.
+
+3 Synthesized difference and the goals
+======================================
+
+The synthesis of the patched RTL gives 31,684 instances against the
+release's 31,665, with 6,407 flops against 6,402. The flat synthesis
+maps the whole netlist anew, so 3,251 endpoints differ in structure.
+Random patterns alone would have missed 98 of the 179 changed endpoints,
+whose difference shows only under a rare decode (a core access while
+BUSY is 1, for example). ABC's single-output proof found each of them.
+The table gives what the difference step made of them.
+
+.. table:: Logic difference (build/eco1/patch/patch.rpt)
+
+   ===========================================  =========
+   Item                                         Count
+   ===========================================  =========
+   Endpoints that differ in structure           3,251
+   Different over 4,096 random patterns         81
+   Alike over the random patterns               3,170
+   of them proved equal by the shared miter     3,072
+   of them shown different by a lone miter      98
+   Endpoints changed                            179
+   Flops added                                  5
+   Gates copied                                 544
+   Released nets reused                         505
+   of them matched in function                  71
+   Gates left dead                              451
+   ===========================================  =========
+
+The goals in sre_chip_eco1.toml follow from these counts.
+
+.. table:: Goals and their derivation
+
+   ================  =======  ===================================================================
+   Figure            Bound    Derivation
+   ================  =======  ===================================================================
+   cells_added       1,224    (544 gates + 5 flops + 505 taps + 10 split buffers) x 1.15, the 15%
+                              for the buffering of the patch's nets and the closing cells
+   cells_removed     613      451 dead gates x 1.359, the release's placed cells (42,989) per
+                              synthesized cell (31,632)
+   cells_moved       0        every released cell stays where it is
+   nets_rerouted     1,918    a new net for each added cell (1,224), the 179 rewired endpoints,
+                              the 505 tapped released nets and the 10 scan and split nets
+   ================  =======  ===================================================================
+
+The first form of the stage had no taps and no repair step, and its
+bounds (577 cells added, 1,299 nets) were written for it. Its routed
+result failed the closing readings (section 4), and the bounds above
+replaced them before any sign-off had measured the figures.
