@@ -35,8 +35,9 @@ puts "cells locked: $locked"
 # Legal placement of the new cells
 # --------------------------------------------------------------------
 
+# The placement check follows in eco1_repair.tcl, once the keep-outs
+# over the clock wires are out: released cells stand under them.
 detailed_placement -max_displacement {600 600}
-check_placement -verbose
 
 set report [open $stage_dir/place.rpt w]
 foreach inst [$block getInsts] {

@@ -117,6 +117,16 @@ foreach mode {func capture shift} {
 # The released cells are still locked, so only new cells move, and a
 # released cell that repair resized would show here as an overlap.
 detailed_placement -max_displacement {600 600}
+
+# The keep-outs over the clock wires (eco_apply.py) have served.
+set keep_outs 0
+foreach blockage [$block getBlockages] {
+  if {[odb::dbIntProperty_find $blockage eco1_keep_out] ne "NULL"} {
+    odb::dbBlockage_destroy $blockage
+    incr keep_outs
+  }
+}
+puts "keep-outs taken out: $keep_outs"
 check_placement -verbose
 
 foreach inst $held_cells {

@@ -272,6 +272,35 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
                 points.extend(centre(s) for s in siblings_used[inst][:8])
             if points:
                 placed[inst] = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+    # Keep-outs over the clock wires on Metal1 and Metal2, and their
+    # vias, for the legalization of the new cells. Those wires stay
+    # fixed through the routing, and a new cell pin under one cannot be
+    # reached (two shorts with a clock net at one o21ai in a first trial).
+    # eco1_place.tcl takes them out again.
+    keep_outs = 0
+    margin = 200
+    for net in block.getNets():
+        if net.getSigType() != "CLOCK" or net.getWire() is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(shape):
+                box = shape.shape
+                layer = box.getTechLayer()
+                if layer is None:
+                    via = box.getTechVia()
+                    layer = via.getBottomLayer() if via is not None else None
+                if layer is None or layer.getName() not in ("Metal1", "Metal2"):
+                    continue
+                blockage = odb.dbBlockage_create(block, box.xMin() - margin, box.yMin() - margin,
+                                                 box.xMax() + margin, box.yMax() + margin)
+                odb.dbIntProperty_create(blockage, "eco1_keep_out", 1)
+                keep_outs += 1
+    report.append(("keep-outs over clock wires", keep_outs))
+
     for inst in new_cells:
         if inst not in placed:
             sys.exit("eco_apply: %s connects to nothing placed" % inst.getName())
