@@ -844,3 +844,4 @@ include flow/test.mk
 include flow/checks.mk
 include flow/views.mk
 include flow/eco1.mk
+include flow/eco1_checks.mk

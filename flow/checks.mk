@@ -145,8 +145,10 @@ tm2-spacing-fault:
 POWER_WORK  := $(CHECKS)/power
 POWER_SPEF  ?= $(call final_spef,typ_1p20V_25C,$(POWER_DB))
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+# The simulation takes its bench from design.json unless this names another file.
+POWER_DESIGN ?=
 POWER_SIM   := scripts/idle_power.py scripts/idle_power_models.v scripts/idle_power_top.sv \
-               $(filter %_pkg.sv,$(SYNTH_FILES)) $(BENCH_FILES)
+               $(filter %_pkg.sv,$(SYNTH_FILES)) $(BENCH_FILES) $(POWER_DESIGN)
 
 # Both windows are simulated once for each netlist and bench.
 $(POWER_WORK)/inputs.sha256: FORCE
@@ -156,7 +158,7 @@ $(POWER_WORK)/windows.done: $(POWER_WORK)/inputs.sha256
 	$(call require_file,$(POWER_DB),final database)
 	@rm -f $@
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/idle_power.py simulate --db $(POWER_DB) \
-	  --work $(POWER_WORK)
+	  --work $(POWER_WORK)$(if $(POWER_DESIGN), --design $(POWER_DESIGN))
 	@touch $@
 
 idle-power: $(POWER_WORK)/windows.done

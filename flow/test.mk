@@ -131,6 +131,11 @@ capture-pulses-fault: $(CAPTURE_BAD)/obj/capture_pulses_tb
 XCHECK     := $(SCAN_RUN)/xcheck
 XCHECK_BAD := $(SCAN_RUN)/xcheck_fault
 
+# Another revision names its own top file and ID register value (hex).
+XCHECK_CHIP ?= rtl/sre_chip.sv
+XCHECK_ID   ?=
+XCHECK_ARGS := $(if $(XCHECK_ID),+id=$(XCHECK_ID))
+
 # Icarus notes always_* processes that it makes sensitive to whole
 # vectors. That changes no result, so the notes are counted, not failed.
 $(XCHECK)/xcheck_tb.vvp: $(XCHECK_FILES) $(SCAN_MODELS) tests/scan/xcheck_tb.sv
@@ -140,32 +145,33 @@ $(XCHECK)/xcheck_tb.vvp: $(XCHECK_FILES) $(SCAN_MODELS) tests/scan/xcheck_tb.sv
 	@echo "$$(grep -c 'sorry: constant selects' $(@D)/compile.log) sensitivity notes from Icarus"
 
 xcheck: $(XCHECK)/xcheck_tb.vvp
-	$(call simulate,$(XCHECK),vvp -n $<,,xcheck)
+	$(call simulate,$(XCHECK),vvp -n $<,$(XCHECK_ARGS),xcheck)
 	@grep -E '^(read|xcheck)' $(XCHECK)/sim.log
 
 # The ring_frame_out pad loses its core-side driver.
-$(XCHECK_BAD)/sre_chip.sv: rtl/sre_chip.sv
+$(XCHECK_BAD)/sre_chip.sv: $(XCHECK_CHIP)
 	@mkdir -p $(@D)
 	sed 's/\.c2p (ring_frame_out_c2p)/.c2p ()/' $< > $@
 	@! cmp -s $< $@ || { echo "FAIL: the ring_frame_out pad was not found in $<"; rm $@; exit 1; }
 
 $(XCHECK_BAD)/xcheck_tb.vvp: $(XCHECK_BAD)/sre_chip.sv $(XCHECK_FILES) $(SCAN_MODELS) tests/scan/xcheck_tb.sv
-	$(IVERILOG) -s xcheck_tb -o $@ $(filter-out rtl/sre_chip.sv,$(XCHECK_FILES)) $< \
+	$(IVERILOG) -s xcheck_tb -o $@ $(filter-out $(XCHECK_CHIP),$(XCHECK_FILES)) $< \
 	  $(SCAN_MODELS) tests/scan/xcheck_tb.sv > $(@D)/compile.log 2>&1 || \
 	  { grep -v 'sorry: constant selects' $(@D)/compile.log; exit 1; }
 
 xcheck-fault: $(XCHECK_BAD)/xcheck_tb.vvp
-	$(call expect_failure,$(XCHECK_BAD),vvp -n $<,,^ring_frame_out is z)
+	$(call expect_failure,$(XCHECK_BAD),vvp -n $<,$(XCHECK_ARGS),^ring_frame_out is z)
 
 # --------------------------------------------------------------------
 # Chain part of the floorplan check
 # --------------------------------------------------------------------
 
-CHAINS_BAD  := $(SCAN_RUN)/chains_fault
-CHAINS_ARGS := --floorplan $(BUILD)/floorplan/$(TOP).odb $(CHAINS_BAD)/$(TOP).odb
+CHAINS_BAD       := $(SCAN_RUN)/chains_fault
+CHAINS_FLOORPLAN ?= $(BUILD)/floorplan/$(TOP).odb
+CHAINS_ARGS      := --floorplan $(CHAINS_FLOORPLAN) $(CHAINS_BAD)/$(TOP).odb
 
 # One link of chain 2 is cut in a copy of the placed database.
-check-chains-fault: $(CHECK_DB) $(BUILD)/floorplan/$(TOP).odb
+check-chains-fault: $(CHECK_DB) $(CHAINS_FLOORPLAN)
 	@mkdir -p $(CHAINS_BAD)
 	$(ODBPY) scripts/damage_chains.py $(CHECK_DB) $(CHAINS_BAD)/$(TOP).odb
 	$(call expect_failure,$(CHAINS_BAD),$(ODBPY) scripts/check_floorplan.py,$(CHAINS_ARGS),^FAIL: chain 2 stitched)

@@ -3,7 +3,7 @@
 # idle_power.py   idle over full-load standard-cell power
 # ====================================================================
 
-# Run as: idle_power.py simulate --db DB --work DIR
+# Run as: idle_power.py simulate --db DB --work DIR [--design JSON]
 #         idle_power.py measure --db DB [--spef SPEF] --work DIR [--idle VCD] [--workload VCD]
 
 import argparse
@@ -104,23 +104,23 @@ def read_design(path):
         raise CheckError(f"{path} unreadable: {error}")
 
 
-def core_period(design):
+def core_period(design, path):
     periods = [clock.get("period_ns") for clock in design.get("clocks", [])
                if clock.get("port") == "clk_core"]
     if len(periods) != 1 or not periods[0]:
-        raise CheckError(f"{DESIGN} gives no clk_core period")
+        raise CheckError(f"{path} gives no clk_core period")
     return periods[0]
 
 
-def bench_files(design):
-    packages = [path for path in design["files"] if path.endswith("_pkg.sv")]
+def bench_files(design, path):
+    packages = [name for name in design["files"] if name.endswith("_pkg.sv")]
     bench = design.get("bench", {})
     if bench.get("top") != "sre_chip_tb":
-        raise CheckError(f"{DESIGN} names bench top {bench.get('top')}, not sre_chip_tb")
+        raise CheckError(f"{path} names bench top {bench.get('top')}, not sre_chip_tb")
     files = packages + bench.get("files", [])
-    missing = [path for path in files if not os.path.exists(path)]
+    missing = [name for name in files if not os.path.exists(name)]
     if missing:
-        raise CheckError(f"bench files of {DESIGN} missing: {' '.join(missing)}")
+        raise CheckError(f"bench files of {path} missing: {' '.join(missing)}")
     return files
 
 
@@ -149,13 +149,52 @@ def cell_models(work):
     return cells
 
 
+# The VCD reader of the installed OpenSTA takes the identifier of a real
+# value change for a time stamp when it begins with #, and stops (stoll).
+# Verilator hands out such identifiers as any others, so those of real
+# variables are renamed. A file without one is left as it is.
+def rename_real_codes(vcd):
+    codes = set()
+    renamed = {}
+    with open(vcd) as source:
+        for line in source:
+            words = line.split()
+            if words[:1] == ["$var"] and len(words) > 3:
+                codes.add(words[3])
+                if words[1] == "real" and words[3].startswith("#"):
+                    renamed[words[3]] = None
+            if words[:1] == ["$enddefinitions"]:
+                break
+    if not renamed:
+        return 0
+
+    spare = [chr(code) for code in range(33, 127) if chr(code) not in "#$01xXzZbBrR"]
+    for old in renamed:
+        renamed[old] = next(first + old[1:] for first in spare if first + old[1:] not in codes)
+        codes.add(renamed[old])
+
+    header = True
+    with open(vcd) as source, open(f"{vcd}.new", "w") as out:
+        for line in source:
+            words = line.split()
+            if header and words[:2] == ["$var", "real"] and words[3] in renamed:
+                line = line.replace(f" {words[3]} ", f" {renamed[words[3]]} ", 1)
+            elif header and words[:1] == ["$enddefinitions"]:
+                header = False
+            elif line.startswith("r") and len(words) == 2 and words[1] in renamed:
+                line = f"{words[0]} {renamed[words[1]]}\n"
+            out.write(line)
+    os.replace(f"{vcd}.new", vcd)
+    return len(renamed)
+
+
 def simulate(args):
     os.makedirs(args.work, exist_ok=True)
     if not os.path.exists(args.db):
         raise CheckError(f"database {args.db} missing")
-    design = read_design(DESIGN)
-    bench = bench_files(design)
-    period = core_period(design)
+    design = read_design(args.design)
+    bench = bench_files(design, args.design)
+    period = core_period(design, args.design)
 
     netlist = f"{args.work}/sre_chip.v"
     tcl = f"{args.work}/netlist.tcl"
@@ -192,6 +231,9 @@ def simulate(args):
                 raise CheckError(f"{name} run: {line}")
         if not re.search(rf"POWER WINDOW {name} closes", text) or not os.path.exists(vcd):
             raise CheckError(f"{name} run ended without its window, see {log}")
+        count = rename_real_codes(vcd)
+        if count:
+            print(f"{name} window: {count} real identifiers renamed for the VCD reader")
         return name
 
     # Each simulation runs on one thread, so both run side by side.
@@ -328,6 +370,7 @@ def main():
     parser.add_argument("--spef")
     parser.add_argument("--idle")
     parser.add_argument("--workload")
+    parser.add_argument("--design", default=DESIGN)
     args = parser.parse_args()
     try:
         if args.step == "simulate":

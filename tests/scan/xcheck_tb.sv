@@ -143,7 +143,11 @@ module xcheck_tb;
   logic [7:0]  addresses [7] = '{8'h00, 8'h01, 8'h10, 8'h14, 8'h20, 8'h30, 8'h31};
   logic [31:0] data;
   logic [31:0] identity;
+  logic [31:0] expected_id = 32'h53520110;
   int          failed;
+
+  // +id=HEX gives another revision's ID register value
+  initial void'($value$plusargs("id=%h", expected_id));
 
   initial begin
     foreach (unknown[index]) unknown[index] = 0;
@@ -173,10 +177,10 @@ module xcheck_tb;
         $display("%s is %b at %.3f ns (%0d times): FAIL", output_name(index),
                  last_value[index], first_unknown[index], unknown[index]);
       end
-    if (responses != $size(addresses) || identity !== 32'h53520110) begin
+    if (responses != $size(addresses) || identity !== expected_id) begin
       failed++;
-      $display("%0d of %0d ring reads answered, ID 0x%08h: FAIL", responses, $size(addresses),
-               identity);
+      $display("%0d of %0d ring reads answered, ID 0x%08h (0x%08h expected): FAIL", responses,
+               $size(addresses), identity, expected_id);
     end
 
     if (failed != 0)
