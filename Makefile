@@ -829,7 +829,7 @@ signoff: $(BUILD)/synth/$(TOP).v $(FINAL_DB) $(BUILD)/final/$(TOP).gds $(BUILD)/
 	   POWER_DB=$(FINAL_DB) || status=1; \
 	 $(MAKE) eco1 eco1-except || status=1; \
 	 $(MAKE) eco1-signoff || status=1; \
-	 $(MAKE) -k eco1-checks || status=1; \
+	 $(MAKE) -k eco1-checks eco1-picture || status=1; \
 	 for report in $(BUILD)/signoff/$(TOP)/report.json $(BUILD)/eco1/signoff/$(TOP)/report.json; do \
 	   $(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); print("sign-off verdict:", r["name"], r["verdict"])' \
 	     $$report || status=1; \

@@ -234,7 +234,7 @@ eco1-signoff: $(ECO1)/synth/$(TOP).v $(ECO1_DB) $(ECO1)/final/$(TOP).gds
 # Layout picture with the cells that the ECO added
 # --------------------------------------------------------------------
 
-ECO1_PICTURE := $(ECO1)/final/$(TOP)_layout.png
+ECO1_PICTURE := $(ECO1)/final/$(TOP)_eco_cells.png
 
 # every cell of the ECO's DEF that the released DEF lacks, fill aside
 def_cells = awk '/^COMPONENTS/,/^END COMPONENTS/' $(1) | awk '$$1 == "-" && $$3 !~ /^sg13g2_fill_/ {print $$2}' | sort

@@ -141,3 +141,47 @@ The first form of the stage had no taps and no repair step, and its
 bounds (577 cells added, 1,299 nets) were written for it. Its routed
 result failed the closing readings (section 4), and the bounds above
 replaced them before any sign-off had measured the figures.
+
+4 Layout trials
+===============
+
+Three forms of the stage were routed in the scratch build. The first two
+were stopped for the causes below, and each fix went into the stage.
+
+First form: the copied gates went in as synthesized, the patch's loads
+hung directly on the released nets, and no repair followed. The router
+finished with 0 violations after 12 passes (1,472 s), and then
+repair_antennas stopped with a segmentation fault in
+``grt::RepairAntennas::setDiodeLoc`` (``odb::dbInst::getBBox``) while
+placing its first diode, with the released cells locked. The closing
+readings on the routed result listed 748 items:
+
+.. table:: Closing readings of the first form (close/round_1/items.rpt)
+
+   ========  =====  ===============================================================
+   Kind      Items  Worst
+   ========  =====  ===============================================================
+   setup     255    -13.187 ns, capture, slow, u_core.core_reg_rdata[15]_reg/D
+   slew      351    released gate inputs on nets that gained far loads
+   load      47     _41369_/Y 497.2 fF against 300 fF (nor2_1)
+   fanout    44
+   antenna   51
+   ========  =====  ===============================================================
+
+The copied gates came from an unbuffered netlist, and released drivers
+such as _41509_ (a22oi_1) drove new loads up to 160 um away, with a slew
+of 1.689 ns. The second form puts a tap buffer beside the driver of each
+released net that the patch reads, splits the full reset and scan enable
+nets of the new flops, and repairs the patch's nets with every released
+cell and net held (108 to 110 buffers, worst func setup 0 ns at
+placement, the lockup latch's borrowing). The router's antenna repair is
+left out, and the closing rounds' diodes take its place.
+
+Second form: the detailed router stalled at 2 shorts from its 40th pass
+on, between net4296 (pin A2 of the new o21ai eco1_cell_267) and
+clock_tree_net_1359 on Metal2. The clock wires keep their shapes through
+the routing (eco_route.tcl holds them), and the new cell stood in a
+former fill site under a clock wire. The third form puts keep-outs over
+every clock wire on Metal1 and Metal2 and their vias (34,088 boxes,
+0.2 um margin) while the new cells are legalized, and takes them out
+before the placement check.
