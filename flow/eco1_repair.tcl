@@ -90,8 +90,15 @@ puts "nets of the patch: [dict size $eco_nets], cells held: [llength $held_cells
 set ::clock_tree_built 1
 set before [llength [$block getInsts]]
 
+# Parasitics from global routing, which routes the patch's nets round
+# the released wires: placement estimates had a mux output at 578 um,
+# which the router took 1,823 um round (441 fF against the 300 fF limit).
 read_sdc $::env(SDC_DIR)/sre_chip_func.sdc
-estimate_parasitics -placement
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 20
 
 # Setup repair sizes the new cells only: the released loads are held
@@ -106,7 +113,7 @@ foreach inst [$block getInsts] {
 foreach mode {func capture shift} {
   sta::clear_sta
   read_sdc $::env(SDC_DIR)/sre_chip_$mode.sdc
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $::env(CLOSE_SETUP_MARGIN) -max_passes 50 -sequence "sizeup"
 }
 
@@ -141,7 +148,7 @@ puts $report [format "%-40s %8d" "cells added by repair" [expr {[llength [$block
 close $report
 sta::clear_sta
 read_sdc $::env(SDC_DIR)/sre_chip_func.sdc
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
