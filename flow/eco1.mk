@@ -98,9 +98,9 @@ $(ECO1)/edit/scan_chains.json: $(ECO1)/edit/$(TOP).odb
 # Closing rounds as in the release's ECO (eco_check.tcl, eco_close.py),
 # with the released cells still locked: a delay cell ahead of each hold
 # endpoint, a diode beside each antenna gate and a buffer for each load
-# over its limit, placed in free sites, then the changed nets routed
-# again. Setup is read and reported, never repaired here, since sizing
-# would change released cells. close.rpt names what is left.
+# over its limit, placed in free sites, and setup repaired by sizing the
+# ECO's own cells alone (eco1_size.tcl), then the changed nets routed
+# again. close.rpt names what is left.
 ECO1_CLOSE_ROUNDS := 2
 
 define eco1_close_rounds
@@ -134,6 +134,11 @@ define eco1_close_rounds
 	      BUFFER_PREFIX=eco1_load_$$round $(call timed,eco1/route) \
 	      $(OPENROAD) -log $$dir/electrical.log flow/eco_electrical.tcl > /dev/null; \
 	  fi; \
+	  if [ -s $$dir/setup_modes.txt ]; then \
+	    STAGE_DIR=$$dir INPUT_DB=$(@D)/repair.odb OUTPUT_DB=$(@D)/repair.odb CORNERS=slow SDC_DIR=$(SDC_DIR) \
+	      SPEF_FILE=$$dir/slow.spef SETUP_MODES="$$(cat $$dir/setup_modes.txt)" $(call timed,eco1/route) \
+	      $(OPENROAD) -log $$dir/size.log flow/eco1_size.tcl > /dev/null; \
+	  fi; \
 	  if [ -s $$dir/hold_pins.txt ] || [ -s $$dir/antenna_pins.txt ]; then \
 	    STAGE_DIR=$$dir INPUT_DB=$(@D)/repair.odb CORNERS=slow SDC_FILE=$(SDC_FUNC) \
 	      SPEF_FILE=$$dir/slow.spef CLOSE_ROUND=eco1_$$round CLOSE_DIR=$$dir $(call timed,eco1/route) \
@@ -160,7 +165,7 @@ endef
 # beside each gate that the antenna check lists instead.
 $(ECO1)/route/$(TOP).odb: $(ECO1)/edit/$(TOP).odb $(BUILD)/final/$(TOP).odb flow/eco_route.tcl \
                           scripts/eco_nets.py flow/eco1_release.tcl flow/eco_check.tcl scripts/eco_close.py \
-                          flow/eco_close_fix.tcl flow/eco_electrical.tcl scripts/via_pairs.py
+                          flow/eco_close_fix.tcl flow/eco_electrical.tcl flow/eco1_size.tcl scripts/via_pairs.py
 	@mkdir -p $(@D)
 	@rm -f $(@D)/time.txt $(@D)/steps.rpt
 	$(call timed,eco1/route) $(ODBPY) scripts/eco_nets.py unroute $(BUILD)/final/$(TOP).odb $< \

@@ -145,8 +145,9 @@ replaced them before any sign-off had measured the figures.
 4 Layout trials
 ===============
 
-Three forms of the stage were routed in the scratch build. The first two
-were stopped for the causes below, and each fix went into the stage.
+Four forms of the stage were routed in the scratch build. The first
+three were stopped for the causes below, and each fix went into the
+stage.
 
 First form: the copied gates went in as synthesized, the patch's loads
 hung directly on the released nets, and no repair followed. The router
@@ -185,3 +186,16 @@ former fill site under a clock wire. The third form puts keep-outs over
 every clock wire on Metal1 and Metal2 and their vias (34,088 boxes,
 0.2 um margin) while the new cells are legalized, and takes them out
 before the placement check.
+
+Third form: the router finished with 0 violations after 1,572 s. The
+closing readings still listed 407 items (89 setup, 182 slew, 58 load, 69
+antenna, 6 hold, 3 fanout), the worst setup -17.722 ns in capture at
+u_core.core_reg_rdata[14]_reg/D. The repair had read placement
+estimates, and the router took the patch's nets far round the released
+wires: the output of the copied mux eco1_cell_345 stands 578 um from its
+load, u_core.u_engine.panel_groups[8]_reg, and was routed at 1,823 um
+(441 fF against the mux's limit of 300 fF). The fourth form repairs on
+parasitics from a global route that sees the released wires. On the same
+placement it buffered 87 nets with 212 buffers, against 43 nets and 110
+buffers on placement estimates.
+

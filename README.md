@@ -114,7 +114,10 @@ proves that three surviving mutants change no output.
 |---------------------------|-----------------------------------------------------------------|
 | `make ci`                 | the test command: function checks, model tests, flow through global placement, early sign-off and the own checks |
 | `make eco`                | repair of the routed layout on its extraction, routing of the changed nets, and closing rounds (eco/close.rpt) |
-| `make signoff`            | the whole flow to GDS, `signoff run signoff/sre_chip.toml` and every own check on the final database |
+| `make eco1`               | revision 2: patched copy, its synthesis, the ECO on the final database, its GDS (build/eco1/) |
+| `make eco1-signoff`       | `signoff run signoff/sre_chip_eco1.toml` on revision 2's final database |
+| `make eco1-checks`        | every own check of `make signoff` on revision 2's final database |
+| `make signoff`            | the whole flow to GDS, `signoff run signoff/sre_chip.toml` and every own check on the final database, then the same for revision 2 |
 | `make own-checks`         | clock tree, utilization, TopMetal2 spacing and idle power       |
 | `make scan-checks`        | scan flush, capture pulses and four-state run, with their faults |
 | `make capture-pulses-sdf` | capture pulses with the SDF of the final database, slow and fast |
