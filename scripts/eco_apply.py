@@ -151,8 +151,15 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
         buffer = odb.dbInst_create(block, master(TAP_BUFFER), "eco1_tap_%d" % len(taps))
         out = odb.dbNet_create(block, "eco1_tap_net_%d" % len(taps))
         out.setSigType("SIGNAL")
+        # On a net that has its full fanout already, the tap takes over
+        # one released load, so that the net keeps its count.
+        released = loads(net)
         buffer.findITerm("A").connect(net)
         buffer.findITerm("X").connect(out)
+        if len(released) >= MAX_FANOUT:
+            moved = [it for it in released if isinstance(it, odb.dbITerm)][0]
+            moved.disconnect()
+            moved.connect(out)
         drivers = [it.getInst() for it in net.getITerms() if it.isOutputSignal()]
         if drivers:
             tap_drivers[buffer] = drivers[0]
