@@ -25,6 +25,7 @@ import odb
 
 SCAN_FLOP = "sg13g2_sdfrbpq_1"
 TAP_BUFFER = "sg13g2_buf_2"
+PLACE_PASSES = 20
 MAX_FANOUT = 8
 KEPT = re.compile(r"sg13g2_(s?dfrbp|dllrq|slgcp|lgcp|IOPad|fill|decap|antenna)|RM_IHPSG13|bondpad")
 
@@ -46,6 +47,33 @@ def centre(inst):
 
 def is_gate(inst):
     return not KEPT.match(inst.getMaster().getName()) and inst.getMaster().getType() == "CORE"
+
+
+# Nets whose pins change lose their wires at the end of a step, as the
+# routing stage would take them off: global routing in the repair step
+# cannot build a tree from a wire that misses a pin.
+touched = set()
+
+
+def connect(iterm, net):
+    iterm.connect(net)
+    touched.add(net.getName())
+
+
+def disconnect(iterm):
+    if iterm.getNet() is not None:
+        touched.add(iterm.getNet().getName())
+    iterm.disconnect()
+
+
+def unroute_touched(block):
+    count = 0
+    for name in sorted(touched):
+        net = block.findNet(name)
+        if net is not None and net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+            count += 1
+    return count
 
 
 def outputs(inst):
@@ -134,7 +162,7 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
             new_cells.append(tie)
             net = odb.dbNet_create(block, "eco1_tie_net_%d" % len(constants))
             net.setSigType("SIGNAL")
-            tie.findITerm("L_HI" if kind.endswith("tiehi") else "L_LO").connect(net)
+            connect(tie.findITerm("L_HI" if kind.endswith("tiehi") else "L_LO"), net)
             return net
         return tap(db_net(reused))
 
@@ -154,12 +182,12 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
         # On a net that has its full fanout already, the tap takes over
         # one released load, so that the net keeps its count.
         released = loads(net)
-        buffer.findITerm("A").connect(net)
-        buffer.findITerm("X").connect(out)
+        connect(buffer.findITerm("A"), net)
+        connect(buffer.findITerm("X"), out)
         if len(released) >= MAX_FANOUT:
             moved = [it for it in released if isinstance(it, odb.dbITerm)][0]
-            moved.disconnect()
-            moved.connect(out)
+            disconnect(moved)
+            connect(moved, out)
         drivers = [it.getInst() for it in net.getITerms() if it.isOutputSignal()]
         if drivers:
             tap_drivers[buffer] = drivers[0]
@@ -176,7 +204,7 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
         inst = odb.dbInst_create(block, master(gate["type"]), "eco1_cell_%d" % index)
         new_cells.append(inst)
         for pin, net_name in sorted(gate["pins"].items()):
-            inst.findITerm(pin).connect(resolve(net_name, inst))
+            connect(inst.findITerm(pin), resolve(net_name, inst))
     report.append(("gates copied", len(patch["gates"])))
 
     # Added flops, on the branch of a flop with the same clock and reset
@@ -187,7 +215,7 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
             sys.exit("eco_apply: flop %s exists already" % name)
         new_cells.append(inst)
         for pin in ("D", "Q"):
-            inst.findITerm(pin).connect(resolve(flop["pins"][pin], inst))
+            connect(inst.findITerm(pin), resolve(flop["pins"][pin], inst))
         siblings_used[inst] = [block.findInst(escaped(n)) for n in patch["siblings"][name]]
         if any(s is None for s in siblings_used[inst]):
             sys.exit("eco_apply: a flop beside %s is missing from the database" % name)
@@ -203,8 +231,8 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
         old = iterm.getNet()
         if old is not None:
             before[(name, pin)] = old
-        iterm.disconnect()
-        iterm.connect(resolve(net_name, inst))
+        disconnect(iterm)
+        connect(iterm, resolve(net_name, inst))
     report.append(("endpoints rewired", len(patch["changed_endpoints"])))
     report.append(("tap buffers", len(taps)))
 
@@ -263,20 +291,38 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
     for buffer, driver in tap_drivers.items():
         if driver is not None:
             placed[buffer] = centre(driver)
-    for _ in range(6):
+    # A copied gate goes to the centre of its loads, so that each cone
+    # gathers at the endpoints that it feeds, and the taps carry the
+    # distance from the released drivers. The places spread back from
+    # the endpoints one level of gates a pass. A new flop takes the
+    # centre of all that it connects to and of the flops of its branch.
+    def side_points(inst, outputs_only):
+        points = []
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            if outputs_only and not iterm.isOutputSignal():
+                continue
+            for other in net.getITerms():
+                if other.getInst() is not inst and other.getInst() in placed:
+                    if not outputs_only or other.isInputSignal():
+                        points.append(placed[other.getInst()])
+        return points
+
+    for _ in range(PLACE_PASSES):
         for inst in new_cells:
             if inst in tap_drivers and tap_drivers[inst] is not None:
                 continue
-            points = []
-            for iterm in inst.getITerms():
-                net = iterm.getNet()
-                if net is None or net.getSigType() in ("POWER", "GROUND"):
-                    continue
-                for other in net.getITerms():
-                    if other.getInst() is not inst and other.getInst() in placed:
-                        points.append(placed[other.getInst()])
             if inst in siblings_used:
-                points.extend(centre(s) for s in siblings_used[inst][:8])
+                points = side_points(inst, False) + [centre(s) for s in siblings_used[inst][:8]]
+            else:
+                points = side_points(inst, True)
+            if points:
+                placed[inst] = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+    for inst in new_cells:
+        if inst not in placed:
+            points = side_points(inst, False)
             if points:
                 placed[inst] = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
     # Keep-outs over the clock wires on Metal1 and Metal2, and their
@@ -329,20 +375,20 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
         if not room:
             sys.exit("eco_apply: every clock net of the branch of %s is full" % inst.getName())
         nearest = min(room, key=lambda s: abs(centre(s)[0] - x) + abs(centre(s)[1] - y))
-        inst.findITerm("CLK").connect(nearest.findITerm("CLK").getNet())
+        connect(inst.findITerm("CLK"), nearest.findITerm("CLK").getNet())
         for pin in ("RESET_B", "SCE"):
             net = nearest.findITerm(pin).getNet()
             if len(loads(net)) < MAX_FANOUT:
-                inst.findITerm(pin).connect(net)
+                connect(inst.findITerm(pin), net)
                 continue
             buffer = odb.dbInst_create(block, master(TAP_BUFFER), "eco1_tap_split_%d" % splits)
             out = odb.dbNet_create(block, "eco1_tap_split_net_%d" % splits)
             out.setSigType("SIGNAL")
-            buffer.findITerm("A").connect(net)
-            buffer.findITerm("X").connect(out)
-            nearest.findITerm(pin).disconnect()
-            nearest.findITerm(pin).connect(out)
-            inst.findITerm(pin).connect(out)
+            connect(buffer.findITerm("A"), net)
+            connect(buffer.findITerm("X"), out)
+            disconnect(nearest.findITerm(pin))
+            connect(nearest.findITerm(pin), out)
+            connect(inst.findITerm(pin), out)
             bx, by = centre(nearest)
             buffer.setLocation(bx - buffer.getMaster().getWidth() // 2, by)
             buffer.setPlacementStatus("PLACED")
@@ -351,6 +397,7 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
         report.append(("branch of " + inst.getName(), nearest.getName()))
     report.append(("reset and scan enable nets split", splits))
 
+    report.append(("nets unrouted", unroute_touched(block)))
     odb.write_db(database, out_path)
     with open(list_path, "w") as handle:
         for inst in new_cells:
@@ -448,9 +495,9 @@ def stitch(in_path, list_path, chains_in, chains_out, out_path, report_path):
         after = block.findInst(chain["elements"][position + 1]["name"])
         scan_in = after.findITerm("SCD")
         net = scan_in.getNet()
-        scan_in.disconnect()
-        inst.findITerm("SCD").connect(net)
-        scan_in.connect(inst.findITerm("Q").getNet())
+        disconnect(scan_in)
+        connect(inst.findITerm("SCD"), net)
+        connect(scan_in, inst.findITerm("Q").getNet())
         chain["elements"].insert(position + 1, {"name": inst.getName(), "kind": "flop", "domain": domain, "edge": edge})
         chain["length"] += 1
         chain["shift_cycles"] += 1
@@ -464,6 +511,7 @@ def stitch(in_path, list_path, chains_in, chains_out, out_path, report_path):
     if max(lengths) - min(lengths) > 1:
         lines.append("FAIL: chains differ by %d flops" % (max(lengths) - min(lengths)))
     chains["database"] = out_path
+    lines.append("nets unrouted %d" % unroute_touched(block))
     odb.write_db(database, out_path)
     json.dump(chains, open(chains_out, "w"), indent=2)
     open(report_path, "w").write("\n".join(lines) + "\n")
