@@ -145,9 +145,9 @@ replaced them before any sign-off had measured the figures.
 4 Layout trials
 ===============
 
-Four forms of the stage were routed in the scratch build. The first
-three were stopped for the causes below, and each fix went into the
-stage.
+Five forms of the stage were built in the scratch build, four of them
+routed. Each was stopped for the causes below, and each fix went into
+the stage. The fifth is the stage as committed.
 
 First form: the copied gates went in as synthesized, the patch's loads
 hung directly on the released nets, and no repair followed. The router
@@ -199,3 +199,105 @@ parasitics from a global route that sees the released wires. On the same
 placement it buffered 87 nets with 212 buffers, against 43 nets and 110
 buffers on placement estimates.
 
+Fourth form: the edit took 212 repair buffers, and the router finished
+with 0 violations. The first closing reading listed 195 items.
+
+.. table:: First closing reading of the fourth form (close/round_1/items.rpt)
+
+   ========  =====  ===============================================================
+   Kind      Items  Worst
+   ========  =====  ===============================================================
+   setup     66     -5.465 ns, capture, slow, u_core.core_reg_rdata[14]_reg/D
+   slew      55
+   load      17     eco1_cell_345/X 445.7 fF against 300 fF (mux2_1)
+   antenna   49
+   hold      5      -0.009 ns, capture, fast, warp table A_DIN[14]
+   fanout    3      9 loads against 8 (two ring flops and one released gate)
+   ========  =====  ===============================================================
+
+Every setup item is in capture, where the core's register read path is
+timed in one cycle. The worst path runs through the new gates
+eco1_cell_374 (a221oi_1, 3.31 ns of slew on 170 fF) and eco1_cell_375
+(nand4_1, 2.50 ns on 140 fF), single-strength cells on routed wires that
+global routing had put shorter. The closing rounds had repaired hold,
+loads, slews and antennas but no setup, so that no released cell would
+change size. They now size the ECO's own cells for setup on each round's
+extraction, with every released cell held (eco1_size.tcl).
+
+Sizing alone, in the first closing round of the fourth form, resized 88
+of the ECO's cells and left -2.010 ns: the copied gates stood at the
+centre of everything they connect to, so the cones were spread between
+their endpoints and the taps of their far inputs, with long wires
+between gates of single strength. The same placement read -0.234 ns on
+global-routing parasitics after repair, 5 ns better than its routed
+result.
+
+Fifth form: each copied gate is placed at the centre of its loads,
+spreading back from the endpoints, so that a cone gathers at the flops it
+feeds and the taps carry the distance from the released drivers. The
+edit also takes the wires off every net whose pins it changes, since
+global routing in the repair could not build a tree from a wire that
+misses a pin (RSZ-0074 on u_core.u_engine.u_core_regs.access_addr[7]).
+On the same patch, legalization moved the new cells 7,165 um in all
+against 31,883 um, repair buffered 29 nets with 81 buffers, and global
+routing parasitics left no setup miss in func or capture.
+
+.. table:: The five forms at their last reading
+
+   ======  ===========================================  ==================================================
+   Form    Change                                       Last reading
+   ======  ===========================================  ==================================================
+   1       cones as synthesized, no repair              routed; 748 closing items, setup -13.187 ns
+   2       taps, split nets, repair on placement        detailed route stalled at 2 shorts with a clock wire
+   3       keep-outs over clock wires                   routed; 407 closing items, setup -17.722 ns
+   4       repair on global-routing parasitics          routed; 195 closing items, setup -5.465 ns
+   5       cones at their loads, touched nets unrouted  global-routing parasitics: no setup miss
+   ======  ===========================================  ==================================================
+
+
+5 Sign-off readings so far
+==========================
+
+Sign-off ran on revision 2 in parts, each with its own output folder.
+The table lists every part that ran and what it read. The crossings
+check is open on the scan_en tool row alone, as for sre_chip (the
+capture-pulses bench stands in, run record 'scan_en crossing into the
+OCC synchronizers'). Revision 2 adds no path from scan_en.
+
+.. table:: Partial sign-off runs of sre_chip_eco1
+
+   ====================================  ===============================  ==========================================================
+   Checks                                Database                         Result
+   ====================================  ===============================  ==========================================================
+   lock, design, bench                   patched RTL                      pass, bench 19 of 19 (47 s)
+   coverage, mutants                     patched RTL                      pass, mutants 90% and control 100%
+   equiv, structure, size, crossings     edited database, first form      pass; crossings open on the tool row
+   equiv, structure, size, crossings,    edited database, fifth form      pass; frozen 7 of 7 with 556 names excepted; goals
+   frozen, goals                                                          cells_added 1,139, cells_removed 551, cells_moved 0,
+                                                                          nets_rerouted 1,066, each within its bound
+   ====================================  ===============================  ==========================================================
+
+The goals read on the edited database before routing. Routing adds no
+cell, and the closing rounds add their delay cells, diodes and buffers,
+which the 15% allowance of cells_added is for (85 cells are left under
+the bound).
+
+6 What is not settled
+=====================
+
+- The fifth form had not finished routing when this record was
+  written. No sign-off of revision 2's final database has run: routing,
+  DRC, LVS, antenna, timing, electrical, power, IR drop and gate-level
+  simulation are all unread for revision 2, and so are the own checks
+  (make eco1-checks), which ran only on a stand-in tree made from the
+  release's database.
+- The release run of revision 2 (release 1.6) has not been made.
+- The router's antenna repair crashed with the released cells locked
+  (section 4), and the closing rounds' diodes stand in for it.
+- The scan stitching keeps the chains within one flop, which sends three
+  of the five new flops into chains whose nearest flop of their domain is
+  338 to 671 um away.
+- In the own checks, OpenSTA's VCD reader took an identifier that starts
+  with '#' in the revision 2 bench's dump as a time stamp and stopped
+  (stoll). idle_power.py renames such identifiers before reading; the
+  release's dumps have none.

@@ -31,9 +31,46 @@ another is named. The sign-off run ended with this verdict:
 row (section 3). Every other sign-off check and every own check passes,
 the clk_core clock tree among them. `signoff run --release` was not run,
 since an item is open. RTL freeze is declared at commit 4b580cd, and
-rtl/ has not changed since fd66d6b. The commits after a074079 add bench
-cases and records only. Earlier releases and later runs are described in
-'Release notes'.
+rtl/ has not changed since fd66d6b. The commits after a074079 leave the
+released RTL, flow scripts and databases as they are: they add bench
+cases, records and revision 2 (below). Earlier releases and later runs
+are described in 'Release notes'.
+
+### Revision 2 (functional ECO 1, not released)
+
+Revision 2 refuses the host's writes to IMAGE, PANEL, COPIES, THRESHOLD,
+WARP_HI below COPY_COUNT and LOAD while a stroke runs, answers them with
+STATUS bit 42 and records them in STROKE bit 3 (REFUSED), and reads ID
+0x53520210 ('Starflower-SRE interface', section 6). It is built as an ECO
+on release 1.5's final database: eco/rtl.patch and eco/tb.patch patch a
+copy of the RTL and bench, and `make eco1` applies the synthesized
+difference with every released cell in place (run record 'Functional ECO
+1: revision 2 on the released database'). Its configuration is
+signoff/sre_chip_eco1.toml, with a frozen table and goals on the cells
+added, removed and moved and the nets rerouted.
+
+The table gives what has been measured on revision 2 so far, each with
+the run that gave it. All of it comes from a scratch build whose base
+stages were copied from the release run (run record 'Functional ECO 1:
+revision 2 on the released database').
+
+| Item                                      | Goal or limit      | Figure                                  | Run                                   |
+|-------------------------------------------|--------------------|-----------------------------------------|---------------------------------------|
+| Bench on the patched RTL                  | all pass           | 19 of 19                                | `signoff --only lock,design,bench`    |
+| Coverage, mutants (all / control)         | pass, 85% / 70%    | pass, 90% / 100%                        | `signoff --only coverage,mutants`     |
+| Equivalence with the patched synthesis    | pass               | pass (edited database, before routing)  | `signoff --only equiv,frozen,goals`   |
+| Frozen ports, pins, outline, placement, clock tree | no change  | pass, 556 names excepted                | same run                              |
+| Cells added                               | <= 1,224           | 1,139 (before routing and closing)      | same run                              |
+| Cells removed                             | <= 613             | 551                                     | same run                              |
+| Cells moved                               | 0                  | 0                                       | same run                              |
+| Nets rerouted                             | <= 1,918           | 1,066 (before routing)                  | same run                              |
+| Setup, func and capture, slow             | >= 0               | 0 ns on global-routing parasitics       | repair step of the ECO                |
+| Scan chains                               | balanced +-1       | 1,600 / 1,599 / 1,599 / 1,599           | scan stitching of the ECO             |
+
+**Revision 2 is not signed off, and it is not released.** The ECO's routed
+and final databases of the stage as committed had not been reached when
+these records were written, so no sign-off of its final database and
+none of the own checks on it have run. Release 1.5 stays the release.
 
 ## 2 Targets
 
@@ -93,6 +130,8 @@ recorded attempts. **The design is not signed off.**
   were not run.
 - The throughput target 13.6 is above what the 16-bit, 100 MHz port
   carries (13.56). See 'Starflower-SRE integration notes', section 6.
+- Revision 2's layout: no sign-off run and no own check on its final
+  database yet; its release run (release 1.6) has not been made.
 
 ## 4 Build and run
 
