@@ -190,7 +190,8 @@ before the placement check.
 Third form: the router finished with 0 violations after 1,572 s. The
 closing readings still listed 407 items (89 setup, 182 slew, 58 load, 69
 antenna, 6 hold, 3 fanout), the worst setup -17.722 ns in capture at
-u_core.core_reg_rdata[14]_reg/D. The repair had read placement
+u_core.core_reg_rdata[14]_reg/D and the worst hold -0.009 ns at the
+warp table's A_DIN[14] (capture, fast). The repair had read placement
 estimates, and the router took the patch's nets far round the released
 wires: the output of the copied mux eco1_cell_345 stands 578 um from its
 load, u_core.u_engine.panel_groups[8]_reg, and was routed at 1,823 um
@@ -211,7 +212,7 @@ with 0 violations. The first closing reading listed 195 items.
    slew      55
    load      17     eco1_cell_345/X 445.7 fF against 300 fF (mux2_1)
    antenna   49
-   hold      5      -0.009 ns, capture, fast, warp table A_DIN[14]
+   hold      5      capture, fast (worst not kept)
    fanout    3      9 loads against 8 (two ring flops and one released gate)
    ========  =====  ===============================================================
 
@@ -296,7 +297,7 @@ the bound).
   (section 4), and the closing rounds' diodes stand in for it.
 - The scan stitching keeps the chains within one flop, which sends three
   of the five new flops into chains whose nearest flop of their domain is
-  338 to 671 um away.
+  394 to 800 um away (fifth form).
 - In the own checks, OpenSTA's VCD reader took an identifier that starts
   with '#' in the revision 2 bench's dump as a time stamp and stopped
   (stoll). idle_power.py renames such identifiers before reading; the

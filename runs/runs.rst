@@ -49,6 +49,10 @@ count are empty until the design is routed.
    85b81b1  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.062   0         0    1,849,266     'ECO closing rounds' (10)
    337cc2c  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.060   0         0    1,849,271     'ECO closing rounds' (11)
    a074079  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.060   0         0    1,849,271     'clean make signoff run at a074079' (12)
+   e184210  ECO 1      -                   -                   -13.187 / -         -        0         0    -             'Functional ECO 1: revision 2 on the released database' (13)
+   bd4d907  ECO 1      -                   -                   -                   -        0         2    -             same record (13)
+   c49f4ab  ECO 1      -                   -                   -17.722 / -         -0.009   0         0    -             same record (13)
+   a9db7f6  ECO 1      -                   -                   -5.465 / -          -        0         0    -             same record (13)
    =======  =========  ==================  ==================  ==================  =======  ========  ===  ============  ===========================
 
 (1) Standard-cell area only, as that run's report gave it.
@@ -127,3 +131,13 @@ threads); hold is the worst of every mode at the fast corner (at
 release 1.2. The row of 33588f7 is the clean ``make signoff`` run of
 release 1.3 (10 threads; hold the worst of every mode at the fast
 corner, scan_in[1] in shift).
+
+(13) Scratch builds of revision 2's ECO stage on the final database of
+(12), its base stages copied from that run. Each row is a form of the
+stage (the record's section 4) at its first closing reading on its
+own extraction, worst setup in capture at the slow corner and worst hold
+at the fast corner; a dash is a figure that reading does not give. The
+DRC column is the detailed router's count, and the row of bd4d907 is
+the router stalled at 2 shorts with a clock wire. None of them reached
+sign-off.
+
