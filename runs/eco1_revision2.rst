@@ -243,6 +243,15 @@ On the same patch, legalization moved the new cells 7,165 um in all
 against 31,883 um, repair buffered 29 nets with 81 buffers, and global
 routing parasitics left no setup miss in func or capture.
 
+The fifth form routed to 0 violations (global route 67 s). Its first
+closing reading listed 192 items: 87 setup, all in capture, the worst
+-1.738 ns at u_core.u_engine.image_height[6]_reg/D; 24 slew; 7 load;
+68 antenna; 6 hold, the worst -0.009 ns at the new flop
+access_refused_reg's SCD pin (capture, fast). The round sized 8 of the
+ECO's cells (worst setup after sizing -0.190 ns on that round's
+extraction), added 6 delay cells and 68 diodes, and routed the 88
+changed nets again.
+
 .. table:: The five forms at their last reading
 
    ======  ===========================================  ==================================================
@@ -252,7 +261,8 @@ routing parasitics left no setup miss in func or capture.
    2       taps, split nets, repair on placement        detailed route stalled at 2 shorts with a clock wire
    3       keep-outs over clock wires                   routed; 407 closing items, setup -17.722 ns
    4       repair on global-routing parasitics          routed; 195 closing items, setup -5.465 ns
-   5       cones at their loads, touched nets unrouted  global-routing parasitics: no setup miss
+   5       cones at their loads, touched nets unrouted  routed; 192 closing items, setup -1.738 ns, then
+                                                        -0.190 ns after the first round's sizing
    ======  ===========================================  ==================================================
 
 
