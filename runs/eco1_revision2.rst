@@ -244,8 +244,8 @@ against 31,883 um, repair buffered 29 nets with 81 buffers, and global
 routing parasitics left no setup miss in func or capture.
 
 The fifth form routed to 0 violations (global route 67 s). Its first
-closing reading listed 192 items: 87 setup, all in capture, the worst
--1.738 ns at u_core.u_engine.image_height[6]_reg/D; 24 slew; 7 load;
+closing reading listed 192 items: 87 setup endpoints, the same in func
+and capture, the worst -1.738 ns at u_core.u_engine.image_height[6]_reg/D; 24 slew; 7 load;
 68 antenna; 6 hold, the worst -0.009 ns at the new flop
 access_refused_reg's SCD pin (capture, fast). The round sized 8 of the
 ECO's cells (worst setup after sizing -0.190 ns on that round's

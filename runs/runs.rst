@@ -53,7 +53,7 @@ count are empty until the design is routed.
    bd4d907  ECO 1      -                   -                   -                   -        0         2    -             same record (13)
    c49f4ab  ECO 1      -                   -                   -17.722 / -         -0.009   0         0    -             same record (13)
    a9db7f6  ECO 1      -                   -                   -5.465 / -          -        0         0    -             same record (13)
-   487f9cf  ECO 1      0.000 / 0.0         -                   -1.738 / -          -0.009   0         0    -             same record (13)
+   487f9cf  ECO 1      -1.738 / -          -                   -1.738 / -          -0.009   0         0    -             same record (13)
    =======  =========  ==================  ==================  ==================  =======  ========  ===  ============  ===========================
 
 (1) Standard-cell area only, as that run's report gave it.
