@@ -216,8 +216,9 @@ with 0 violations. The first closing reading listed 195 items.
    fanout    3      9 loads against 8 (two ring flops and one released gate)
    ========  =====  ===============================================================
 
-Every setup item is in capture, where the core's register read path is
-timed in one cycle. The worst path runs through the new gates
+The reading lists each endpoint once, under capture here, and the
+func readings of that round were not kept. The worst path runs through
+the new gates
 eco1_cell_374 (a221oi_1, 3.31 ns of slew on 170 fF) and eco1_cell_375
 (nand4_1, 2.50 ns on 140 fF), single-strength cells on routed wires that
 global routing had put shorter. The closing rounds had repaired hold,
