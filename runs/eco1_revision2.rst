@@ -253,6 +253,14 @@ ECO's cells (worst setup after sizing -0.190 ns on that round's
 extraction), added 6 delay cells and 68 diodes, and routed the 88
 changed nets again.
 
+The second closing reading listed 33 items: 22 setup endpoints, the
+same in func and capture, the worst -0.214 ns at
+u_core.u_engine.u_sequencer.work_dy[1]_reg/D; 10 antennas; one load
+(fanout4289, 313.6 fF against 300 fF); no hold item. The worst endpoint
+is a released path (the release read +0.036 ns there) whose cells the
+closing rounds may not size. Its slack fell where nets of the path were
+routed again, and the ECO's sizing of its own cells cannot reach it.
+
 .. table:: The five forms at their last reading
 
    ======  ===========================================  ==================================================
@@ -262,8 +270,8 @@ changed nets again.
    2       taps, split nets, repair on placement        detailed route stalled at 2 shorts with a clock wire
    3       keep-outs over clock wires                   routed; 407 closing items, setup -17.722 ns
    4       repair on global-routing parasitics          routed; 195 closing items, setup -5.465 ns
-   5       cones at their loads, touched nets unrouted  routed; 192 closing items, setup -1.738 ns, then
-                                                        -0.190 ns after the first round's sizing
+   5       cones at their loads, touched nets unrouted  routed; 192 closing items, setup -1.738 ns; after
+                                                        one closing round 33 items, setup -0.214 ns
    ======  ===========================================  ==================================================
 
 
@@ -289,20 +297,52 @@ OCC synchronizers'). Revision 2 adds no path from scan_en.
                                                                           nets_rerouted 1,066, each within its bound
    ====================================  ===============================  ==========================================================
 
-The goals read on the edited database before routing. Routing adds no
-cell, and the closing rounds add their delay cells, diodes and buffers,
-which the 15% allowance of cells_added is for (85 cells are left under
-the bound).
+The goals read on the edited database before routing. The last part
+ran on the routed database of the fifth form after its first closing
+round (build/eco1/route/rerouted.odb, copied aside, no fill, no GDS), at
+the second round's reading.
+
+.. table:: Partial sign-off of the fifth form after one closing round
+
+   ==========  ===================================================================================
+   Check       Result
+   ==========  ===================================================================================
+   structure   pass
+   equiv       pass
+   frozen      pass, 7 of 7
+   routing     pass, 6 of 6
+   crossings   open, the scan_en tool row
+   slack       setup -0.250 ns in func and capture at the slow corner, walk_row[5]_reg to
+               work_dy[1]_reg, 20 endpoints, -1.061 ns in all; hold +0.043 ns (fast)
+   electrical  fanout4289/X 316.2 fF against 300 fF, in every mode
+   antenna     8 nets, the worst u_core.u_engine.s1_frac_x[40] on Metal3 (ratio 347.78)
+   goals       cells_added 1,154 (at most 1,224), cells_removed 551 (613), cells_moved 0 (0),
+               nets_rerouted 3,374 against 1,918: missed
+   ==========  ===================================================================================
+
+The worst setup path is a released one, +0.036 ns in the release. The
+output net of its gate _42404_ reads 64.3 fF against 52.1 fF in the
+release, routed again, and the path lost 0.286 ns. The closing rounds
+size only the ECO's own cells, so they cannot mend it. The second round
+puts diodes on the antenna nets and a buffer on the load, and was still
+routing when this record was written.
+
+The nets_rerouted bound missed. Its derivation counted the nets whose
+pins the patch changes (at most 1,918). The router also took up and
+routed again neighbouring nets of the released layout, 3,374 nets in
+all. The bound is kept as derived, and the miss stands.
 
 6 What is not settled
 =====================
 
-- The fifth form had not finished routing when this record was
-  written. No sign-off of revision 2's final database has run: routing,
-  DRC, LVS, antenna, timing, electrical, power, IR drop and gate-level
-  simulation are all unread for revision 2, and so are the own checks
-  (make eco1-checks), which ran only on a stand-in tree made from the
-  release's database.
+- The fifth form's second closing round had not finished when this
+  record was written. Its final database and GDS were not reached, so
+  DRC, LVS, power, IR drop, gate-level simulation and the full sign-off
+  of revision 2 have not run, nor have the own checks (make eco1-checks),
+  which ran only on a stand-in tree made from the release's database.
+- Setup misses by 0.250 ns on a released path whose net was routed
+  again, the nets_rerouted bound is missed (3,374 against 1,918), and 8
+  antenna nets and one load stood after the first closing round.
 - The release run of revision 2 (release 1.6) has not been made.
 - The router's antenna repair crashed with the released cells locked
   (section 4), and the closing rounds' diodes stand in for it.

@@ -52,25 +52,34 @@ added, removed and moved and the nets rerouted.
 The table gives what has been measured on revision 2 so far, each with
 the run that gave it. All of it comes from a scratch build whose base
 stages were copied from the release run (run record 'Functional ECO 1:
-revision 2 on the released database').
+revision 2 on the released database', sections 4 and 5). The layout
+figures are sign-off's readings of the routed database after one of the
+ECO's closing rounds, before fill (`signoff --only` on that database).
 
 | Item                                      | Goal or limit      | Figure                                  | Run                                   |
 |-------------------------------------------|--------------------|-----------------------------------------|---------------------------------------|
 | Bench on the patched RTL                  | all pass           | 19 of 19                                | `signoff --only lock,design,bench`    |
 | Coverage, mutants (all / control)         | pass, 85% / 70%    | pass, 90% / 100%                        | `signoff --only coverage,mutants`     |
-| Equivalence with the patched synthesis    | pass               | pass (edited database, before routing)  | `signoff --only equiv,frozen,goals`   |
-| Frozen ports, pins, outline, placement, clock tree | no change  | pass, 556 names excepted                | same run                              |
-| Cells added                               | <= 1,224           | 1,139 (before routing and closing)      | same run                              |
-| Cells removed                             | <= 613             | 551                                     | same run                              |
-| Cells moved                               | 0                  | 0                                       | same run                              |
-| Nets rerouted                             | <= 1,918           | 1,066 (before routing)                  | same run                              |
-| Setup, func and capture, slow             | >= 0               | 0 ns on global-routing parasitics       | repair step of the ECO                |
+| Equivalence with the patched synthesis    | pass               | pass                                    | routed database, one closing round    |
+| Frozen ports, pins, pin order, outline, placement, clock tree | no change | pass, 556 names excepted  | same                                  |
+| Cells added                               | <= 1,224           | 1,154                                   | same                                  |
+| Cells removed                             | <= 613             | 551                                     | same                                  |
+| Cells moved                               | 0                  | 0                                       | same                                  |
+| Nets rerouted                             | <= 1,918           | **3,374, missed**                       | same                                  |
+| Router violations                         | 0                  | 0 (routing check pass)                  | same                                  |
+| Setup, func and capture, slow             | >= 0               | **-0.250 ns, 20 endpoints**             | same                                  |
+| Hold, worst mode and corner               | >= 0               | +0.043 ns (fast)                        | same                                  |
+| Antenna                                   | 0 nets             | **8 nets**                              | same                                  |
+| Load                                      | 0 pins over        | **1 pin (316.2 fF against 300 fF)**     | same                                  |
+| Crossings                                 | pass               | open (scan_en, tool row)                | same                                  |
 | Scan chains                               | balanced +-1       | 1,600 / 1,599 / 1,599 / 1,599           | scan stitching of the ECO             |
 
-**Revision 2 is not signed off, and it is not released.** The ECO's routed
-and final databases of the stage as committed had not been reached when
-these records were written, so no sign-off of its final database and
-none of the own checks on it have run. Release 1.5 stays the release.
+**Revision 2 is not signed off, and it is not released.** The second
+closing round had not finished when these records were written, so its
+final database, GDS, full sign-off and own checks have not been reached.
+The nets-rerouted bound counted only nets whose pins the patch changes;
+the router also rerouted neighbours, and the bound stays as derived.
+Release 1.5 stays the release.
 
 ## 2 Targets
 
