@@ -139,8 +139,11 @@ recorded attempts. **The design is not signed off.**
   were not run.
 - The throughput target 13.6 is above what the 16-bit, 100 MHz port
   carries (13.56). See 'Starflower-SRE integration notes', section 6.
-- Revision 2's layout: no sign-off run and no own check on its final
-  database yet; its release run (release 1.6) has not been made.
+- Revision 2's layout is not finished: after one closing round setup
+  misses by 0.250 ns on a released path, 8 antenna nets and one load
+  stand, and the nets-rerouted goal is missed (3,374 against 1,918). Its
+  final database, full sign-off, own checks and release run (release
+  1.6) have not been made.
 
 ## 4 Build and run
 
