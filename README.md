@@ -54,7 +54,9 @@ the run that gave it. All of it comes from a scratch build whose base
 stages were copied from the release run (run record 'Functional ECO 1:
 revision 2 on the released database', sections 4 and 5). The layout
 figures are sign-off's readings of the routed database after one of the
-ECO's closing rounds, before fill (`signoff --only` on that database).
+ECO's closing rounds, before fill (`signoff --only` on that database),
+built by the stage as of commit 487f9cf, with the sizing step of
+2a85643 in its closing round.
 
 | Item                                      | Goal or limit      | Figure                                  | Run                                   |
 |-------------------------------------------|--------------------|-----------------------------------------|---------------------------------------|
