@@ -217,8 +217,9 @@ order between the core and I/O supplies.
    is five clk_ring periods (Starflower-SRE expander specification,
    section 10).
 4. rst_n rises. Each domain leaves reset on the second edge of its own
-   clock after the rise, through its own two-stage reset synchronizer.
-   The ring passes no frame while rst_n is low.
+   clock after the rise (for clk_in, the second rising edge), through its
+   own two-stage reset synchronizer. The ring passes no frame while rst_n
+   is low.
 
 After reset every soft reset is clear, both idle enables are set and the
 host receiver is stopped. The host then loads the settings and the warp
@@ -230,7 +231,8 @@ counted.
 clk_core, clk_mod and clk_in must run whenever the ring is used, because
 the LOAD command, the soft resets and the registers of those domains wait
 for acknowledges from them. A stopped clock holds the ring response until
-it runs again.
+it runs again. clk_in may stop while the ring is unused, but only after a
+rising edge has followed the last host byte.
 
 The soft resets and idle enables are bits of CONTROL (address 0x01), as
 below.
@@ -522,7 +524,8 @@ views.
 ===============================
 
 Two pairs of requirements conflict. They are stated here for their
-owner, without a choice between them.
+owner, without a choice between them. The chip also deviates from one
+requirement on the pad order (section 6.3).
 
 6.1 Throughput and the modulator port
 -------------------------------------
@@ -549,6 +552,16 @@ of 4,096 pixels need 27.6 rows and fit. Four need 35.8. Where a panel
 row does not fit, the sequencer sets BAND_ERROR instead of waiting, the
 rest of that panel row is output as 0, and the stroke ends with it. At
 2 mrad the widest panel row that fits is about 14,500 pixels.
+
+6.3 Host clock pad
+------------------
+
+The requirements place the clock, reset and test pads on the bottom edge.
+The clk_in pad stands on the left edge with the host group (left 6),
+because clk_in is forwarded with the host data and the DDR budget holds
+only within that group (Starflower-SRE expander specification, sections
+10 and 13.1). This is a deviation, and the requirement is not met for
+clk_in.
 
 7 Revision 2
 ============

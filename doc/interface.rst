@@ -58,9 +58,11 @@ marker.
 Bytes are dropped and counted in HOST_DROPPED, without entering the FIFO,
 while reception is stopped: after rst_n, after any flush of the host FIFO
 (IN_RESET or CORE_RESET), after an overflow, and until a LOAD command
-completes (in revision 2, a LOAD command that is not refused). A byte that meets a full FIFO is dropped and sets OVERFLOW,
-which stops reception. The host sends row L only after it has read
-RETIRED > L - 32.
+completes (in revision 2, a LOAD command that is not refused). A byte that
+meets a full FIFO is dropped and sets OVERFLOW, which stops reception.
+With the loader reading nothing, the host FIFO takes 1,024 bytes (256
+words), and the next byte overflows. The host sends row L only after it
+has read RETIRED > L - 32.
 
 3 Modulator port
 ================
@@ -70,12 +72,15 @@ clk_mod and are forwarded with mod_clk_out, which leaves ahead of the main
 gate and runs in idle. At the board they arrive 1.0 to 6.0 ns after a
 mod_clk_out rising edge, which gives the receiver 4.0 ns of setup and 1.0
 ns of hold. Each cycle with mod_valid high carries one word. mod_line_sync
-is high with the first word of every panel row. A line is PANEL_W / 16
-words. A line starts only on a FIFO entry marked first and only when the
-FIFO holds at least min(LINE_WORDS, START_LEVEL) entries, and never on an
-empty FIFO. Once a line has started, mod_valid stays high until its last word
-unless the output FIFO runs empty (UNDERFLOW). mod_valid is low while the
-modulator domain is in reset and while its FIFO side is stopped.
+is high with the first word of every panel row and is 0 while mod_valid
+is 0. A line is PANEL_W / 16 words. A line starts only on a FIFO entry
+marked first and only when the FIFO holds at least
+min(LINE_WORDS, START_LEVEL) entries, and never on an empty FIFO. Once a
+line has started, mod_valid stays high until its last word unless the
+output FIFO runs empty (UNDERFLOW). mod_valid is low while the modulator
+domain is in reset and while its FIFO side is stopped. A line cut by a
+flush of the output FIFO is not counted in the lines sent of MOD_STATUS
+and may set UNDERFLOW.
 
 4 Ring
 ======
@@ -93,13 +98,20 @@ launched on the rising edge of clk_ring. The table gives the layout.
    =====  ======  ===============================================================
    Bits   Field   Meaning
    =====  ======  ===============================================================
-   47:46  OP      01 write, 10 read; 00 and 11 are ignored and get no response
-   45:40  STATUS  0 in requests; in responses bit 40 is 1 for an unknown address,
-                  bit 41 for a domain held in soft reset, and in revision 2 bit 42
-                  for a write refused during a stroke (section 6)
+   47:46  OP      01 write, 10 read, and in a response the OP of its request;
+                  00 and 11 are ignored and get no response
+   45:40  STATUS  0 in requests; in responses bit 41 is 1 for an address in the
+                  block of a domain held in soft reset (below), bit 40 for any
+                  other unknown address, and in revision 2 bit 42 for a write
+                  refused during a stroke (section 6)
    39:32  ADDR    register address
-   31:0   DATA    write data; in a response the register's value after the access
+   31:0   DATA    write data; in a response the register's value after the
+                  access, or 0 with STATUS bit 40 or 41
    =====  ======  ===============================================================
+
+While a domain is in soft reset, every address of its block (0x10 to 0x1F
+core, 0x20 to 0x2F in, 0x30 to 0x3F mod) is answered with STATUS bit 41,
+whether it holds a register or not.
 
 A response starts at least two clk_ring cycles after the last bit of its
 request, and after the access has completed in the register's own domain.
@@ -111,10 +123,11 @@ while rst_n is low.
 4.2 Registers
 -------------
 
-Every register is 32 bits. Unused bits read 0 and ignore writes. The
-domain column says where the register lives. Registers of clk_core and
-clk_mod are reached while their domain is awake: the access wakes it
-first. The table gives the map.
+Every register is 32 bits. Unused bits read 0 and ignore writes. A write
+to a read-only register (access R) has no effect and is answered with
+STATUS 0 and the register's value. The domain column says where the
+register lives. Registers of clk_core and clk_mod are reached while their
+domain is awake: the access wakes it first. The table gives the map.
 
 .. table:: Register map
 
@@ -137,7 +150,8 @@ first. The table gives the map.
    0x18  WARP_ADDR     RW      core    0           [8:0] table word address
    0x19  WARP_LO       RW      core    0           [31:0] low half of the table word
    0x1A  WARP_HI       RW      core    0           [31:0] high half of the table word (see 4.3)
-   0x1C  PERF          W       core                write: copy both counters into PERF_CYCLES and PERF_WORDS
+   0x1C  PERF          W       core                write: copy both counters into PERF_CYCLES and PERF_WORDS;
+                                                   read: 0
    0x1D  PERF_CYCLES   R       core    0           [31:0] stroke cycles, less those held by the FIFO threshold
    0x1E  PERF_WORDS    R       core    0           [31:0] words written to the output FIFO in the stroke
    0x20  HOST_STATUS   R       in      0           [0] OVERFLOW (sticky), [1] RECEIVING
@@ -146,17 +160,27 @@ first. The table gives the map.
    0x31  MOD_STATUS    R       mod     0           [0] UNDERFLOW (sticky), [31:16] lines sent (wraps)
    ====  ============  ======  ======  ==========  ===========================================================
 
-The counters of the core start again at START. DONE is set at the end of a
-stroke and cleared by START. BAND_ERROR is cleared by START. OVERFLOW is
-cleared by the LOAD command. UNDERFLOW is cleared by MOD_RESET and rst_n.
+PERF_CYCLES and PERF_WORDS change only on a PERF write, apart from rst_n
+and CORE_RESET, and START restarts the counters behind them. DONE is set
+at the end of a stroke and cleared by START. BAND_ERROR is cleared by
+START. OVERFLOW is cleared by the LOAD command. MOD_RESET clears
+MOD_STATUS (UNDERFLOW and lines sent). IN_RESET clears HOST_STATUS
+(OVERFLOW included) and HOST_DROPPED. CORE_RESET keeps OVERFLOW and
+HOST_DROPPED.
+
+The host must keep START_LEVEL at 480 or below, the output FIFO's
+threshold. A higher level can never be reached by a line longer than the
+FIFO holds, and the stroke then never ends.
 
 4.3 Commands
 ------------
 
 START (STROKE bit 0 written as 1) starts a stroke when BUSY is 0 and is
-ignored otherwise. The stroke produces PANEL_H lines of PANEL_W / 16
-words, or P + 1 lines when BAND_ERROR is raised in panel row P, and
-clears BUSY after the last word has been written to the output FIFO.
+ignored otherwise. A START that starts a stroke is answered with BUSY 1,
+so a START answered with BUSY 0 was ignored. The stroke produces PANEL_H
+lines of PANEL_W / 16 words, or P + 1 lines when BAND_ERROR is raised in
+panel row P, and clears BUSY after the last word has been written to the
+output FIFO.
 
 A write to LOAD is the LOAD command. It runs three steps, and its response
 returns after the last:
@@ -235,7 +259,8 @@ or resource.
                                         the end of the response may be taken or dropped (the order is free)
    START while BUSY                     ignored
    two soft resets on one FIFO          the FIFO stays stopped until the last of them is released
-   ring access to a domain in reset     answered at once with STATUS bit 41, no effect
+   ring access to a domain in reset     answered at once with STATUS bit 41 at every address of its block,
+                                        no effect (section 4.1)
    rst_n and anything                   every domain resets at once
    ===================================  ======================================================================
 

@@ -103,7 +103,14 @@ y_end form a *copy row*. The host must keep these rules:
   last panel row, because rows of a pass that no panel row passes are
   never retired and the next pass can then meet the band limit.
 
-A panel pixel that lies in no copy is 0.
+A panel pixel that lies in no copy is 0. The rules on x bind only copy
+rows with y_start < PANEL_H, and y_end may lie past PANEL_H. A panel
+narrower than 64 pixels therefore takes only copy rows with
+y_start >= PANEL_H and is output as 0.
+
+A stroke may read a row that an earlier stroke read only while the row's
+load index is at least LOADED - 32, because the slot of an older row has
+been rewritten.
 
 3.3 Warp
 --------
@@ -271,9 +278,10 @@ rotated copy are blank and the last row never waits.
 
 At the end of every panel row that touched a copy, RETIRED takes the
 smallest BASE + clamp(r, 0, IMAGE_H) over that row's passes that read the
-band. S1 issues nothing for two cycles after such a row while RETIRED and
-the limit thresholds settle. Because D > 0,
-no later panel row needs a row below it. A pass whose highest in-image row
+band. These are all passes issued for a copy, whether or not their rows
+lie in the image. S1 issues nothing for two cycles after such a row while
+RETIRED and the limit thresholds settle. Because D > 0, no later panel
+row needs a row below it. A pass whose highest in-image row
 has BASE + row - RETIRED >= 32 can never be served. The check comes before the
 wait for arrival. The sequencer sets BAND_ERROR, and the word of that
 group and every later word of the panel row are 0 (issued with no reads).
@@ -372,11 +380,11 @@ the tester holds clk_scan low during capture. The synchronizer needs two
 pad-clock edges and the counter one more, so the pulses come at the
 fourth and fifth pad-clock edges after the fall, and scan_en must stay
 low for at least six pad-clock periods. mod_clk_out is taken from the
-clk_mod pulse gate ahead of the scan mux, so it carries clk_mod in every
-mode (pulses only, in capture) and runs while the main gate is closed. The synchronizer and
-counter flops generate the clock ahead of the mux. They are kept off the
-scan chains and out of the skew set, and the capture pulse simulation
-covers them.
+clk_mod pulse gate ahead of the scan mux, so it carries clk_mod in func
+mode and only the two capture pulses in test mode, and it runs while the
+main gate is closed. The synchronizer and counter flops generate the
+clock ahead of the mux. They are kept off the scan chains and out of the
+skew set, and the capture pulse simulation covers them.
 
 clk_core and clk_mod each have a main gate after the OCC. The clk_mod gate
 stands beside its OCC. About two thirds of the clk_core loads lie above
@@ -437,14 +445,16 @@ asynchronously.
 
 .. table:: Resets
 
-   ==========  ===================================  ================================  ===========================
-   Reset       Clears                               Keeps                             Minimum length
-   ==========  ===================================  ================================  ===========================
-   rst_n       every flop of every domain           nothing                           200 ns, every clock running
-   CORE_RESET  sequencer, pipeline, loader, packer  settings, ring handshakes, table  set by the ring sequence
-   MOD_RESET   modulator transmitter                settings, ring handshakes         set by the ring sequence
-   IN_RESET    host receiver                        ring handshakes                   set by the ring sequence
-   ==========  ===================================  ================================  ===========================
+   ==========  =========================================  =========================================  ===========================
+   Reset       Clears                                     Keeps                                      Minimum length
+   ==========  =========================================  =========================================  ===========================
+   rst_n       every flop of every domain                 nothing                                    200 ns, every clock running
+   CORE_RESET  sequencer, pipeline, loader, packer,       IMAGE, PANEL, COPIES, THRESHOLD,           set by the ring sequence
+               LOADED, RETIRED, UNDERRUNS, PERF_CYCLES,   WARP_ADDR, WARP_LO, the WARP_HI holding
+               PERF_WORDS                                 register, the table, ring handshakes
+   MOD_RESET   modulator transmitter                      settings, ring handshakes                  set by the ring sequence
+   IN_RESET    host receiver                              ring handshakes                            set by the ring sequence
+   ==========  =========================================  =========================================  ===========================
 
 The 200 ns of rst_n cover five clk_ring periods, the slowest clock. A soft
 reset is the CONTROL bit of its domain. Setting it runs the sequence
@@ -467,9 +477,10 @@ next, so no further minimum applies.
 The release sequence is reset, clear, stop and wake removed in that order,
 each acknowledged. Every flush of the host FIFO leaves the receiver
 stopped, with its byte packing cleared, until the next LOAD command. A
-flush of the output FIFO makes the modulator transmitter abandon its line,
-and the FIFO's write side drops the rest of the packer's line after the
-clear, so the first word it holds again starts a line.
+flush of the output FIFO makes the modulator transmitter abandon its line.
+After the flush the FIFO's write side drops entries until one marked
+first, so the first word it holds again starts a line, and a line of
+which no word had been written is kept whole.
 
 The toggle flops of every ring handshake, on both ends, and the settings
 registers are cleared by rst_n alone. The ring handles one frame at a

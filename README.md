@@ -141,6 +141,10 @@ recorded attempts. **The design is not signed off.**
   were not run.
 - The throughput target 13.6 is above what the 16-bit, 100 MHz port
   carries (13.56). See 'Starflower-SRE integration notes', section 6.
+- The clk_in pad stands on the left edge with the host group, not on the
+  bottom edge that the requirements set for clock pads, because the DDR
+  budget holds only within that group. See 'Starflower-SRE integration
+  notes', section 6.3.
 - Revision 2's layout is not finished: after one closing round setup
   misses by 0.250 ns on a released path, 8 antenna nets and one load
   stand, and the nets-rerouted goal is missed (3,374 against 1,918). Its
