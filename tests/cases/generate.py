@@ -140,9 +140,9 @@ def case_small():
 
 def case_workload():
     rng = np.random.default_rng(12)
-    image = board_image(rng, 4096, 56)
-    settings = Settings(image_w=4096, image_h=56, panel_w=12336, panel_h=40, copy_count=3)
-    placements = [(20, 0.5, 0.375, 6.25), (4126, 1.0, -0.25, 8.75), (8230, 2.0, 1.625, 5.5)]
+    image = board_image(rng, 4096, 96)
+    settings = Settings(image_w=4096, image_h=96, panel_w=12336, panel_h=40, copy_count=3)
+    placements = [(20, 2.0, 0.375, 6.25), (4126, 2.0, -0.25, 8.75), (8230, 2.0, 1.625, 5.5)]
     copies = [make_copy(x, x + 4096, 0, 40, 0, e=e, f=f, terms=rotation(mrad))
               for x, mrad, e, f in placements]
     return build("workload", settings, copies, stream(image, 1), load_start=0)
