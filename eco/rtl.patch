@@ -240,6 +240,204 @@ diff -ruN a/rtl/sre_engine.sv b/rtl/sre_engine.sv
      .image_width      (image_width),
      .image_height     (image_height),
      .panel_groups     (panel_groups),
+diff -ruN a/rtl/sre_mod_tx.sv b/rtl/sre_mod_tx.sv
+--- a/rtl/sre_mod_tx.sv
++++ b/rtl/sre_mod_tx.sv
+@@ -33,23 +33,97 @@
+   output logic        reg_unknown
+ );
+ 
++  localparam int QUEUE_DEPTH = 4;
++
+   logic [10:0] line_words;
+   logic [9:0]  start_level;
+   logic [10:0] line_start_count;
+   logic        in_line;
+-  logic [10:0] word_count;
+-  logic        last_word;
+   logic        underflow;
+   logic [15:0] lines_sent;
+   logic        read_pending;
+   logic        capture_valid;
+ 
++  // look-ahead queue: {last, first, data}
++  logic [17:0] queue_entry [QUEUE_DEPTH];
++  logic [1:0]  queue_head;
++  logic [1:0]  queue_tail;
++  logic [2:0]  queue_count;
++  logic [2:0]  queue_reserved;
++  logic [17:0] head;
++  logic        head_valid;
++  logic        head_first;
++  logic        head_last;
++  logic [10:0] held;
++  logic        start_ready;
++  logic        send;
++
++  // ------------------------------------------------------------------
++  // FIFO read and look-ahead queue
++  // ------------------------------------------------------------------
++
++  // The FIFO data arrives two cycles after the read, so the transmitter
++  // reads ahead into a queue and sees the marks of the next entry before
++  // it sends it. Four places cover the reads in flight at one word per
++  // cycle, and the read decision uses registers only.
++  assign queue_reserved = queue_count + 3'(read_pending) + 3'(capture_valid);
++  assign fifo_read      = !fifo_empty && (queue_reserved < 3'(QUEUE_DEPTH));
++
++  assign head       = queue_entry[queue_head];
++  assign head_valid = queue_count != '0;
++  assign head_first = head[16];
++  assign head_last  = head[17];
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      read_pending  <= 1'b0;
++      capture_valid <= 1'b0;
++    end else if (soft_rst || fifo_stopped) begin
++      read_pending  <= 1'b0;
++      capture_valid <= 1'b0;
++    end else begin
++      read_pending  <= fifo_read;
++      capture_valid <= read_pending;
++    end
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      for (int i = 0; i < QUEUE_DEPTH; i++) begin
++        queue_entry[i] <= '0;
++      end
++    end else if (capture_valid) begin
++      queue_entry[queue_tail] <= fifo_rdata[17:0];
++    end
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      queue_head  <= '0;
++      queue_tail  <= '0;
++      queue_count <= '0;
++    end else if (soft_rst || fifo_stopped) begin
++      queue_head  <= '0;
++      queue_tail  <= '0;
++      queue_count <= '0;
++    end else begin
++      if (capture_valid) begin
++        queue_tail <= queue_tail + 2'd1;
++      end
++      if (send) begin
++        queue_head <= queue_head + 2'd1;
++      end
++      queue_count <= queue_count + 3'(capture_valid) - 3'(send);
++    end
++  end
++
+   // ------------------------------------------------------------------
+-  // Line start
++  // Line framing
+   // ------------------------------------------------------------------
+ 
+-  // A line starts on min(LINE_WORDS, START_LEVEL) words but never on an
+-  // empty FIFO, and LINE_WORDS of 0 sends nothing.
++  // A line starts on an entry marked first once the FIFO holds
++  // min(LINE_WORDS, START_LEVEL) entries, at least one. Entries in the
++  // queue and in flight count as held by the FIFO.
+   always_comb begin
+     line_start_count = line_words;
+     if (11'(start_level) < line_words) begin
+@@ -60,70 +134,58 @@
+     end
+   end
+ 
+-  assign fifo_read = in_line && !fifo_empty;
+-  assign last_word = word_count == line_words - 11'd1;
++  assign held        = 11'(fifo_count) + 11'(queue_reserved);
++  assign start_ready = !in_line && head_valid && head_first && (held >= line_start_count);
++  assign send        = (in_line && head_valid) || start_ready;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       in_line    <= 1'b0;
+-      word_count <= '0;
+       underflow  <= 1'b0;
+       lines_sent <= '0;
+     end else if (soft_rst) begin
+       in_line    <= 1'b0;
+-      word_count <= '0;
+       underflow  <= 1'b0;
+       lines_sent <= '0;
+     end else if (fifo_stopped) begin
+-      in_line    <= 1'b0;
+-      word_count <= '0;
+-    end else if (!in_line) begin
+-      if (line_words != '0 && 11'(fifo_count) >= line_start_count) begin
+-        in_line    <= 1'b1;
+-        word_count <= '0;
+-      end
+-    end else if (fifo_empty) begin
+-      underflow <= 1'b1;
+-    end else if (last_word) begin
+-      in_line    <= 1'b0;
+-      word_count <= '0;
+-      lines_sent <= lines_sent + 16'd1;
++      in_line <= 1'b0;
+     end else begin
+-      word_count <= word_count + 11'd1;
++      if (send && head_last) begin
++        in_line    <= 1'b0;
++        lines_sent <= lines_sent + 16'd1;
++      end else if (start_ready) begin
++        in_line <= 1'b1;
++      end
++      if (in_line && !head_valid) begin
++        underflow <= 1'b1;
++      end
+     end
+   end
+ 
+   // ------------------------------------------------------------------
+-  // Read pipeline and output registers
++  // Output registers
+   // ------------------------------------------------------------------
+ 
+-  // The FIFO data is valid in the second cycle after the read, and the
+-  // output registers take it one cycle later. mod_data holds its value
+-  // between words so that idle outputs do not switch.
++  // mod_data holds its value between words so that idle outputs do not
++  // switch.
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      read_pending  <= 1'b0;
+-      capture_valid <= 1'b0;
+       mod_valid     <= 1'b0;
+       mod_line_sync <= 1'b0;
+       mod_data      <= '0;
+     end else if (soft_rst || fifo_stopped) begin
+-      read_pending  <= 1'b0;
+-      capture_valid <= 1'b0;
+       mod_valid     <= 1'b0;
+       mod_line_sync <= 1'b0;
+     end else begin
+-      read_pending  <= fifo_read;
+-      capture_valid <= read_pending;
+-      mod_valid     <= capture_valid;
+-      mod_line_sync <= capture_valid && fifo_rdata[16];
+-      if (capture_valid) begin
+-        mod_data <= fifo_rdata[15:0];
++      mod_valid     <= send;
++      mod_line_sync <= send && head_first;
++      if (send) begin
++        mod_data <= head[15:0];
+       end
+     end
+   end
+ 
+-  assign active = in_line || read_pending || capture_valid || mod_valid;
++  assign active = in_line || start_ready || read_pending || capture_valid || mod_valid;
+ 
+   // ------------------------------------------------------------------
+   // Registers
 diff -ruN a/rtl/sre_pkg.sv b/rtl/sre_pkg.sv
 --- a/rtl/sre_pkg.sv
 +++ b/rtl/sre_pkg.sv
@@ -271,15 +469,34 @@ diff -ruN a/rtl/sre_ring.sv b/rtl/sre_ring.sv
    localparam logic [31:0] CONTROL_MASK  = 32'h0000_0037;
    localparam logic [31:0] CONTROL_RESET = 32'h0000_0030;
  
-@@ -155,6 +156,7 @@
+@@ -155,8 +156,10 @@
    logic [31:0] request_data;
    logic [31:0] result_data;
    logic        result_unknown;
 +  logic        result_refused;
    logic        result_in_reset;
    logic        target_in_reset;
++  logic        load_or_start;
    logic [1:0]  access_port;
-@@ -208,6 +210,7 @@
+   logic        load_command;
+   logic [1:0]  load_step;
+@@ -167,10 +170,14 @@
+ 
+   assign control_written = request_data & CONTROL_MASK;
+ 
++  // The LOAD command and START need both the core and the in domain.
++  assign load_or_start = request_op == OP_WRITE
++                      && (request_addr == REG_LOAD || (request_addr == REG_STROKE && request_data[0]));
++
+   // domain of the request held in soft reset
+   always_comb begin
+     target_in_reset = 1'b0;
+-    if (request_addr == REG_LOAD && request_op == OP_WRITE) begin
++    if (load_or_start) begin
+       target_in_reset = control[0] || control[2];
+     end else if (request_addr[7:4] == 4'h1) begin
+       target_in_reset = control[0];
+@@ -208,6 +215,7 @@
        request_data   <= '0;
        result_data    <= '0;
        result_unknown <= 1'b0;
@@ -287,7 +504,7 @@ diff -ruN a/rtl/sre_ring.sv b/rtl/sre_ring.sv
        result_in_reset <= 1'b0;
        access_port    <= '0;
        load_command   <= 1'b0;
-@@ -250,6 +253,7 @@
+@@ -250,6 +258,7 @@
          // --------------------------------------------------------------
          S_DECODE: begin
            result_unknown <= 1'b0;
@@ -295,7 +512,7 @@ diff -ruN a/rtl/sre_ring.sv b/rtl/sre_ring.sv
            result_in_reset <= 1'b0;
            load_command   <= 1'b0;
            load_step      <= '0;
-@@ -276,10 +280,10 @@
+@@ -276,10 +285,10 @@
              result_in_reset <= 1'b1;
              state           <= S_REPLY;
            end else if (request_addr == REG_LOAD && request_op == OP_WRITE) begin
@@ -309,7 +526,7 @@ diff -ruN a/rtl/sre_ring.sv b/rtl/sre_ring.sv
              state        <= S_ACCESS;
            end else if (request_addr[7:4] == 4'h1) begin
              access_port <= 2'(PORT_CORE);
-@@ -310,18 +314,31 @@
+@@ -310,18 +319,31 @@
              if (!load_command) begin
                result_data    <= port_rdata;
                result_unknown <= port_unknown[access_port];
@@ -344,7 +561,7 @@ diff -ruN a/rtl/sre_ring.sv b/rtl/sre_ring.sv
                access_port    <= 2'(PORT_IN);
                reg_wdata      <= 32'd1;
                state          <= S_ACCESS;
-@@ -362,7 +379,7 @@
+@@ -362,7 +384,7 @@
          // Response frame
          // --------------------------------------------------------------
          S_REPLY: begin
@@ -390,3 +607,34 @@ diff -ruN a/rtl/sre_ring_port.sv b/rtl/sre_ring_port.sv
        end
      end
    end
+diff -ruN a/rtl/sre_sequencer.sv b/rtl/sre_sequencer.sv
+--- a/rtl/sre_sequencer.sv
++++ b/rtl/sre_sequencer.sv
+@@ -731,7 +731,26 @@
+     end
+   end
+ 
+-  assign perf_tick = busy && !(issuing && fifo_full);
++  // Left out of PERF_CYCLES: cycles in which the FIFO threshold alone
++  // holds issue. A settle cycle, a band write or a group that could not
++  // issue anyway is counted. The tick is registered, one cycle late, to
++  // keep the late pass terms away from the counter.
++  logic room_but_full;
++  logic would_issue;
++
++  assign room_but_full = issuing && fifo_full && (settle == 2'd0) && !band_write_pending;
++  assign would_issue   = error_row || (!active_here && empty_group)
++                      || (active_here && (pass_fault || (pass_ready && (split_now || final_allowed))));
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      perf_tick <= 1'b0;
++    end else if (soft_rst) begin
++      perf_tick <= 1'b0;
++    end else begin
++      perf_tick <= busy && !(room_but_full && would_issue);
++    end
++  end
+ 
+   // ------------------------------------------------------------------
+   // Row limits for the span compare
