@@ -15,7 +15,6 @@
 # the nearest flop of its clock domain, keeping the chains within one
 # flop of each other.
 
-import itertools
 import json
 import os
 import re
@@ -216,7 +215,8 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
         new_cells.append(inst)
         for pin in ("D", "Q"):
             connect(inst.findITerm(pin), resolve(flop["pins"][pin], inst))
-        siblings_used[inst] = [block.findInst(escaped(n)) for n in patch["siblings"][name]]
+        siblings_used[inst] = [block.findInst(escaped(n)) for n in patch["siblings"][name]
+                               if n not in patch["removed_flops"]]
         if any(s is None for s in siblings_used[inst]):
             sys.exit("eco_apply: a flop beside %s is missing from the database" % name)
     report.append(("flops added", len(patch["added_flops"])))
@@ -235,6 +235,61 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
         connect(iterm, resolve(net_name, inst))
     report.append(("endpoints rewired", len(patch["changed_endpoints"])))
     report.append(("tap buffers", len(taps)))
+
+    # A removed flop leaves its scan chain: the path to its scan successor
+    # (the next flop's SCD, a lockup latch or a scan-out gate), hold
+    # buffers included, is moved onto the removed flop's own scan input.
+    def scan_pin(iterm):
+        name = iterm.getInst().getName()
+        return (iterm.getMTerm().getName() == "SCD" or name.startswith("scan_lockup_")
+                or name.startswith("scan_out_gate_"))
+
+    def reaches_scan_pin(iterm, depth=0):
+        if scan_pin(iterm):
+            return True
+        inst = iterm.getInst()
+        if depth > 8 or not re.match(r"sg13g2_(buf|dlygate)", inst.getMaster().getName()):
+            return False
+        return any(reaches_scan_pin(load, depth + 1) for out in outputs(inst)
+                   for load in out.getNet().getITerms() if load.isInputSignal())
+
+    removed_names = {escaped(name) for name in patch["removed_flops"]}
+
+    def driver_of(net):
+        drivers = [it for it in net.getITerms() if it.isOutputSignal()]
+        return drivers[0].getInst() if drivers else None
+
+    def scan_source(net):
+        """The scan net ahead of a run of removed flops and their hold buffers."""
+        inst = driver_of(net)
+        if inst is None:
+            return net
+        if inst.getName() in removed_names:
+            return scan_source(inst.findITerm("SCD").getNet())
+        if re.match(r"sg13g2_(buf|dlygate)", inst.getMaster().getName()):
+            inputs = [it.getNet() for it in inst.getITerms() if it.isInputSignal() and it.getNet() is not None]
+            if len(inputs) == 1:
+                found = scan_source(inputs[0])
+                if found is not inputs[0]:
+                    return found
+        return net
+
+    bypassed = 0
+    for name in patch["removed_flops"]:
+        inst = block.findInst(escaped(name))
+        if inst is None:
+            sys.exit("eco_apply: removed flop %s is not in the database" % name)
+        source = scan_source(inst.findITerm("SCD").getNet())
+        q_net = inst.findITerm("Q").getNet()
+        successors = [it for it in q_net.getITerms()
+                      if it.isInputSignal() and it.getInst().getName() not in removed_names and reaches_scan_pin(it)]
+        if len(successors) > 1:
+            sys.exit("eco_apply: removed flop %s has %d scan successors" % (name, len(successors)))
+        for successor in successors:
+            disconnect(successor)
+            connect(successor, source)
+            bypassed += 1
+    report.append(("removed flops taken out of their chains", bypassed))
 
     for name in patch["removed_flops"]:
         inst = block.findInst(escaped(name))
@@ -413,11 +468,12 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
     # The cells that the frozen placement and clock tree may lack or
     # gain: the swept cells (their antenna diodes aside, which placement
     # does not count) and the added flops
-    removed = sorted(name.replace("\\", "") for name, kind in swept if not kind.startswith("sg13g2_antenna"))
+    removed = sorted([name.replace("\\", "") for name, kind in swept if not kind.startswith("sg13g2_antenna")]
+                     + list(patch["removed_flops"]))
     added = sorted(patch["added_flops"])
     with open(os.path.join(os.path.dirname(report_path), "frozen_except.toml"), "w") as handle:
         handle.write("# Written by scripts/eco_apply.py (make eco1): the flops that revision 2\n")
-        handle.write("# adds and the cells that its patch leaves without loads.\n\n")
+        handle.write("# adds and removes, and the cells that its patch leaves without loads.\n\n")
         handle.write("[frozen]\n")
         handle.write("except = [\n")
         for name in added + removed:
@@ -449,8 +505,31 @@ def stitch(in_path, list_path, chains_in, chains_out, out_path, report_path):
                         return element["domain"], element["edge"]
         sys.exit("eco_apply: no chain flop shares the clock of %s" % inst.getName())
 
+    # Flops that the edit removed leave the chain descriptions.
+    for chain in chains["chains"]:
+        kept = []
+        for element in chain["elements"]:
+            if element["kind"] == "flop" and block.findInst(element["name"]) is None:
+                chain["length"] -= 1
+                chain["shift_cycles"] -= 1
+                for entry in chain["domains"]:
+                    if entry["domain"] == element["domain"]:
+                        entry["flops"] -= 1
+                lines.append("%-50s left chain %d" % (element["name"], chain["index"]))
+                continue
+            kept.append(element)
+        chain["elements"] = kept
+        flop_names = [e["name"] for e in kept if e["kind"] == "flop"]
+        chain["first"] = flop_names[0]
+        chain["last"] = flop_names[-1]
+
     # The nearest place in each chain: after a flop of the same domain
     # whose successor is of that domain too
+    places = {}
+    for chain in chains["chains"]:
+        for element in chain["elements"]:
+            if element["kind"] == "flop":
+                places[element["name"]] = centre(block.findInst(element["name"]))
     best = {}
     for inst in flops:
         domain, edge = domain_of(inst)
@@ -463,30 +542,137 @@ def stitch(in_path, list_path, chains_in, chains_out, out_path, report_path):
                     continue
                 if element["domain"] != domain or after["domain"] != domain:
                     continue
-                ox, oy = centre(block.findInst(element["name"]))
+                ox, oy = places[element["name"]]
                 distance = abs(ox - x) + abs(oy - y)
                 key = (inst.getName(), chain["index"])
                 if key not in best or distance < best[key][0]:
                     best[key] = (distance, element["name"], domain, edge)
 
-    # The assignment of flops to chains with the least scan wire that
-    # keeps the chains within one flop of each other
-    indexes = [chain["index"] for chain in chains["chains"]]
-    start_lengths = {chain["index"]: chain["length"] for chain in chains["chains"]}
-    choice = None
-    for assignment in itertools.product(indexes, repeat=len(flops)):
-        if any((inst.getName(), index) not in best for inst, index in zip(flops, assignment)):
+    # A flop whose domain stands in one chain alone goes there. Runs of
+    # clk_core flops then move from a chain over its balanced length to
+    # chains under it, and the other new flops fill the rest, each to its
+    # nearest chain with room, the shortest distances first.
+    candidates = {}
+    for (name, index) in best:
+        candidates.setdefault(name, []).append(index)
+    lengths = {chain["index"]: chain["length"] for chain in chains["chains"]}
+    assigned = {}
+    load = dict(lengths)
+    for inst in flops:
+        options = candidates.get(inst.getName(), [])
+        if not options:
+            sys.exit("eco_apply: no place of its domain in any chain for %s" % inst.getName())
+        if len(options) == 1:
+            assigned[inst.getName()] = options[0]
+            load[options[0]] += 1
+    total = sum(lengths.values()) + len(flops)
+    order = sorted(load, key=lambda index: -load[index])
+    target = {}
+    for rank, index in enumerate(order):
+        target[index] = total // len(order) + (1 if rank < total % len(order) else 0)
+
+    moves = []
+    deficits = {index: target[index] - load[index] for index in load if load[index] < target[index]}
+    for index in order:
+        excess = load[index] - target[index]
+        for receiver in sorted(deficits, key=lambda j: -deficits[j]):
+            if excess <= 0:
+                break
+            count = min(excess, deficits[receiver])
+            if count > 0:
+                moves.append((index, receiver, count))
+                deficits[receiver] -= count
+                load[index] -= count
+                load[receiver] += count
+                excess -= count
+
+    room = {index: target[index] - load[index] for index in load}
+    for (name, index), (distance, _, _, _) in sorted(best.items(), key=lambda item: item[1][0]):
+        if name in assigned or room[index] <= 0:
             continue
-        lengths = dict(start_lengths)
-        for index in assignment:
-            lengths[index] += 1
-        if max(lengths.values()) - min(lengths.values()) > 1:
-            continue
-        total = sum(best[(inst.getName(), index)][0] for inst, index in zip(flops, assignment))
-        if choice is None or total < choice[0]:
-            choice = (total, assignment)
-    if choice is None:
+        assigned[name] = index
+        room[index] -= 1
+    if len(assigned) != len(flops):
         sys.exit("eco_apply: no balanced place in the chains for the new flops")
+    choice = (None, [assigned[inst.getName()] for inst in flops])
+
+    # Scan links: the pin on a flop's Q net where the path to the next
+    # element's scan pin starts, hold buffers included
+    def scan_input(inst):
+        if inst.getName().startswith("scan_lockup_"):
+            return inst.findITerm("D")
+        return inst.findITerm("SCD")
+
+    def leads_to(iterm, goal, depth=0):
+        if iterm == goal:
+            return True
+        inst = iterm.getInst()
+        if depth > 8 or not re.match(r"sg13g2_(buf|dlygate)", inst.getMaster().getName()):
+            return False
+        return any(leads_to(load, goal, depth + 1) for out in outputs(inst)
+                   for load in out.getNet().getITerms() if load.isInputSignal())
+
+    def link_start(source, goal_inst):
+        goal = scan_input(goal_inst)
+        starts = [it for it in source.findITerm("Q").getNet().getITerms()
+                  if it.isInputSignal() and leads_to(it, goal)]
+        if len(starts) != 1:
+            sys.exit("eco_apply: no single scan link from %s to %s" % (source.getName(), goal_inst.getName()))
+        return starts[0]
+
+    def core_run_ends(elements, position, count):
+        """A run of count clk_core flops at position, with clk_core flops on both sides."""
+        run = elements[position - 1:position + count + 1]
+        return len(run) == count + 2 and all(e["kind"] == "flop" and e["domain"] == "clk_core" for e in run)
+
+    by_index = {chain["index"]: chain for chain in chains["chains"]}
+    for giver, receiver, count in moves:
+        source = by_index[giver]["elements"]
+        target_elements = by_index[receiver]["elements"]
+        found = None
+        for position in range(1, len(source) - count):
+            if not core_run_ends(source, position, count):
+                continue
+            first = places[source[position]["name"]]
+            last = places[source[position + count - 1]["name"]]
+            for slot in range(len(target_elements) - 1):
+                before, after = target_elements[slot], target_elements[slot + 1]
+                if not (before["kind"] == after["kind"] == "flop" and before["domain"] == after["domain"] == "clk_core"):
+                    continue
+                cost = (abs(places[before["name"]][0] - first[0]) + abs(places[before["name"]][1] - first[1])
+                        + abs(places[after["name"]][0] - last[0]) + abs(places[after["name"]][1] - last[1]))
+                if found is None or cost < found[0]:
+                    found = (cost, position, slot)
+        if found is None:
+            sys.exit("eco_apply: no run of %d clk_core flops to move from chain %d" % (count, giver))
+        cost, position, slot = found
+        run = source[position:position + count]
+        head = block.findInst(source[position - 1]["name"])
+        tail_next = block.findInst(source[position + count]["name"])
+        first = block.findInst(run[0]["name"])
+        last = block.findInst(run[-1]["name"])
+        before = block.findInst(target_elements[slot]["name"])
+        after = block.findInst(target_elements[slot + 1]["name"])
+        into_run = link_start(head, first)
+        out_of_run = link_start(last, tail_next)
+        into_after = link_start(before, after)
+        head_net = head.findITerm("Q").getNet()
+        disconnect(out_of_run)
+        connect(out_of_run, head_net)
+        disconnect(into_run)
+        connect(into_run, before.findITerm("Q").getNet())
+        disconnect(into_after)
+        connect(into_after, last.findITerm("Q").getNet())
+        del source[position:position + count]
+        target_elements[slot + 1:slot + 1] = run
+        for chain, sign in ((by_index[giver], -1), (by_index[receiver], 1)):
+            chain["length"] += sign * count
+            chain["shift_cycles"] += sign * count
+            for entry in chain["domains"]:
+                if entry["domain"] == "clk_core":
+                    entry["flops"] += sign * count
+        lines.append("%d clk_core flops moved from chain %d after %s to chain %d after %s (%.1f um of new links)"
+                     % (count, giver, head.getName(), receiver, before.getName(), cost / 1000))
 
     for inst, index in zip(flops, choice[1]):
         distance, previous, domain, edge = best[(inst.getName(), index)]
