@@ -38,11 +38,164 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 read_sdc $::env(SDC_DIR)/sre_chip_func.sdc
 global_route -allow_congestion
 
+# --------------------------------------------------------------------
+# Released cells sized in place
+# --------------------------------------------------------------------
+
+# A released gate on a failing path may take a stronger cell of its kind
+# where the wider outline fits in free sites to its right. Its origin
+# stays, so no released cell moves, and the change is kept only where the
+# endpoint gains slack and the worst slack does not fall.
+set row_boxes {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {![string match CORE* [[$inst getMaster] getType]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+}
+
+set kinds [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set usable 1
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern [$master getName]]} {
+        set usable 0
+      }
+    }
+    if {$usable && [regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [$master getName] -> kind drive]} {
+      dict lappend kinds $kind [list $drive $master]
+    }
+  }
+}
+set skip_kinds {sg13g2_dfrbpq sg13g2_sdfrbpq sg13g2_dfrbp sg13g2_sdfbbp sg13g2_dllrq sg13g2_slgcp sg13g2_lgcp
+                sg13g2_dlygate4sd1 sg13g2_dlygate4sd2 sg13g2_dlygate4sd3 sg13g2_antennanp sg13g2_fill sg13g2_decap
+                sg13g2_tiehi sg13g2_tielo sg13g2_sighold}
+
+proc fits_in_place {inst width} {
+  global occupied row_boxes
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [expr {$x0 + $width}]
+  set in_row 0
+  foreach row $row_boxes {
+    lassign $row rx0 ry0 rx1 ry1
+    if {$y0 >= $ry0 && $y0 < $ry1 && $x0 >= $rx0 && $x1 <= $rx1} {
+      set in_row 1
+      break
+    }
+  }
+  if {!$in_row} {
+    return 0
+  }
+  foreach other [dict get $occupied $y0] {
+    lassign $other ox0 ox1 name
+    if {$name ne [$inst getName] && $ox0 < $x1 && $ox1 > $x0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc widen_entry {inst} {
+  global occupied
+  set box [$inst getBBox]
+  set y0 [$box yMin]
+  set entries {}
+  foreach other [dict get $occupied $y0] {
+    if {[lindex $other 2] eq [$inst getName]} {
+      set other [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+    lappend entries $other
+  }
+  dict set occupied $y0 $entries
+}
+
+proc endpoint_slack {endpoint} {
+  set path_end [lindex [find_timing_paths -path_delay max -to $endpoint -group_path_count 1] 0]
+  return [get_property $path_end slack]
+}
+
+proc size_released_cells {margin limit} {
+  global block kinds skip_kinds
+
+  # candidates first, since a swap invalidates the paths found
+  set candidates {}
+  set seen [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name [$pin instance]]
+      if {![dict exists $seen $name]} {
+        dict set seen $name 1
+        lappend candidates [list $endpoint $name]
+      }
+    }
+  }
+
+  set count 0
+  foreach candidate $candidates {
+    lassign $candidate endpoint name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getPlacementStatus] ne "LOCKED"} {
+      continue
+    }
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set on_clock 1
+      }
+    }
+    if {$on_clock || [string match *u_occ_* $name] || [string match *clock_* $name]} {
+      continue
+    }
+    set old [$inst getMaster]
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [$old getName] -> kind drive] || $kind in $skip_kinds} {
+      continue
+    }
+    set before [endpoint_slack $endpoint]
+    set worst [sta::worst_slack -max]
+    foreach choice [lsort -integer -index 0 [dict get $kinds $kind]] {
+      lassign $choice larger master
+      if {$larger <= $drive || ![fits_in_place $inst [$master getWidth]]} {
+        continue
+      }
+      $inst swapMaster $master
+      if {[endpoint_slack $endpoint] > $before + 0.001 && [sta::worst_slack -max] >= $worst - 0.0005} {
+        widen_entry $inst
+        puts "sized in place: $name [$old getName] -> [$master getName]"
+        incr count
+        break
+      }
+      $inst swapMaster $old
+    }
+    if {$count >= $limit} {
+      break
+    }
+  }
+  return $count
+}
+
 foreach mode $::env(SETUP_MODES) {
   sta::clear_sta
   read_sdc $::env(SDC_DIR)/sre_chip_$mode.sdc
   read_spef $::env(SPEF_FILE)
   repair_timing -setup -setup_margin $::env(CLOSE_SETUP_MARGIN) -max_passes 100 -sequence "sizeup"
+  report_worst_slack -max -digits 3
+  set sized_released [size_released_cells $::env(CLOSE_SETUP_MARGIN) 300]
+  puts "released cells sized in place: $sized_released"
   report_worst_slack -max -digits 3
 }
 
