@@ -23,7 +23,7 @@ gds   = "build/eco1/final/sre_chip.gds"
 [frozen]
 start  = "build/final/sre_chip.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "The five flops of revision 2 are new sinks of the clock tree, placed in free sites beside their logic. The other cells listed are the gates and buffers that the patch leaves without loads, swept from the layout."
+reason = "The flops that revision 2 adds are new sinks of the clock tree, placed in free sites beside their logic. The other cells listed are the flops that it removes and the gates and buffers that the patch leaves without loads, swept from the layout."
 
 # ------------------------------------------------------------------
 # Corners, with the pad library of each
@@ -206,20 +206,21 @@ extra_rules = false
 
 # Derived from the synthesized difference of revision 2 (run record
 # 'Functional ECO 1: revision 2 on the released database', section 3):
-# 544 gates copied, 5 flops added, 505 released nets that the patch
-# reads (one tap buffer each), 451 gates left dead and 179 endpoints
-# rewired.
+# 1,280 gates copied, 86 flops added, 877 released nets that the patch
+# reads (one tap buffer each), 917 gates left dead, 11 flops removed and
+# 286 endpoints rewired.
 
 # copied gates, flops, taps and two split buffers a flop, and 15% of
 # them for the buffering of the patch's nets and the closing cells
 [[goal]]
 figure = "cells_added"
-max    = 1224
+max    = 2777
 
-# dead gates times 1.359 placed cells per synthesized cell in the release
+# dead gates and removed flops times 1.359 placed cells per synthesized
+# cell in the release
 [[goal]]
 figure = "cells_removed"
-max    = 613
+max    = 1261
 
 [[goal]]
 figure = "cells_moved"
@@ -229,4 +230,4 @@ max    = 0
 # a pin: rewired endpoints, tapped nets and the scan and split nets
 [[goal]]
 figure = "nets_rerouted"
-max    = 1918
+max    = 4112
