@@ -343,3 +343,25 @@ request bit, as in revision 1. A refused LOAD command returns after its
 check step. An accepted one makes one core access more than in revision
 1, and each core access of the command may wake the core, which adds at
 most one clk_core cycle to that access.
+
+Revision 2 also mends three faults of revision 1, each a departure from
+a rule of this document or of the *Starflower-SRE expander
+specification*. In each case revision 2 follows the rule. The table gives
+the rule and what revision 1 does instead.
+
+.. table:: Faults of revision 1 mended in revision 2
+
+   ==========================================  ==============================================================
+   Rule                                        Revision 1
+   ==========================================  ==============================================================
+   START is answered with STATUS bit 41 and    START while IN_RESET alone is set is accepted and starts a
+   has no effect while CORE_RESET or           stroke, which gets no rows until a LOAD command
+   IN_RESET is set (section 4.1)
+   A line starts on a FIFO entry marked first  a line ends after LINE_WORDS words and the next starts on
+   and ends on the entry marked last, and      whatever entry follows, so a line longer than LINE_WORDS is
+   LINE_WORDS enters only the start threshold  sent with gaps and counted more than once, and nothing is sent
+   min(LINE_WORDS, START_LEVEL) (section 3)    while LINE_WORDS is 0
+   PERF_CYCLES leaves out a cycle only when    every cycle in which the threshold flag is set is left out,
+   the output FIFO threshold alone holds       settle cycles and cycles with a band write pending included,
+   issue (specification, section 7)            so the production rate reads high
+   ==========================================  ==============================================================

@@ -59,6 +59,24 @@ the slow corner, against 3.790 and 0.521 ns in release 1.4. The kit's
 extra DRC rules gave 0 markers on its GDS. The release is not signed
 off.
 
+Three faults of the RTL, found at the chip's ports after this run, are
+present in release 1.5. They are mended in revision 2 ('Starflower-SRE
+interface', section 6).
+
+- START is accepted while IN_RESET alone is set, although the
+  specification (section 10) refuses it with STATUS bit 41 like the LOAD
+  command.
+- The modulator transmitter frames lines by LINE_WORDS and not by the
+  output FIFO's first and last marks ('Starflower-SRE interface',
+  section 3). A line longer than LINE_WORDS leaves with gaps and is
+  counted more than once in MOD_STATUS, and at LINE_WORDS 0 (its reset
+  value) nothing leaves.
+- PERF_CYCLES leaves out every cycle in which the output FIFO threshold
+  is set, settle cycles and cycles with a band write pending among them,
+  so the production rate reads high. The throughput figure of this
+  release (15.07 pixels a core cycle) rests on that counter and on a
+  workload whose copies were rotated by 0.5, 1 and 2 mrad.
+
 The flow changes since release 1.4 are listed at the end of section 2.
 Its place database equals release 1.4's, and its tree, route and ECO
 databases equal those of the scratch builds of the run record 'ECO

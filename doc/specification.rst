@@ -661,13 +661,48 @@ their values through a soft reset.
 
 ID reads 0x53520210. No other unit, port, clock or memory changes.
 
-15.2 Size
+15.2 Mends of revision 1
+------------------------
+
+Revision 2 also mends three faults of revision 1 ('Starflower-SRE
+interface', section 6).
+
+``sre_ring`` answers a START, a STROKE write with bit 0 set, as it
+answers the LOAD command: with STATUS bit 41 while CORE_RESET or
+IN_RESET is set. A STROKE write with bit 0 clear still sees CORE_RESET
+alone.
+
+``sre_mod_tx`` reads the output FIFO ahead into a queue of four entries,
+each the word with its first and last marks. The FIFO's read data
+arrives two cycles after the read, so four places keep one word a cycle
+flowing, and the read is issued from registers alone (FIFO not empty and
+fewer than four entries queued or in flight). The entries in the queue
+and in flight count as held by the FIFO. Outside a line, the head of the
+queue is sent and starts a line when it is marked first and the FIFO
+holds at least min(LINE_WORDS, START_LEVEL) entries, at least one. In a
+line, the head is sent in every cycle in which the queue has one, and the
+entry marked last ends the line and advances the lines-sent count. A
+cycle in a line with the queue empty sets UNDERFLOW and leaves mod_valid
+low for that cycle. A stopped FIFO side or a soft reset empties the queue
+and ends the line uncounted. The transmitter is active for the idle
+control while a line runs, while reads are in flight and while the head
+could start a line.
+
+``sre_sequencer`` leaves a cycle out of PERF_CYCLES only when issue is
+held by the FIFO threshold while no settle cycle and no band write holds
+it, and the group could issue with the threshold clear. The tick is
+registered, so each cycle is counted one cycle late, and the late pass
+terms of S1 reach only that flop.
+
+15.3 Size
 ---------
 
 The change adds the REFUSED flop, the held refusal of the access in
 flight, and the refused flag of the core's response in ``sre_core_regs``,
 its copy in the core's ring port and the result flag in ``sre_ring``,
-with their decode and compare logic. The settings registers keep their
+with their decode and compare logic. The mends add the transmitter's
+queue (72 flops and its pointers, in place of the 11-bit word counter)
+and the registered PERF tick. The settings registers keep their
 flops and gain a term in their write enable. The bounds of the layout
 change are derived from the synthesized difference in the run record of
 the ECO.
