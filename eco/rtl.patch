@@ -194,7 +194,18 @@ diff -ruN a/rtl/sre_core_regs.sv b/rtl/sre_core_regs.sv
          case (reg_addr)
            REG_IMAGE: begin
              image_width  <= reg_wdata[12:0];
-@@ -270,8 +308,9 @@
+@@ -248,8 +286,9 @@
+           word_count <= word_count + 1'b1;
+         end
+       end
++      // The tick of the previous cycle is still on its way to the counter.
+       if (accept_write && reg_addr == REG_PERF) begin
+-        perf_cycles <= cycle_count;
++        perf_cycles <= cycle_count + 32'(perf_tick);
+         perf_words  <= word_count;
+       end
+     end
+@@ -270,8 +309,9 @@
        REG_PANEL:       read_value = {panel_height, panel_width};
        REG_COPIES:      read_value = {24'd0, copy_count};
        REG_THRESHOLD:   read_value = {19'd0, threshold};
@@ -205,7 +216,7 @@ diff -ruN a/rtl/sre_core_regs.sv b/rtl/sre_core_regs.sv
        REG_RETIRED:     read_value = {16'd0, retired};
        REG_UNDERRUNS:   read_value = underruns;
        REG_WARP_ADDR:   read_value = {23'd0, warp_addr};
-@@ -289,12 +328,15 @@
+@@ -289,12 +329,15 @@
        reg_ack     <= 1'b0;
        reg_rdata   <= '0;
        reg_unknown <= 1'b0;
@@ -243,7 +254,7 @@ diff -ruN a/rtl/sre_engine.sv b/rtl/sre_engine.sv
 diff -ruN a/rtl/sre_mod_tx.sv b/rtl/sre_mod_tx.sv
 --- a/rtl/sre_mod_tx.sv
 +++ b/rtl/sre_mod_tx.sv
-@@ -33,23 +33,97 @@
+@@ -33,23 +33,99 @@
    output logic        reg_unknown
  );
  
@@ -270,6 +281,8 @@ diff -ruN a/rtl/sre_mod_tx.sv b/rtl/sre_mod_tx.sv
 +  logic        head_valid;
 +  logic        head_first;
 +  logic        head_last;
++  logic [17:0] second;
++  logic        line_queued;
 +  logic [10:0] held;
 +  logic        start_ready;
 +  logic        send;
@@ -346,14 +359,19 @@ diff -ruN a/rtl/sre_mod_tx.sv b/rtl/sre_mod_tx.sv
    always_comb begin
      line_start_count = line_words;
      if (11'(start_level) < line_words) begin
-@@ -60,70 +134,58 @@
+@@ -60,70 +136,63 @@
      end
    end
  
 -  assign fifo_read = in_line && !fifo_empty;
 -  assign last_word = word_count == line_words - 11'd1;
++  // A line starts only with three entries queued, or with the whole line
++  // queued, so that the words after the head arrive in time and the line
++  // leaves without a gap.
++  assign second      = queue_entry[queue_head + 2'd1];
++  assign line_queued = queue_count >= 3'd3 || head_last || (queue_count == 3'd2 && second[17]);
 +  assign held        = 11'(fifo_count) + 11'(queue_reserved);
-+  assign start_ready = !in_line && head_valid && head_first && (held >= line_start_count);
++  assign start_ready = !in_line && head_valid && head_first && line_queued && (held >= line_start_count);
 +  assign send        = (in_line && head_valid) || start_ready;
  
    always_ff @(posedge clk or negedge rst_n) begin
