@@ -161,7 +161,9 @@ domain is awake: the access wakes it first. The table gives the map.
    ====  ============  ======  ======  ==========  ===========================================================
 
 PERF_CYCLES and PERF_WORDS change only on a PERF write, apart from rst_n
-and CORE_RESET, and START restarts the counters behind them. DONE is set
+and CORE_RESET, and START restarts the counters behind them. The cycle
+counter counts the clk_core cycles with BUSY at 1, less those left out,
+and a PERF write copies it up to the cycle before the write is taken. DONE is set
 at the end of a stroke and cleared by START. BAND_ERROR is cleared by
 START. OVERFLOW is cleared by the LOAD command. MOD_RESET clears
 MOD_STATUS (UNDERFLOW and lines sent). IN_RESET clears HOST_STATUS
@@ -170,7 +172,9 @@ HOST_DROPPED.
 
 The host must keep START_LEVEL at 480 or below, the output FIFO's
 threshold. A higher level can never be reached by a line longer than the
-FIFO holds, and the stroke then never ends.
+FIFO holds, and the stroke then never ends. The host must also keep
+min(LINE_WORDS, START_LEVEL) at PANEL_W / 16 or below, or the last lines
+of a stroke wait in the FIFO until the next stroke fills it.
 
 4.3 Commands
 ------------
@@ -335,7 +339,10 @@ REFUSED.
 
 A stroke that cannot finish, for example one that waits for rows after
 the host receiver has stopped on an overflow, is ended by setting and
-clearing CORE_RESET. The stroke then stops, BUSY, BAND_ERROR, DONE and
+clearing CORE_RESET. A START while reception is stopped (after a flush
+of the host FIFO or an overflow, section 2) and before the next LOAD
+command can start such a stroke, because the receiver takes no byte until
+that LOAD, so the host sends the LOAD command first. The stroke then stops, BUSY, BAND_ERROR, DONE and
 REFUSED read 0, and the next LOAD command is accepted.
 
 Every response starts at least two clk_ring cycles after the last

@@ -321,7 +321,7 @@ below.
    Total                               859
    ==================================  ======
 
-That is 12,288 / 859 = 14.3 pixels per core cycle, 0.90 x LANES, above the
+That is 12,288 / 859 = 14.3 pixels per core cycle, 0.89 x LANES, above the
 0.85 x LANES (13.6) of the specification. The modulator port carries 16
 bits at 100 MHz, 13.56 pixels per core cycle, so the port sets the
 delivered rate and the output FIFO fills. The measured figure is the
@@ -679,20 +679,30 @@ flowing, and the read is issued from registers alone (FIFO not empty and
 fewer than four entries queued or in flight). The entries in the queue
 and in flight count as held by the FIFO. Outside a line, the head of the
 queue is sent and starts a line when it is marked first and the FIFO
-holds at least min(LINE_WORDS, START_LEVEL) entries, at least one. In a
-line, the head is sent in every cycle in which the queue has one, and the
-entry marked last ends the line and advances the lines-sent count. A
-cycle in a line with the queue empty sets UNDERFLOW and leaves mod_valid
-low for that cycle. A stopped FIFO side or a soft reset empties the queue
-and ends the line uncounted. The transmitter is active for the idle
-control while a line runs, while reads are in flight and while the head
-could start a line.
+holds at least min(LINE_WORDS, START_LEVEL) entries, at least one, and
+when three entries are queued or the whole line is (a line of one or two
+words). The words after the head then arrive in time, and the line
+leaves without a gap. A line starts within five clk_mod cycles of the
+read side seeing the entry that completes these conditions. In a line,
+the head is sent in every cycle in which the queue has one, and the
+entry marked last ends the line and advances the lines-sent count. An
+entry marked both first and last is a line of one word, which starts and
+ends in the same cycle. A cycle in a line with the queue empty sets
+UNDERFLOW and leaves mod_valid low for that cycle. A stopped FIFO side or
+a soft reset empties the queue, drops the reads in flight and ends the
+line uncounted. The transmitter is active for the idle control while a
+line runs, while reads are in flight and while the head could start a
+line. Entries still in the FIFO keep the domain awake through the FIFO's
+pending flag, which is computed on the free-running clock, so entries
+that wait for the threshold never stall behind a closed gate.
 
 ``sre_sequencer`` leaves a cycle out of PERF_CYCLES only when issue is
 held by the FIFO threshold while no settle cycle and no band write holds
 it, and the group could issue with the threshold clear. The tick is
 registered, so each cycle is counted one cycle late, and the late pass
-terms of S1 reach only that flop.
+terms of S1 reach only that flop. A PERF write copies the counter with
+the tick still on its way added, so the copy counts every cycle up to the
+one before the write is taken, as in revision 1.
 
 15.3 Size
 ---------
