@@ -583,11 +583,18 @@ constraints as the release. What changes at the ports is listed below.
                                                                    COPY_COUNT and LOAD refused without effect
    LOAD command response           after three steps               after a check step, then the three steps; a
                                                                    refused one after the check step alone
-   Scan chain lengths              1,598 flops each                1,600, 1,599, 1,599 and 1,599 flops
+   START while IN_RESET is set     accepted, stroke starts         STATUS bit 41, no effect
+   Modulator line framing          LINE_WORDS words a line;        first to last FIFO mark, PANEL_W / 16 words a line;
+                                   nothing sent at LINE_WORDS 0    LINE_WORDS only in the start threshold
+   PERF_CYCLES                     leaves out every cycle with     leaves out only cycles that the threshold alone
+                                   the FIFO threshold set          holds
+   Scan chain lengths              1,598 flops each                SCAN_LENGTHS
    ==============================  ==============================  =====================================================
 
-Host software that never writes these registers during a stroke sees no
-difference but the ID. Software that polls STATUS should treat bit 42 as
+Host software that never writes these registers during a stroke, sets
+LINE_WORDS to PANEL_W / 16 and starts strokes only with IN_RESET clear
+sees no difference but the ID and a PERF_CYCLES count that is slightly
+higher. Software that polls STATUS should treat bit 42 as
 a refusal and rewrite the setting after BUSY has fallen. A tester loads
 and unloads each chain with 1,600 shift cycles, the longest chain's
 length, and takes the chain order from ``make scan-description`` on the
