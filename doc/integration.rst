@@ -6,15 +6,12 @@
 Starflower-SRE integration notes
 =====================================
 
-Release 1.1 (the clean run of commit 1b25ca1) changed only the
-clock-tree and ECO stages of the flow. The pad order, bond plan and
-supplies below are unchanged. The port timing of section 2 and the
-power and drop figures of section 4 were read on release 1.0 (the clean
-run of commit 284a45e) and were not read again on release 1.1; its
-sign-off figures
-(output budgets +0.138 ns slow and +3.567 ns fast, output hold +0.076
-ns fast, hold +0.022 ns, power 44.53 mW on the workload, static drop
-0.26%) are in its run record, 'clean make signoff run at 1b25ca1', section 4.
+These notes describe release 1.5, commit a074079, built by one ``make
+signoff`` from a clean clone of that commit. The release is not signed
+off, because its sign-off left the scan_en crossing into the OCC
+synchronizers open as a tool row. Every other sign-off item and every
+own check passes (run record 'clean make signoff run at a074079',
+section 1). A figure read on an earlier run names that run.
 
 1 Hand-off
 ==========
@@ -293,50 +290,42 @@ of setup and 1.0 ns of hold. mod_clk_out is a generated clock at its own
 pin, so the delay of its pad is part of the analysis. The ring is
 system-synchronous at 25 MHz against clk_ring at the pins.
 
-The results below come from the ``make signoff`` run from a clean clone
-of commit 284a45e, read from the per-endpoint slack lists of its timing
-runs, one per mode and corner. Each slack is the worst of the three
-corners, with the corner and port named. Port skew is the sign-off's
-skew check of the registers at the pads of that clock, at its worst
-corner, against its limit.
+The results below are the sign-off figures of release 1.5 (run record
+'clean make signoff run at a074079', section 3). Each slack is given at
+the corner that the record names, with the port where it names one.
+Port skew is the sign-off's skew check of the registers at the pads of
+that clock, against its limit.
 
-.. table:: Port timing, clean run of commit 284a45e
+.. table:: Port timing, release 1.5
 
-   =================  =====  ============================  ============================  ================================
-   Interface          Mode   Setup slack (ns)              Hold slack (ns)               Port skew (ns)
-   =================  =====  ============================  ============================  ================================
-   Host inputs        func   2.298 (slow, host_data[2])    0.420 (typ, host_data[3])     clk_in 0.582 (slow), limit 0.6
-   Modulator outputs  func   -1.169 (slow, mod_data[12])   0.321 (fast, mod_data[14])    clk_mod 0.049 (slow), limit 0.5
-   Ring inputs        func   20.041 (slow, ring_frame_in)  0.259 (fast, ring_data_in)    clk_ring 0.156 (slow), limit 1.2
-   Ring outputs       func   11.203 (slow, ring_data_out)  2.369 (fast, ring_frame_out)  clk_ring 0.156 (slow), limit 1.2
-   Scan inputs        shift  20.745 (slow, scan_in[2])     -0.122 (fast, scan_in[3])     clk_scan 1.322 (slow), limit 1.2
-   Scan outputs       shift  13.386 (slow, scan_out[0])    2.719 (fast, scan_out[3])     clk_scan 1.322 (slow), limit 1.2
-   =================  =====  ============================  ============================  ================================
+   =================  =====  ===========================  ===============  ================================
+   Interface          Mode   Setup slack (ns)             Hold slack (ns)  Port skew (ns)
+   =================  =====  ===========================  ===============  ================================
+   Host inputs        func                                                 clk_in 0.160 (slow), limit 0.6
+   Modulator outputs  func   +0.300 (slow, mod_data[12])
+   Ring inputs        func
+   Ring outputs       func
+   Scan inputs        shift                                                clk_scan 0.140 (slow), limit 1.2
+   Scan outputs       shift                                                clk_scan 0.140 (slow), limit 1.2
+   =================  =====  ===========================  ===============  ================================
 
-Three figures miss. At the slow corner all 18 modulator outputs miss
-their setup budget, by 0.164 ns (mod_data[14]) to 1.169 ns
-(mod_data[12]), and all pass with 1.591 ns or more at the typical
-corner. In shift, three scan inputs miss hold at the fast corner
-(scan_in[3] by 0.122 ns, scan_in[1] by 0.064 ns and scan_in[0] by
-0.053 ns) and the same three at the typical corner by 0.063 ns or less,
-while scan_in[2] passes with 0.028 ns. The clk_scan port skew misses in
-shift at the slow corner on 1 of 102 port registers
-(u_host_rx.rise_data[3]_reg). The clk_in port skew passes at every
-corner.
+The setup and hold of the host, ring and scan ports, the hold of each
+output interface and the port skew of clk_mod and clk_ring were not read
+on release 1.5 and so are not given.
 
-The slack lists hold one path per register, its worst. Only two of the
-57 registers behind the ring inputs have their worst hold path from a
-pad, u_ring.rx_active_reg at every corner and u_ring.rx_shift[0]_reg at
-the fast corner, so the ring input hold slack covers those two alone.
-The other 55 have worse hold paths inside the chip, of 0.219 ns and more
-at the fast corner, and their pad paths have at least that slack.
+Every port figure that was read passes. The modulator output budgets
+have +3.523 ns at the fast corner. The record gives the output hold at
+the fast corner as +0.100 ns, without naming a port or interface.
 
-Away from the pads, recovery passes at every corner. At the slow corner
-the release of the core reset has 4.257 ns of slack in func, and rst_n
-4.138 ns in shift and capture. The design is not signed off. Over all
-endpoints the run misses setup at the slow corner by up to 1.795 ns in
-func and capture (60 endpoints), and hold at every corner by up to
-0.143 ns (53 endpoints in shift at the fast corner).
+Away from the pads, recovery has +4.228 ns at the slow corner and
+removal +0.485 ns at the fast corner. Setup reads 0 ns in func and
+capture at the slow corner, because the lockup latch scan_lockup_1_1
+borrows from its D pin. Between two flip-flops the worst setup slack at
+the slow corner is +0.036 ns in func and capture and +7.037 ns in shift.
+Hold has +0.233 ns at the slow corner, +0.128 ns at the typical corner
+and +0.060 ns at the fast corner in every mode. The worst hold endpoint
+at every corner is band_write_data[2] into the A_DIN[2] pins of
+u_bank_00 and u_bank_01.
 
 3 Test
 ======
@@ -458,67 +447,74 @@ drops add.
 4.1 Idle and full load
 ----------------------
 
-The figures below come from ``make idle-power`` on the final database of
-the clean run of commit 284a45e. Activity comes from two bench
-simulations of the final netlist, and power is computed at the typical
-corner (1.20 V, 25 C) with the extracted parasitics of that run. The
-requirement on the idle ratio names no corner. The simulations carry no
-cell delays, so glitch power is not counted.
+The idle ratio is measured by ``make idle-power`` on the final database
+of release 1.5. Activity comes from two bench simulations of the final
+netlist, and power is computed at the typical corner (1.20 V, 25 C) with
+the extracted parasitics of the run. The requirement on the idle ratio
+names no corner. The simulations carry no cell delays, so glitch power
+is not counted.
 
-- Full load: modulator words 6,168 to 9,252 of the workload test (lines
-  8 to 12 of 771 words), a window of 30,880 ns.
-- Idle: 10,000 ns starting 2 us after the last ring frame, host byte and
+- Full load: a stretch of whole lines of modulator words in the workload
+  test.
+- Idle: a window that opens after the last ring frame, host byte and
   modulator word, with every pad clock running and the idle enables at
   their reset value.
 
-.. table:: Power at the typical corner, clean run of commit 284a45e
+The power of release 1.5 at the typical corner is given below (run
+record 'clean make signoff run at a074079', sections 3 and 5). The
+workload test row is the sign-off power check, the average over the
+whole test of standard cells, SRAMs and pads together.
 
-   =========  ===========  ===================  ==========  =========  ==========
-   Window     Length (ns)  Standard cells (mW)  SRAMs (mW)  Pads (mW)  Total (mW)
-   =========  ===========  ===================  ==========  =========  ==========
-   Full load  30,880       53.395               32.592      23.576     109.563
-   Idle       10,000       2.910                0.002       12.411     15.323
-   =========  ===========  ===================  ==========  =========  ==========
+.. table:: Power at the typical corner, release 1.5
 
-Idle standard-cell power is 5.45% of full load, against a limit of 15%.
-Of the full-load standard-cell power, 39.034 mW is internal, 14.349 mW
-switching and 0.012 mW leakage. In idle the pad power is almost all
-mod_clk_out (12.367 mW), which keeps toggling its 10 pF at 100 MHz. The
-sign-off power check of the same run gives 44.55 mW, standard cells,
-SRAMs and pads together, as the average over the whole workload test
-(871 us) at the same corner.
+   =============  ===========  ===================  ==========  =========  ==========
+   Window         Length (ns)  Standard cells (mW)  SRAMs (mW)  Pads (mW)  Total (mW)
+   =============  ===========  ===================  ==========  =========  ==========
+   Full load
+   Idle
+   Workload test                                                           44.05
+   =============  ===========  ===================  ==========  =========  ==========
+
+Idle standard-cell power is 5.77% of full load, against a limit of 15%.
+The lengths and power of the full-load and idle windows and the length
+of the workload test were not read on release 1.5 and so are not given.
 
 4.2 Static IR drop
 ------------------
 
-The sign-off of the clean run of commit 284a45e gives a static drop of
-0.053% (0.641 mV) on VDD and 0.083% (0.994 mV) on VSS, against the
-limit of 3%.
-It is computed with ideal supplies at the grid's TopMetal2 pin shapes
-(110 for VDD, 137 for VSS), without the pads' own current.
-IOVDD and IOVSS are not analysed, since they feed no logic cell or SRAM.
+The sign-off of release 1.5 gives a static drop of 0.05% on the worst
+net, against the limit above (run record 'clean make signoff run at
+a074079', section 3). It is computed with ideal supplies at the grid's
+TopMetal2 pin shapes, without the pads' own current. IOVDD and IOVSS are
+not analysed, since they feed no logic cell or SRAM. The drop of VDD and
+of VSS on its own was not read on release 1.5 and so is not given.
 
-5 Checks not run
-================
+5 Checks outside the sign-off
+=============================
 
-The following were not run on the clean run of commit 284a45e or its
-views.
+The sign-off leaves the kit's extra DRC rule deck out of a design of
+over 10,000 cells. On release 1.5 the deck was run after the sign-off
+run by ``signoff run -j 4 --only drc``, with a scratch copy of the
+configuration that sets extra_rules, in an output folder of its own and
+reading the release's GDS. Its 863 KLayout rules with density gave 0
+markers in 1,505 s, and drc passes (run record 'clean make signoff run
+at a074079', section 6). The 992 Pad.fR markers where a bond pad meets
+its I/O cell are noted and not counted, as in every drc run.
+
+The following were not run on release 1.5 or its views. The run record
+lists the first three in its section 7.
 
 - Simultaneous switching. No simulation of the right edge's outputs was
   run, with or without a package model. The bounce figures of section 2.1
   are the specification's estimate only.
-- The kit's extra DRC rules. The sign-off configuration sets
-  ``extra_rules = false`` in its decks section, which leaves out the
-  extra rule deck of the IHP kit, because it takes over an hour on this
-  die. The kit's main deck and its density rules ran, 591 KLayout rules
-  in all. Magic's own rule check, which the sign-off can add, was not
-  enabled. DRC and LVS do not look inside the kit's SRAMs, pad cells,
-  corners, pad fillers and bond pads, and the 992 Pad.fR markers where a
-  bond pad meets its I/O cell are noted and not counted.
-- Dynamic IR drop. Only the static drop of section 4.2 was computed.
 - Test patterns. No ATPG was run, so there is no tester pattern set and
   no fault coverage figure. ``make scan-description`` gives the chains,
   the OCC timing and the procedure of section 3.2, without patterns.
+- The bench cases of fca4640, soft resets in a stalled stroke with both
+  gates closed and at their shortest length. They came after a074079 and
+  passed on the RTL and at gate level on the scratch netlist of the run
+  record 'ECO closing rounds'.
+- Dynamic IR drop. Only the static drop of section 4.2 was computed.
 
 6 Conflicts in the requirements
 ===============================
@@ -534,11 +530,17 @@ The specification asks for a sustained throughput of 0.85 x LANES, 13.6
 pixels per core cycle (Starflower-SRE expander specification, section 7).
 The modulator port carries one 16-bit word per clk_mod cycle, 16 pixels
 at 100 MHz, which is 13.56 pixels per cycle of the 118 MHz core clock.
-The rate delivered at the pins over a stroke cannot exceed 13.56. In the
-clean run of commit 284a45e the workload test measures 15.07 pixels per
-core cycle, which is the expander's production rate: words written to the output FIFO, times 16,
-over the core cycles of the stroke, leaving out the cycles in which a
-full output FIFO alone holds issue.
+The rate delivered at the pins over a stroke cannot exceed 13.56.
+
+In release 1.5 the workload test measures 15.07 pixels per core cycle on
+the RTL and on the final netlist (run record 'clean make signoff run at
+a074079', section 5). The figure is the expander's production rate, the
+words written to the output FIFO, times 16, over the core cycles that
+PERF_CYCLES counts in the stroke. It reads high, because the copies of
+the workload were rotated by 0.5, 1 and 2 mrad and because the
+PERF_CYCLES counter of release 1.5 leaves out every cycle in which the
+output FIFO threshold is set, settle cycles and cycles with a band write
+pending among them ('Release notes', section 1).
 
 6.2 Copies per panel row and the source band
 --------------------------------------------
