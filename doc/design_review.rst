@@ -584,3 +584,78 @@ test write_protect that covers it (run with ring_regs as
      - medium
      - The line moved into the fields column. Both documents build with docutils at warning level.
      - part id: ID reads 0x53520210
+
+9 Review of the mends of revision 2
+===================================
+
+The three mends of revision 2 ('Starflower-SRE interface', section 6,
+and 'Starflower-SRE expander specification', section 15.2) were reviewed
+after their RTL was first written, against the requirements and the
+changed sections alone. The review gave the eleven findings below. Two
+changed the RTL (K2, K6) and five the documents. Cases named are bench
+tests of revision 2's bench, with the run that holds them.
+
+.. list-table:: Findings of the review of the mends
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Entries that wait in the queue for the start threshold could sleep behind the modulator's main gate, so that the held count never rises and the stroke stalls.
+     - high
+     - None in the RTL. Entries still in the FIFO keep the domain awake through the FIFO's pending flag, which is computed on the free-running clock, and a head that can start a line is an activity term. Section 15.2 now says so.
+     - test_idle_lines (idle run): lines that wait for their last words with MOD_IDLE_EN set and slow rows, every line whole and counted
+   * - K2
+     - A short line whose words were all in the FIFO when it started left with a gap, because the words after the head were still being read (two-word line: two empty cycles and UNDERFLOW).
+     - medium
+     - A line starts only with three entries queued or with the whole line queued (specification section 15.2).
+     - test_short_lines and test_line_queue (overrun_underrun run): lines of one to three words at LINE_WORDS 1 and at their length, and a line held with two entries queued
+   * - K3
+     - With min(LINE_WORDS, START_LEVEL) above PANEL_W / 16, the last lines of a stroke never reach their threshold and wait for the next stroke.
+     - medium
+     - Interface section 4.2 gives the host rule min(LINE_WORDS, START_LEVEL) <= PANEL_W / 16.
+     - not covered by a bench case, since the outcome is a host error
+   * - K4
+     - A START after reception has stopped (flush or overflow) and before a LOAD command starts a stroke that waits for rows, and the LOAD that would restart reception is refused while BUSY is 1.
+     - medium
+     - Interface section 6 states that the host sends the LOAD command first, and gives the recovery by CORE_RESET, as for J1.
+     - write_protect part stall (ring_regs_protect run): the recovery by CORE_RESET; the host rule itself has no case
+   * - K5
+     - A flush with reads in flight could leave a stale mid-line word at the head of the queue after the release.
+     - medium
+     - None in the RTL. A stopped FIFO side empties the queue and drops the reads in flight in the same cycle. Section 15.2 now says so.
+     - line_cut with CORE_RESET and with MOD_RESET (overrun_underrun run): cut line never counted, later lines whole
+   * - K6
+     - With the registered PERF tick, a PERF write taken in the first cycle after BUSY falls copied one cycle less than the count, and the plan did not define the count at the stroke's ends.
+     - medium
+     - The PERF copy adds the tick still on its way. Interface section 4.2 defines the count as the cycles with BUSY at 1, less those left out, up to the cycle before the write is taken.
+     - perf_settle (workload run) and the workload's PERF samples; the write in that exact cycle is not reached by a bench case
+   * - K7
+     - A table access during a stroke meets the sequencer's prefetch read on the single-port table, with no stated outcome.
+     - medium
+     - None. The conflicts table of interface section 5 gives it: the prefetch read goes first and the ring access takes the next free cycle. Issue is not held, so PERF_CYCLES is not touched.
+     - write_protect part table (ring_regs_protect run): copies loaded during a stroke, then run exact
+   * - K8
+     - MOD_RESET during a stroke: whether the core is held and how lines sent ends were not stated in the changed sections.
+     - medium
+     - None. Revision 2 keeps revision 1's behaviour (specification section 10), which the mends do not change.
+     - reset_mod run and line_cut with MOD_RESET
+   * - K9
+     - An entry marked both first and last (PANEL_W 16) was not said to start and end a line in one cycle.
+     - low
+     - Section 15.2 states it.
+     - test_short_lines (overrun_underrun run): PANEL_W 16
+   * - K10
+     - The reset table of section 10 does not list REFUSED or the transmitter's queue.
+     - low
+     - None. Section 15.1 gives REFUSED, and MOD_RESET clears the whole transmitter, its queue included.
+     - write_protect part reset; reset_mod run
+   * - K11
+     - 14.3 pixels per core cycle is 0.89 x LANES, not 0.90.
+     - low
+     - Section 7 corrected.
+     - not a design change
