@@ -64,3 +64,34 @@ figure edited to 13.50 and to nan. Both were rejected, the first as below
 Not checked here: the netlist runs without delays, so the figure says
 nothing of timing, which the sign-off covers. Neither target is part of
 ``own-checks``, so ``make signoff`` does not run them.
+
+Worst-case workload and the repaired counter
+============================================
+
+The figure above was read on a workload whose three copies were rotated
+by 0.5, 1 and 2 mrad, and from a PERF_CYCLES counter that left out every
+cycle with the output FIFO threshold set, settle cycles and band-write
+cycles among them (release notes, section 1). Both made it read high.
+The workload case now has every copy at 2 mrad with D = 1, and an image
+tall enough that one band row arrives for each panel row through the
+whole measured window (the case list of tests/cases, README). That is
+the case of the specification's section 7 budget, 859 cycles a line.
+Revision 2 repairs the counter ('Starflower-SRE interface', section 6).
+
+The table gives the bench figure on that case. Each comes from the
+sign-off bench of the RTL (``signoff run ... --only
+lock,design,bench,coverage,mutants``, own output folder).
+
+.. table:: Workload figure, every copy at 2 mrad
+
+   ============================  ===============  ==========  ===================================
+   Design                        pixels/cycle     Limit       Run
+   ============================  ===============  ==========  ===================================
+   Release RTL (old counter)     14.31            13.6        signoff sre_chip, commit ed63585
+   Revision 2 RTL                14.29            13.6        signoff sre_chip_eco1, commit 89d0472
+   ============================  ===============  ==========  ===================================
+
+Revision 2 counts 23,025 words in 25,789 cycles between lines 8 and 38,
+about 860 cycles a line of 771 words, as the budget gives. The release
+RTL counts 23,013 words in 25,727 cycles on the same case. The figure on revision 2's final
+netlist comes from ``make eco1-checks``, which runs this target on it.
