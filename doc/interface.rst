@@ -77,7 +77,8 @@ is 0. A line is PANEL_W / 16 words. A line starts only on a FIFO entry
 marked first and only when the FIFO holds at least
 min(LINE_WORDS, START_LEVEL) entries, and never on an empty FIFO. Once a
 line has started, mod_valid stays high until its last word unless the
-output FIFO runs empty (UNDERFLOW). mod_valid is low while the modulator
+output FIFO runs empty (UNDERFLOW). Lines are separated by at least one
+cycle with mod_valid low. mod_valid is low while the modulator
 domain is in reset and while its FIFO side is stopped. A line cut by a
 flush of the output FIFO is not counted in the lines sent of MOD_STATUS
 and may set UNDERFLOW.

@@ -676,14 +676,19 @@ alone.
 each the word with its first and last marks. The FIFO's read data
 arrives two cycles after the read, so four places keep one word a cycle
 flowing, and the read is issued from registers alone (FIFO not empty and
-fewer than four entries queued or in flight). The entries in the queue
-and in flight count as held by the FIFO. Outside a line, the head of the
-queue is sent and starts a line when it is marked first and the FIFO
-holds at least min(LINE_WORDS, START_LEVEL) entries, at least one, and
-when three entries are queued or the whole line is (a line of one or two
-words). The words after the head then arrive in time, and the line
-leaves without a gap. A line starts within five clk_mod cycles of the
-read side seeing the entry that completes these conditions. In a line,
+fewer than four entries queued or in flight). The queue shifts toward
+place 0, so the head and its marks come straight from flops. The entries
+in the queue and in flight count as held by the FIFO. Outside a line,
+the head of the queue is sent and starts a line when it is marked first,
+the FIFO holds at least min(LINE_WORDS, START_LEVEL) entries, at least
+one, and three entries are queued or the whole line is (a line of one or
+two words). The words after the head then arrive in time, and the line
+leaves without a gap. The threshold compare is registered. Outside a
+line the held count can only grow, and no line starts in the cycle after
+a word has left, so the late compare never starts a line early and lines
+are separated by at least one cycle with mod_valid low. A line starts
+within six clk_mod cycles of the read side seeing the entry that
+completes these conditions. In a line,
 the head is sent in every cycle in which the queue has one, and the
 entry marked last ends the line and advances the lines-sent count. An
 entry marked both first and last is a line of one word, which starts and
@@ -711,8 +716,8 @@ The change adds the REFUSED flop, the held refusal of the access in
 flight, and the refused flag of the core's response in ``sre_core_regs``,
 its copy in the core's ring port and the result flag in ``sre_ring``,
 with their decode and compare logic. The mends add the transmitter's
-queue (72 flops and its pointers, in place of the 11-bit word counter)
-and the registered PERF tick. The settings registers keep their
+queue (72 flops and its count, in place of the 11-bit word counter), its
+registered threshold compare and the registered PERF tick. The settings registers keep their
 flops and gain a term in their write enable. The bounds of the layout
 change are derived from the synthesized difference in the run record of
 the ECO.

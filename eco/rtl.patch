@@ -254,7 +254,7 @@ diff -ruN a/rtl/sre_engine.sv b/rtl/sre_engine.sv
 diff -ruN a/rtl/sre_mod_tx.sv b/rtl/sre_mod_tx.sv
 --- a/rtl/sre_mod_tx.sv
 +++ b/rtl/sre_mod_tx.sv
-@@ -33,23 +33,99 @@
+@@ -33,23 +33,100 @@
    output logic        reg_unknown
  );
  
@@ -271,19 +271,17 @@ diff -ruN a/rtl/sre_mod_tx.sv b/rtl/sre_mod_tx.sv
    logic        read_pending;
    logic        capture_valid;
  
-+  // look-ahead queue: {last, first, data}
++  // look-ahead queue, head first: {last, first, data}
 +  logic [17:0] queue_entry [QUEUE_DEPTH];
-+  logic [1:0]  queue_head;
-+  logic [1:0]  queue_tail;
 +  logic [2:0]  queue_count;
 +  logic [2:0]  queue_reserved;
-+  logic [17:0] head;
++  logic [2:0]  write_slot;
 +  logic        head_valid;
 +  logic        head_first;
 +  logic        head_last;
-+  logic [17:0] second;
 +  logic        line_queued;
 +  logic [10:0] held;
++  logic        threshold_met;
 +  logic        start_ready;
 +  logic        send;
 +
@@ -298,10 +296,9 @@ diff -ruN a/rtl/sre_mod_tx.sv b/rtl/sre_mod_tx.sv
 +  assign queue_reserved = queue_count + 3'(read_pending) + 3'(capture_valid);
 +  assign fifo_read      = !fifo_empty && (queue_reserved < 3'(QUEUE_DEPTH));
 +
-+  assign head       = queue_entry[queue_head];
 +  assign head_valid = queue_count != '0;
-+  assign head_first = head[16];
-+  assign head_last  = head[17];
++  assign head_first = queue_entry[0][16];
++  assign head_last  = queue_entry[0][17];
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -316,32 +313,36 @@ diff -ruN a/rtl/sre_mod_tx.sv b/rtl/sre_mod_tx.sv
 +    end
 +  end
 +
++  // The head is always place 0, so its marks come straight from flops.
++  // An arriving word goes behind the last entry, one place lower when
++  // the head leaves in the same cycle.
++  assign write_slot = queue_count - 3'(send);
++
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      for (int i = 0; i < QUEUE_DEPTH; i++) begin
 +        queue_entry[i] <= '0;
 +      end
-+    end else if (capture_valid) begin
-+      queue_entry[queue_tail] <= fifo_rdata[17:0];
++    end else begin
++      for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
++        if (capture_valid && write_slot == 3'(i)) begin
++          queue_entry[i] <= fifo_rdata[17:0];
++        end else if (send) begin
++          queue_entry[i] <= queue_entry[i + 1];
++        end
++      end
++      if (capture_valid && write_slot == 3'(QUEUE_DEPTH - 1)) begin
++        queue_entry[QUEUE_DEPTH - 1] <= fifo_rdata[17:0];
++      end
 +    end
 +  end
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      queue_head  <= '0;
-+      queue_tail  <= '0;
 +      queue_count <= '0;
 +    end else if (soft_rst || fifo_stopped) begin
-+      queue_head  <= '0;
-+      queue_tail  <= '0;
 +      queue_count <= '0;
 +    end else begin
-+      if (capture_valid) begin
-+        queue_tail <= queue_tail + 2'd1;
-+      end
-+      if (send) begin
-+        queue_head <= queue_head + 2'd1;
-+      end
 +      queue_count <= queue_count + 3'(capture_valid) - 3'(send);
 +    end
 +  end
@@ -359,19 +360,32 @@ diff -ruN a/rtl/sre_mod_tx.sv b/rtl/sre_mod_tx.sv
    always_comb begin
      line_start_count = line_words;
      if (11'(start_level) < line_words) begin
-@@ -60,70 +136,63 @@
+@@ -60,70 +137,76 @@
      end
    end
  
 -  assign fifo_read = in_line && !fifo_empty;
 -  assign last_word = word_count == line_words - 11'd1;
++  // The threshold compare is registered. Outside a line the held count
++  // only grows, and the cycle after a word has left (mod_valid high) is
++  // skipped, so the late compare never starts a line early.
++  assign held = 11'(fifo_count) + 11'(queue_reserved);
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      threshold_met <= 1'b0;
++    end else if (soft_rst || fifo_stopped) begin
++      threshold_met <= 1'b0;
++    end else begin
++      threshold_met <= held >= line_start_count;
++    end
++  end
++
 +  // A line starts only with three entries queued, or with the whole line
 +  // queued, so that the words after the head arrive in time and the line
 +  // leaves without a gap.
-+  assign second      = queue_entry[queue_head + 2'd1];
-+  assign line_queued = queue_count >= 3'd3 || head_last || (queue_count == 3'd2 && second[17]);
-+  assign held        = 11'(fifo_count) + 11'(queue_reserved);
-+  assign start_ready = !in_line && head_valid && head_first && line_queued && (held >= line_start_count);
++  assign line_queued = queue_count >= 3'd3 || head_last || (queue_count == 3'd2 && queue_entry[1][17]);
++  assign start_ready = !in_line && !mod_valid && head_valid && head_first && line_queued && threshold_met;
 +  assign send        = (in_line && head_valid) || start_ready;
  
    always_ff @(posedge clk or negedge rst_n) begin
@@ -446,7 +460,7 @@ diff -ruN a/rtl/sre_mod_tx.sv b/rtl/sre_mod_tx.sv
 +      mod_valid     <= send;
 +      mod_line_sync <= send && head_first;
 +      if (send) begin
-+        mod_data <= head[15:0];
++        mod_data <= queue_entry[0][15:0];
        end
      end
    end
