@@ -151,20 +151,19 @@ define eco1_close_rounds
 	    echo "closing round $$round changed no cell"; rm -f $(@D)/unrouted.odb; break; \
 	  fi; \
 	  STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow \
-	    VIA1_SPACING=$(ECO_VIA1_SPACING) $(call timed,eco1/route) \
-	    $(OPENROAD) -log $$dir/route.log flow/eco1_route.tcl > /dev/null; \
+	    VIA1_SPACING=$(ECO_VIA1_SPACING) ECO_ANTENNA_ROUNDS=0 $(call timed,eco1/route) \
+	    $(OPENROAD) -log $$dir/route.log flow/eco_route.tcl > /dev/null; \
 	  rm -f $(@D)/unrouted.odb; \
 	done
 endef
 
-# Only the nets whose pins changed lose their wires, and every other wire
-# is held for the first detailed route (eco1_route.tcl). The router's own
-# antenna repair is left out: with
+# Only the nets whose pins changed lose their wires, and the router keeps
+# every other wire. The router's own antenna repair is left out: with
 # the released cells locked it stopped with a segmentation fault while
 # placing its first diode (run record 'Functional ECO 1: revision 2 on
 # the released database', section 4). The closing rounds put a diode
 # beside each gate that the antenna check lists instead.
-$(ECO1)/route/$(TOP).odb: $(ECO1)/edit/$(TOP).odb $(BUILD)/final/$(TOP).odb flow/eco1_route.tcl flow/rule_wires.tcl flow/cut_spacing.tcl \
+$(ECO1)/route/$(TOP).odb: $(ECO1)/edit/$(TOP).odb $(BUILD)/final/$(TOP).odb flow/eco_route.tcl \
                           scripts/eco_nets.py flow/eco1_release.tcl flow/eco_check.tcl scripts/eco_close.py \
                           flow/eco_close_fix.tcl flow/eco_electrical.tcl flow/eco1_size.tcl scripts/via_pairs.py
 	@mkdir -p $(@D)
@@ -172,8 +171,8 @@ $(ECO1)/route/$(TOP).odb: $(ECO1)/edit/$(TOP).odb $(BUILD)/final/$(TOP).odb flow
 	$(call timed,eco1/route) $(ODBPY) scripts/eco_nets.py unroute $(BUILD)/final/$(TOP).odb $< \
 	  $(@D)/unrouted.odb $(@D)/eco_nets.rpt > $(@D)/eco_nets.log 2>&1 || { tail -5 $(@D)/eco_nets.log; exit 1; }
 	STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow \
-	  VIA1_SPACING=$(ECO_VIA1_SPACING) $(call timed,eco1/route) \
-	  $(OPENROAD) -log $(@D)/route.log flow/eco1_route.tcl > /dev/null
+	  VIA1_SPACING=$(ECO_VIA1_SPACING) ECO_ANTENNA_ROUNDS=0 $(call timed,eco1/route) \
+	  $(OPENROAD) -log $(@D)/route.log flow/eco_route.tcl > /dev/null
 	$(eco1_close_rounds)
 	$(call timed,eco1/route) $(ODBPY) scripts/via_pairs.py $(@D)/rerouted.odb $(@D)/via_pairs.rpt \
 	  > $(@D)/via_pairs.log 2>&1 || { cat $(@D)/via_pairs.log; exit 1; }
