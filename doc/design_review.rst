@@ -632,7 +632,7 @@ tests of revision 2's bench, with the run that holds them.
    * - K6
      - With the registered PERF tick, a PERF write taken in the first cycle after BUSY falls copied one cycle less than the count, and the plan did not define the count at the stroke's ends.
      - medium
-     - The PERF copy adds the tick still on its way. Interface section 4.2 defines the count as the cycles with BUSY at 1, less those left out, up to the cycle before the write is taken.
+     - The cycle counter is copied one cycle after the PERF write, once the tick still on its way has reached it. Interface section 4.2 defines the count as the cycles with BUSY at 1, less those left out, up to the cycle before the write is taken.
      - perf_settle (workload run) and the workload's PERF samples; the write in that exact cycle is not reached by a bench case
    * - K7
      - A table access during a stroke meets the sequencer's prefetch read on the single-port table, with no stated outcome.

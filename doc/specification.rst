@@ -676,7 +676,7 @@ alone.
 each the word with its first and last marks. The FIFO's read data
 arrives two cycles after the read, so four places keep one word a cycle
 flowing, and the read is issued from registers alone (FIFO not empty and
-fewer than four entries queued or in flight). The queue shifts toward
+room for one more entry, worked out one cycle ahead). The queue shifts toward
 place 0, so the head and its marks come straight from flops. The entries
 in the queue and in flight count as held by the FIFO. Outside a line,
 the head of the queue is sent and starts a line when it is marked first,
@@ -705,9 +705,10 @@ that wait for the threshold never stall behind a closed gate.
 held by the FIFO threshold while no settle cycle and no band write holds
 it, and the group could issue with the threshold clear. The tick is
 registered, so each cycle is counted one cycle late, and the late pass
-terms of S1 reach only that flop. A PERF write copies the counter with
-the tick still on its way added, so the copy counts every cycle up to the
-one before the write is taken, as in revision 1.
+terms of S1 reach only that flop. A PERF write copies the cycle counter
+one cycle after the write is taken, once the tick of the cycle before
+the write has reached it, so the copy counts every cycle up to the one
+before the write is taken, as in revision 1.
 
 15.3 Size
 ---------

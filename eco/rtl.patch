@@ -106,7 +106,12 @@ diff -ruN a/rtl/sre_core_regs.sv b/rtl/sre_core_regs.sv
    logic [7:0]    access_addr;
    logic [31:0]   access_wdata;
    logic [8:0]    warp_addr;
-@@ -78,6 +80,9 @@
+@@ -74,10 +76,14 @@
+   logic [31:0]   cycle_count;
+   logic [31:0]   word_count;
+   logic [31:0]   perf_cycles;
++  logic          perf_copy;
+   logic [31:0]   perf_words;
    logic          accept;
    logic          accept_write;
    logic          stroke_start;
@@ -116,7 +121,7 @@ diff -ruN a/rtl/sre_core_regs.sv b/rtl/sre_core_regs.sv
  
    assign panel_groups = panel_width[15:4];
    assign accept       = (access_state == ACCESS_IDLE) && reg_req;
-@@ -104,27 +109,60 @@
+@@ -104,27 +110,60 @@
    assign stroke_start = start && !busy;
  
    // ------------------------------------------------------------------
@@ -185,7 +190,7 @@ diff -ruN a/rtl/sre_core_regs.sv b/rtl/sre_core_regs.sv
                access_state <= ACCESS_TABLE;
              end else begin
                access_state <= ACCESS_SETTLE;
-@@ -181,7 +219,7 @@
+@@ -181,7 +220,7 @@
        warp_low     <= '0;
        warp_high    <= '0;
      end else begin
@@ -194,18 +199,38 @@ diff -ruN a/rtl/sre_core_regs.sv b/rtl/sre_core_regs.sv
          case (reg_addr)
            REG_IMAGE: begin
              image_width  <= reg_wdata[12:0];
-@@ -248,8 +286,9 @@
+@@ -231,11 +270,13 @@
+       word_count  <= '0;
+       perf_cycles <= '0;
+       perf_words  <= '0;
++      perf_copy   <= 1'b0;
+     end else if (soft_rst) begin
+       cycle_count <= '0;
+       word_count  <= '0;
+       perf_cycles <= '0;
+       perf_words  <= '0;
++      perf_copy   <= 1'b0;
+     end else begin
+       if (stroke_start) begin
+         cycle_count <= '0;
+@@ -248,9 +289,14 @@
            word_count <= word_count + 1'b1;
          end
        end
-+      // The tick of the previous cycle is still on its way to the counter.
-       if (accept_write && reg_addr == REG_PERF) begin
--        perf_cycles <= cycle_count;
-+        perf_cycles <= cycle_count + 32'(perf_tick);
-         perf_words  <= word_count;
+-      if (accept_write && reg_addr == REG_PERF) begin
++      // The cycle count is copied one cycle after the PERF write, once the
++      // registered tick of the cycle before the write has reached it.
++      perf_copy <= accept_write && reg_addr == REG_PERF;
++      if (perf_copy) begin
+         perf_cycles <= cycle_count;
+-        perf_words  <= word_count;
++      end
++      if (accept_write && reg_addr == REG_PERF) begin
++        perf_words <= word_count;
        end
      end
-@@ -270,8 +309,9 @@
+   end
+@@ -270,8 +316,9 @@
        REG_PANEL:       read_value = {panel_height, panel_width};
        REG_COPIES:      read_value = {24'd0, copy_count};
        REG_THRESHOLD:   read_value = {19'd0, threshold};
@@ -216,7 +241,7 @@ diff -ruN a/rtl/sre_core_regs.sv b/rtl/sre_core_regs.sv
        REG_RETIRED:     read_value = {16'd0, retired};
        REG_UNDERRUNS:   read_value = underruns;
        REG_WARP_ADDR:   read_value = {23'd0, warp_addr};
-@@ -289,12 +329,15 @@
+@@ -289,12 +336,15 @@
        reg_ack     <= 1'b0;
        reg_rdata   <= '0;
        reg_unknown <= 1'b0;
@@ -254,7 +279,7 @@ diff -ruN a/rtl/sre_engine.sv b/rtl/sre_engine.sv
 diff -ruN a/rtl/sre_mod_tx.sv b/rtl/sre_mod_tx.sv
 --- a/rtl/sre_mod_tx.sv
 +++ b/rtl/sre_mod_tx.sv
-@@ -33,23 +33,100 @@
+@@ -33,23 +33,113 @@
    output logic        reg_unknown
  );
  
@@ -275,6 +300,7 @@ diff -ruN a/rtl/sre_mod_tx.sv b/rtl/sre_mod_tx.sv
 +  logic [17:0] queue_entry [QUEUE_DEPTH];
 +  logic [2:0]  queue_count;
 +  logic [2:0]  queue_reserved;
++  logic        queue_room;
 +  logic [2:0]  write_slot;
 +  logic        head_valid;
 +  logic        head_first;
@@ -294,7 +320,19 @@ diff -ruN a/rtl/sre_mod_tx.sv b/rtl/sre_mod_tx.sv
 +  // it sends it. Four places cover the reads in flight at one word per
 +  // cycle, and the read decision uses registers only.
 +  assign queue_reserved = queue_count + 3'(read_pending) + 3'(capture_valid);
-+  assign fifo_read      = !fifo_empty && (queue_reserved < 3'(QUEUE_DEPTH));
++  assign fifo_read      = !fifo_empty && queue_room;
++
++  // Room for one more read in the next cycle, registered so that the
++  // read enable into the FIFO pointers is one gate deep.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      queue_room <= 1'b1;
++    end else if (soft_rst || fifo_stopped) begin
++      queue_room <= 1'b1;
++    end else begin
++      queue_room <= queue_reserved + 3'(fifo_read) - 3'(send) < 3'(QUEUE_DEPTH);
++    end
++  end
 +
 +  assign head_valid = queue_count != '0;
 +  assign head_first = queue_entry[0][16];
@@ -360,7 +398,7 @@ diff -ruN a/rtl/sre_mod_tx.sv b/rtl/sre_mod_tx.sv
    always_comb begin
      line_start_count = line_words;
      if (11'(start_level) < line_words) begin
-@@ -60,70 +137,76 @@
+@@ -60,70 +150,76 @@
      end
    end
  

@@ -206,21 +206,21 @@ extra_rules = false
 
 # Derived from the synthesized difference of revision 2 (run record
 # 'Functional ECO 1: revision 2 on the released database', section 3):
-# 1,547 gates copied, 83 flops added, 914 released nets that the patch
-# reads (one tap buffer each), 988 gates left dead, 11 flops removed and
+# 1,371 gates copied, 85 flops added, 763 released nets that the patch
+# reads (one tap buffer each), 996 gates left dead, 11 flops removed and
 # 318 endpoints rewired.
 
 # copied gates, flops, taps and two split buffers a flop, and 15% of
 # them for the buffering of the patch's nets and the closing cells
 [[goal]]
 figure = "cells_added"
-max    = 3117
+max    = 2747
 
 # dead gates and removed flops times 1.359 placed cells per synthesized
 # cell in the release
 [[goal]]
 figure = "cells_removed"
-max    = 1358
+max    = 1369
 
 [[goal]]
 figure = "cells_moved"
@@ -230,4 +230,4 @@ max    = 0
 # a pin: rewired endpoints, tapped nets and the scan and split nets
 [[goal]]
 figure = "nets_rerouted"
-max    = 4515
+max    = 3998
