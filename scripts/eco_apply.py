@@ -145,9 +145,10 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
         if net_name in flop_outputs:
             net = created.get(net_name)
             if net is None:
+                # A synthesized name can meet a released net's name.
                 net = odb.dbNet_create(block, escaped(net_name))
                 if net is None:
-                    sys.exit("eco_apply: net %s exists already" % net_name)
+                    net = new_net(net_name)
                 net.setSigType("SIGNAL")
                 created[net_name] = net
             return net
