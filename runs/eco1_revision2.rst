@@ -332,7 +332,98 @@ pins the patch changes (at most 1,918). The router also took up and
 routed again neighbouring nets of the released layout, 3,374 nets in
 all. The bound is kept as derived, and the miss stands.
 
-6 What is not settled
+6 The mended patch
+==================
+
+Three faults of release 1.5 were then found at the chip's ports: START
+accepted while IN_RESET is set, modulator lines framed by LINE_WORDS
+instead of the FIFO's first and last marks, and PERF_CYCLES leaving out
+cycles that the FIFO threshold does not hold alone (release notes,
+section 1). Revision 2's RTL patch mends them ('Starflower-SRE
+interface', section 6, and 'Starflower-SRE expander specification',
+section 15.2), and its bench patch adds a test for each that fails
+before the mend. The build folder of this section was rebuilt from the
+committed files on a new machine, base stages included, since the
+earlier scratch tree was gone; the base stages' scripts are those of
+release 1.5.
+
+6.1 Bench and function checks
+-----------------------------
+
+The tests start_refused (reset_in run), line_start (overrun_underrun
+run) and perf_settle (workload run) were written from the rules alone.
+On revision 2 before the mends they fail with these lines, and pass
+after them:
+
+::
+
+   BENCH FAIL start_refused, IN_RESET: START with CONTROL 0x00000034 answered
+     0x00000001 status 0x00, expected 0x00000000 status 0x02
+   BENCH FAIL line_start, LINE_WORDS 10, START_LEVEL 150: 250 of 256 words out
+     with 24 gaps inside lines, MOD_STATUS counts 25 lines with UNDERFLOW 0,
+     expected 8 lines of 32 words without a gap
+   BENCH FAIL perf_settle: PERF_CYCLES 26374, expected at least 26398 for
+     25600 passes and 798 settle cycles
+
+The review of the mends (design review, section 9) led to two RTL
+changes (a line starts only with three entries or the whole line
+queued, and the PERF copy waits for the registered tick) and to the
+cases of test_short_lines, test_line_queue and line_cut
+(overrun_underrun run) and test_idle_lines (idle run). The function
+checks of the mended revision 2 read:
+
+.. table:: Function checks of the mended revision 2 (signoff run sre_chip_eco1 --only ...)
+
+   ==========  ============================================================  ========
+   Check       Result                                                        Time
+   ==========  ============================================================  ========
+   bench       pass, 19 of 19 (runs 64 s in all)                             133 s
+   coverage    pass, 3 of 3                                                  134 s
+   mutants     pass, 2 of 2; survivors 11, 14, 15 and 26                     800 s
+   ==========  ============================================================  ========
+
+Survivors 14, 15 and 26 are those of release 1.5, which ``make
+mutant-proofs`` proves change no output. Survivor 11 is new: it inverts
+the first three terms of the transmitter's activity output
+(``in_line || start_ready || read_pending``), which only tells the
+modulator's idle control when the domain may sleep. Inverted, the
+domain stays awake while the transmitter is idle, and while a line runs
+the FIFO's pending flag and mod_valid keep it awake as before, so no
+port or register shows it. Only idle power would, and no bench run can
+read that. It stands as a weakness of the bench, without a proof.
+
+6.2 Timing of the patch at placement
+------------------------------------
+
+Trials of the edit and its repair on the routed database of the rebuilt
+base (before its ECO stage, so released paths that the release's ECO
+mends read worse there) found two deep paths in the first form of the
+mended RTL, which were changed before the layout run:
+
+.. table:: Worst setup of the patch's own paths, trial edits, slow corner, placement parasitics
+
+   ============================================  ===========  ===========================================
+   Path                                          Before       After
+   ============================================  ===========  ===========================================
+   queue head through the start compare into     -4.121 ns    +0.366 ns (queue shifts to place 0, the
+   lines_sent (clk_mod)                                       threshold compare registered)
+   perf_tick through an adder into perf_cycles   -3.66 ns     not in the list (copy one cycle after the
+   (clk_core)                                                 PERF write)
+   output FIFO read enable into its pointers     -0.618 ns    -0.026 ns (read room one cycle ahead)
+   ============================================  ===========  ===========================================
+
+The worst setup after the edit's repair on global-routing parasitics
+then read -0.313 ns, on the revision 2 settings registers
+(image_width[12]).
+
+A trial of the routing with every released wire held as a special net,
+so that the router would touch the changed nets alone and keep the
+nets_rerouted count to them, stopped at once with DRT-0222 ("Pin
+clock_tree_buffer_1463/X is not visited by any guide"), a changed clock
+net whose driver pin the held neighbours cover. The stage routes as
+before, with the released wires free.
+
+7 What is not settled
 =====================
 
 - The fifth form's second closing round had not finished when this
