@@ -92,7 +92,8 @@ pass without a number.
 
 | Target                                 | Limit            | Release run                            | Source                     | Check                      |
 |----------------------------------------|------------------|----------------------------------------|----------------------------|----------------------------|
-| Sustained throughput (workload)        | >= 13.6 px/cycle | 15.07 on RTL and final netlist         | §5, bench_pixels_per_cycle | `make throughput`          |
+| Sustained throughput, worst case (every copy at 2 mrad, rows during the stroke), revision 2 RTL with the repaired counter | >= 13.6 px/cycle | 14.29 | run record 'workload throughput, RTL and netlist', last section | `signoff` bench (revision 2) |
+| Sustained throughput (release workload, copies at 0.5, 1 and 2 mrad, release counter) | >= 13.6 px/cycle | 15.07 on RTL and final netlist, reads high (release notes, section 1) | §5, bench_pixels_per_cycle | `make throughput`          |
 | Bench runs on RTL                      | all pass         | pass                                   | §1                         | `signoff` bench            |
 | Synthesized cells                      | <= 62,000        | 31,632                                 | §2, synth_cells            | `signoff` size             |
 | Line and branch coverage               | >= 90%           | pass                                   | §1                         | `signoff` coverage (in CI) |
@@ -141,6 +142,14 @@ recorded attempts. **The design is not signed off.**
   were not run.
 - The throughput target 13.6 is above what the 16-bit, 100 MHz port
   carries (13.56). See 'Starflower-SRE integration notes', section 6.
+- Release 1.5 has three faults at its ports (START accepted while
+  IN_RESET is set, modulator lines framed by LINE_WORDS, a PERF_CYCLES
+  count that reads high), listed in 'Release notes', section 1. Revision
+  2 mends them.
+- Three scripts stand outside the build and CI: scripts/clock_spef_trace.py,
+  scripts/rule_wire_compare.py and scripts/rule_wire_neighbours.tcl, the
+  diagnostic scripts of the run record 'clock tree rebuilt for global
+  routing'. They run at commit bb6f54e.
 - The clk_in pad stands on the left edge with the host group, not on the
   bottom edge that the requirements set for clock pads, because the DDR
   budget holds only within that group. See 'Starflower-SRE integration
