@@ -590,7 +590,7 @@ constraints as the release. What changes at the ports is listed below.
                                    nothing sent at LINE_WORDS 0    LINE_WORDS only in the start threshold
    PERF_CYCLES                     leaves out every cycle with     leaves out only cycles that the threshold alone
                                    the FIFO threshold set          holds
-   Scan chain lengths              1,598 flops each                SCAN_LENGTHS
+   Scan chain lengths              1,598 flops each                1,617, 1,617, 1,616 and 1,616 flops
    ==============================  ==============================  =====================================================
 
 Host software that never writes these registers during a stroke, sets
@@ -598,7 +598,7 @@ LINE_WORDS to PANEL_W / 16 and starts strokes only with IN_RESET clear
 sees no difference but the ID and a PERF_CYCLES count that is slightly
 higher. Software that polls STATUS should treat bit 42 as
 a refusal and rewrite the setting after BUSY has fallen. A tester loads
-and unloads each chain with 1,600 shift cycles, the longest chain's
+and unloads each chain with 1,617 shift cycles, the longest chain's
 length, and takes the chain order from ``make scan-description`` on the
 revision 2 netlist. The hand-off views of revision 2 are written from its
 own final database.
