@@ -310,8 +310,10 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
     swept = []
     new_set = set(new_cells)
     while work:
+        # A clock leaf whose flops were all removed goes too: the router
+        # stops on a net with only its driver (DRT-0222).
         net = block.findNet(work.pop())
-        if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+        if net is None or net.getSigType() in ("POWER", "GROUND"):
             continue
         if loads(net):
             continue
