@@ -334,9 +334,11 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
                 odb.dbInst_destroy(diode)
         swept.append((inst.getName(), inst.getMaster().getName()))
         out_nets = [it.getNet() for it in outputs(inst)]
+        inst.setDoNotTouch(False)
         odb.dbInst_destroy(inst)
         for out in out_nets:
             if not out.getITerms() and not out.getBTerms():
+                out.setDoNotTouch(False)
                 odb.dbNet_destroy(out)
         work.extend(inputs)
     report.append(("cells swept", len(swept)))
