@@ -1084,6 +1084,7 @@ except = [
   "_48615_",
   "_48616_",
   "_48617_",
+  "clock_tree_buffer_1463",
   "fanout_buffer_4709",
   "fanout_buffer_4711",
   "fanout_buffer_4713",
