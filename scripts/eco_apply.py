@@ -618,12 +618,30 @@ def stitch(in_path, list_path, chains_in, chains_out, out_path, report_path):
                    for load in out.getNet().getITerms() if load.isInputSignal())
 
     def link_start(source, goal_inst):
+        """The pin to move for the scan link from source to goal_inst: the
+        start of the buffers that serve that link alone. A buffer that
+        also drives functional loads stays on its net."""
         goal = scan_input(goal_inst)
-        starts = [it for it in source.findITerm("Q").getNet().getITerms()
-                  if it.isInputSignal() and leads_to(it, goal)]
-        if len(starts) != 1:
-            sys.exit("eco_apply: no single scan link from %s to %s" % (source.getName(), goal_inst.getName()))
-        return starts[0]
+        move = goal
+        exclusive = True
+        pin = goal
+        for _ in range(16):
+            net = pin.getNet()
+            drivers = [it for it in net.getITerms() if it.isOutputSignal()]
+            if not drivers:
+                break
+            inst = drivers[0].getInst()
+            if inst.getName() == source.getName():
+                return move
+            inputs = [it for it in inst.getITerms() if it.isInputSignal() and it.getNet() is not None]
+            if not re.match(r"sg13g2_(buf|dlygate)", inst.getMaster().getName()) or len(inputs) != 1:
+                break
+            if exclusive and len(loads(net)) == 1:
+                move = inputs[0]
+            else:
+                exclusive = False
+            pin = inputs[0]
+        sys.exit("eco_apply: no scan link from %s to %s" % (source.getName(), goal_inst.getName()))
 
     def core_run_ends(elements, position, count):
         """A run of count clk_core flops at position, with clk_core flops on both sides."""
