@@ -374,23 +374,27 @@ checks of the mended revision 2 read:
 
 .. table:: Function checks of the mended revision 2 (signoff run sre_chip_eco1 --only ...)
 
-   ==========  ============================================================  ========
-   Check       Result                                                        Time
-   ==========  ============================================================  ========
-   bench       pass, 19 of 19 (runs 64 s in all)                             133 s
-   coverage    pass, 3 of 3                                                  134 s
-   mutants     pass, 2 of 2; survivors 11, 14, 15 and 26                     800 s
-   ==========  ============================================================  ========
+   ==========  ============================================================  ============  ============
+   Check       Result                                                        First RTL     Final RTL
+   ==========  ============================================================  ============  ============
+   bench       pass, 19 of 19                                                133 s         197 s
+   coverage    pass, 3 of 3                                                  134 s         188 s
+   mutants     pass, 2 of 2                                                  800 s         1,111 s
+   survivors                                                                 11, 14, 15,   14, 15, 26
+                                                                             26
+   ==========  ============================================================  ============  ============
 
+The first RTL is the mended patch of commit 89d0472, before the timing
+changes of section 6.2. The final RTL is that of commit e4189a5 and
+later (run at 63f7fc1, bench runs 83 s in all, workload figure 14.29).
 Survivors 14, 15 and 26 are those of release 1.5, which ``make
-mutant-proofs`` proves change no output. Survivor 11 is new: it inverts
-the first three terms of the transmitter's activity output
+mutant-proofs`` proves change no output. Survivor 11 of the first RTL
+inverted the first three terms of the transmitter's activity output
 (``in_line || start_ready || read_pending``), which only tells the
-modulator's idle control when the domain may sleep. Inverted, the
-domain stays awake while the transmitter is idle, and while a line runs
-the FIFO's pending flag and mod_valid keep it awake as before, so no
-port or register shows it. Only idle power would, and no bench run can
-read that. It stands as a weakness of the bench, without a proof.
+modulator's idle control when the domain may sleep, so no port or
+register shows it. The final RTL's draw does not hold it, but the same
+mutant would survive there too, since its effect is the same. No test
+was added for it, and it stands as a weakness of the bench.
 
 6.2 Timing of the patch at placement
 ------------------------------------
