@@ -13,8 +13,9 @@ are kept here too, since the flow changes between releases were decided
 by them. Each run is cited by the title of its run record, and each flow
 change by its commit.
 
-Revision 2, the first functional ECO on release 1.5's database, has been
-built only in a scratch tree so far. Its status and records are in the
+Revision 2, the first functional ECO on release 1.5's database, with
+the mends of the three faults listed in section 1, has not yet reached
+its final database or a full sign-off. Its status and records are in the
 README and the run record 'Functional ECO 1: revision 2 on the released
 database'. It becomes release 1.6 only through a clean run of its own.
 

@@ -427,23 +427,68 @@ clock_tree_buffer_1463/X is not visited by any guide"), a changed clock
 net whose driver pin the held neighbours cover. The stage routes as
 before, with the released wires free.
 
+6.3 The layout run
+------------------
+
+``make eco1 THREADS=14`` then ran on the rebuilt release database. Its
+base final step read setup 0 ns and hold +0.233 ns at the slow corner
+in func, as release 1.5 did. Three faults of the stage showed on the
+way, each mended before the run went on:
+
+- The edit stopped on a new flop's output net whose synthesized name
+  (_00250_) is also a released net's name. Such a net takes the eco1_
+  prefix.
+- The router stopped with DRT-0222 on clock_tree_net_1463, whose flops
+  were all among the eleven removed, so its buffer drove nothing. The
+  sweep now takes such a clock leaf buffer too (after clearing its
+  dont_touch), and it joins the frozen exceptions.
+- Equivalence failed on one register,
+  u_core.u_engine.g_resample[1].u_resample.pixels[0]_reg. The chain
+  balancing had moved a run of 18 flops from behind
+  u_core.u_engine.u_fetch.g_pick[1].left[0]_reg, and with the scan link
+  it moved a fanout buffer that also fed that lane's functional loads.
+  A moved link now takes only the buffers that serve it alone.
+
+The edit then read as below (``signoff --only
+equiv,structure,size,crossings,frozen,goals`` on build/eco1/edit, own
+output folder).
+
+.. table:: The edited database of the mended patch
+
+   ====================  ============================================================
+   Item                  Result
+   ====================  ============================================================
+   Patch                 1,371 gates copied, 85 flops added, 11 removed, 757 taps,
+                         41 split buffers, 1,167 cells swept, 318 endpoints rewired
+   Chains                1,617 / 1,617 / 1,616 / 1,616; 48 clk_core flops moved from
+                         chain 0 in three runs (19, 18 and 11)
+   Repair                216 cells, worst setup 0 ns on global-routing parasitics
+   equiv                 pass, 6,480 registers, 21 outputs, 2,040 macro inputs
+   frozen                pass, 7 of 7, 1,245 names excepted
+   goals                 cells_added 2,470 (2,747), cells_removed 1,160 (1,369),
+                         cells_moved 0 (0), nets_rerouted 1,979 (3,998)
+   structure, size       pass
+   crossings             open, the scan_en tool row
+   ====================  ============================================================
+
+ROUTE_PARA
+
 7 What is not settled
 =====================
 
-- The fifth form's second closing round had not finished when this
-  record was written. Its final database and GDS were not reached, so
-  DRC, LVS, power, IR drop, gate-level simulation and the full sign-off
-  of revision 2 have not run, nor have the own checks (make eco1-checks),
-  which ran only on a stand-in tree made from the release's database.
-- Setup misses by 0.250 ns on a released path whose net was routed
-  again, the nets_rerouted bound is missed (3,374 against 1,918), and 8
-  antenna nets and one load stood after the first closing round.
+- The mended patch's layout run had not ended when this record was
+  written: ROUTE_STATE Its final database, GDS, full sign-off and own
+  checks (make eco1-checks) were not reached, so DRC, LVS, power, IR
+  drop, gate-level simulation, port timing and the idle ratio of
+  revision 2 have not been read.
 - The release run of revision 2 (release 1.6) has not been made.
 - The router's antenna repair crashed with the released cells locked
   (section 4), and the closing rounds' diodes stand in for it.
-- The scan stitching keeps the chains within one flop, which sends three
-  of the five new flops into chains whose nearest flop of their domain is
-  394 to 800 um away (fifth form).
+- Holding the released wires while routing, to keep nets_rerouted to
+  the changed nets, failed in its trial (section 6.2). The fifth form's
+  routing read 3,374 nets against a bound of 1,918, and the mended
+  patch's bound of 3,998 has not yet been read after routing.
+- Survivor 11 of the first mended RTL (section 6.1) has no test.
 - In the own checks, OpenSTA's VCD reader took an identifier that starts
   with '#' in the revision 2 bench's dump as a time stamp and stopped
   (stoll). idle_power.py renames such identifiers before reading; the
