@@ -436,8 +436,8 @@ in func, as release 1.5 did. Three faults of the stage showed on the
 way, each mended before the run went on:
 
 - The edit stopped on a new flop's output net whose synthesized name
-  (_00250_) is also a released net's name. Such a net takes the eco1_
-  prefix.
+  (``_00250_``) is also a released net's name. Such a net takes the prefix
+  ``eco1_``.
 - The router stopped with DRT-0222 on clock_tree_net_1463, whose flops
   were all among the eleven removed, so its buffer drove nothing. The
   sweep now takes such a clock leaf buffer too (after clearing its
@@ -471,13 +471,16 @@ output folder).
    crossings             open, the scan_en tool row
    ====================  ============================================================
 
-ROUTE_PARA
+The routing of the changed nets then started (global route 259 s). Its
+detailed route read 25,200, 8,684, 8,144 and 1,454 violations after its
+first four passes and was still running when this record was written.
 
 7 What is not settled
 =====================
 
 - The mended patch's layout run had not ended when this record was
-  written: ROUTE_STATE Its final database, GDS, full sign-off and own
+  written: its detailed route stood at 1,454 violations after four
+  passes (section 6.3). Its final database, GDS, full sign-off and own
   checks (make eco1-checks) were not reached, so DRC, LVS, power, IR
   drop, gate-level simulation, port timing and the idle ratio of
   revision 2 have not been read.

@@ -54,6 +54,7 @@ count are empty until the design is routed.
    c49f4ab  ECO 1      -                   -                   -17.722 / -         -0.009   0         0    -             same record (13)
    a9db7f6  ECO 1      -                   -                   -5.465 / -          -        0         0    -             same record (13)
    487f9cf  ECO 1      -1.738 / -          -                   -1.738 / -          -0.009   0         0    -             same record (13)
+   63f7fc1  ECO 1 ed.  0.000 / -           -                   -                   -                          -             same record (14)
    =======  =========  ==================  ==================  ==================  =======  ========  ===  ============  ===========================
 
 (1) Standard-cell area only, as that run's report gave it.
@@ -142,3 +143,9 @@ DRC column is the detailed router's count, and the row of bd4d907 is
 the router stalled at 2 shorts with a clock wire. None of them reached
 sign-off.
 
+(14) The ECO stage on the mended patch of revision 2, on a final
+database rebuilt from the committed files (base stages of release 1.5).
+The row is the edit step's repair on global-routing parasitics, in
+func (run record 'Functional ECO 1: revision 2 on the released
+database', section 6.3).
+Its detailed route had not ended when this table was written.

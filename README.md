@@ -41,46 +41,45 @@ are described in 'Release notes'.
 Revision 2 refuses the host's writes to IMAGE, PANEL, COPIES, THRESHOLD,
 WARP_HI below COPY_COUNT and LOAD while a stroke runs, answers them with
 STATUS bit 42 and records them in STROKE bit 3 (REFUSED), and reads ID
-0x53520210 ('Starflower-SRE interface', section 6). It is built as an ECO
-on release 1.5's final database: eco/rtl.patch and eco/tb.patch patch a
-copy of the RTL and bench, and `make eco1` applies the synthesized
-difference with every released cell in place (run record 'Functional ECO
-1: revision 2 on the released database'). Its configuration is
-signoff/sre_chip_eco1.toml, with a frozen table and goals on the cells
-added, removed and moved and the nets rerouted.
+0x53520210. It also mends three faults of release 1.5: START is refused
+while IN_RESET is set, the modulator transmitter frames lines by the
+output FIFO's first and last marks, and PERF_CYCLES leaves out only the
+cycles that the FIFO threshold alone holds ('Starflower-SRE interface',
+section 6). It is built as an ECO on release 1.5's final database:
+eco/rtl.patch and eco/tb.patch patch a copy of the RTL and bench, and
+`make eco1` applies the synthesized difference with every released cell
+in place (run record 'Functional ECO 1: revision 2 on the released
+database'). Its configuration is signoff/sre_chip_eco1.toml, with a
+frozen table and goals on the cells added, removed and moved and the
+nets rerouted, derived from the patch's difference (run record, section
+3 and 6).
 
-The table gives what has been measured on revision 2 so far, each with
-the run that gave it. All of it comes from a scratch build whose base
-stages were copied from the release run (run record 'Functional ECO 1:
-revision 2 on the released database', sections 4 and 5). The layout
-figures are sign-off's readings of the routed database after one of the
-ECO's closing rounds, before fill (`signoff --only` on that database),
-built by the stage as of commit 487f9cf, with the sizing step of
-2a85643 in its closing round.
+The table gives what has been measured on revision 2, each with the run
+that gave it. The function checks ran on the final patched RTL (commit
+63f7fc1; the patch has not changed since e4189a5). The layout figures come from `make eco1` at
+commit 63f7fc1 in a build whose base stages were rebuilt from the
+committed files (their final timing reads as release 1.5's: setup 0 ns,
+hold +0.233 ns at the slow corner), read by `signoff --only` on the
+database named, with its own output folder.
 
 | Item                                      | Goal or limit      | Figure                                  | Run                                   |
 |-------------------------------------------|--------------------|-----------------------------------------|---------------------------------------|
 | Bench on the patched RTL                  | all pass           | 19 of 19                                | `signoff --only lock,design,bench`    |
-| Coverage, mutants (all / control)         | pass, 85% / 70%    | pass, 90% / 100%                        | `signoff --only coverage,mutants`     |
-| Equivalence with the patched synthesis    | pass               | pass                                    | routed database, one closing round    |
-| Frozen ports, pins, pin order, outline, placement, clock tree | no change | pass, 556 names excepted  | same                                  |
-| Cells added                               | <= 1,224           | 1,154                                   | same                                  |
-| Cells removed                             | <= 613             | 551                                     | same                                  |
+| Coverage, mutants                         | pass               | pass (survivors 14, 15, 26, as release 1.5) | `signoff --only coverage,mutants` |
+| Worst-case throughput, repaired counter   | >= 13.6 px/cycle   | 14.29                                   | same bench, workload run              |
+| Equivalence with the patched synthesis    | pass               | pass (6,480 registers)                  | edited database, before routing       |
+| Frozen ports, pins, pin order, outline, placement, clock tree | no change | pass, 1,245 names excepted | same                                  |
+| Cells added                               | <= 2,747           | 2,470                                   | same                                  |
+| Cells removed                             | <= 1,369           | 1,160                                   | same                                  |
 | Cells moved                               | 0                  | 0                                       | same                                  |
-| Nets rerouted                             | <= 1,918           | **3,374, missed**                       | same                                  |
-| Router violations                         | 0                  | 0 (routing check pass)                  | same                                  |
-| Setup, func and capture, slow             | >= 0               | **-0.250 ns, 20 endpoints**             | same                                  |
-| Hold, worst mode and corner               | >= 0               | +0.043 ns (fast)                        | same                                  |
-| Antenna                                   | 0 nets             | **8 nets**                              | same                                  |
-| Load                                      | 0 pins over        | **1 pin (316.2 fF against 300 fF)**     | same                                  |
-| Crossings                                 | pass               | open (scan_en, tool row)                | same                                  |
-| Scan chains                               | balanced +-1       | 1,600 / 1,599 / 1,599 / 1,599           | scan stitching of the ECO             |
+| Nets rerouted                             | <= 3,998           | 1,979 before routing                    | same                                  |
+| Setup after the edit's repair             | >= 0               | 0 ns (global-routing parasitics)        | repair step of `make eco1`            |
+| Crossings                                 | pass               | open (scan_en, tool row)                | edited database                       |
+| Scan chains                               | balanced +-1       | 1,617 / 1,617 / 1,616 / 1,616           | scan stitching of the ECO             |
 
-**Revision 2 is not signed off, and it is not released.** The second
-closing round had not finished when these records were written, so its
-final database, GDS, full sign-off and own checks have not been reached.
-The nets-rerouted bound counted only nets whose pins the patch changes;
-the router also rerouted neighbours, and the bound stays as derived.
+At the time of these records the detailed routing of the changed nets (eco_route.tcl, global route 259 s) read 25,200, 8,684, 8,144 and 1,454 violations after its first four passes and was still running, so no routed reading exists yet.
+
+**Revision 2 is not signed off, and it is not released.** Its routing, closing rounds, final database, GDS, full sign-off and own checks have not been reached, so setup, hold, antennas, DRC, LVS, power and the routed nets-rerouted figure of revision 2 are not known.
 Release 1.5 stays the release.
 
 ## 2 Targets
@@ -154,11 +153,15 @@ recorded attempts. **The design is not signed off.**
   bottom edge that the requirements set for clock pads, because the DDR
   budget holds only within that group. See 'Starflower-SRE integration
   notes', section 6.3.
-- Revision 2's layout is not finished: after one closing round setup
-  misses by 0.250 ns on a released path, 8 antenna nets and one load
-  stand, and the nets-rerouted goal is missed (3,374 against 1,918). Its
+- Revision 2's layout with the three mends is not finished: its edited
+  database passes equivalence, frozen and the goals, and its routing had
+  not ended (1,454 violations after four passes). Its closing rounds,
   final database, full sign-off, own checks and release run (release
-  1.6) have not been made.
+  1.6) have not been made, so the integration notes still give release
+  1.5's port timing, power and drop. The earlier, unmended form missed
+  the nets-rerouted bound after routing (3,374 against 1,918), and a
+  trial that held the released wires to avoid that stopped in the
+  router (DRT-0222).
 
 ## 4 Build and run
 
