@@ -98,10 +98,11 @@ $(ECO1)/edit/scan_chains.json: $(ECO1)/edit/$(TOP).odb
 # Closing rounds as in the release's ECO (eco_check.tcl, eco_close.py),
 # with the released cells still locked: a delay cell ahead of each hold
 # endpoint, a diode beside each antenna gate and a buffer for each load
-# over its limit, placed in free sites, and setup repaired by sizing the
-# ECO's own cells alone (eco1_size.tcl), then the changed nets routed
-# again. close.rpt names what is left.
-ECO1_CLOSE_ROUNDS := 2
+# over its limit, placed in free sites, and setup repaired on the ECO's
+# own nets by sizing, pin swaps and buffers, with released gates sized
+# in place where the wider cell fits (eco1_size.tcl), then the changed
+# nets routed again. close.rpt names what is left.
+ECO1_CLOSE_ROUNDS := 3
 
 define eco1_close_rounds
 	rm -rf $(@D)/close; mkdir -p $(@D)/close
@@ -163,9 +164,10 @@ endef
 # placing its first diode (run record 'Functional ECO 1: revision 2 on
 # the released database', section 4). The closing rounds put a diode
 # beside each gate that the antenna check lists instead.
-$(ECO1)/route/$(TOP).odb: $(ECO1)/edit/$(TOP).odb $(BUILD)/final/$(TOP).odb flow/eco_route.tcl \
-                          scripts/eco_nets.py flow/eco1_release.tcl flow/eco_check.tcl scripts/eco_close.py \
-                          flow/eco_close_fix.tcl flow/eco_electrical.tcl flow/eco1_size.tcl scripts/via_pairs.py
+# The first routing is a target of its own (routed.odb, about 90 minutes
+# at 14 threads), so that a change to the closing rounds starts from it.
+$(ECO1)/route/routed.odb: $(ECO1)/edit/$(TOP).odb $(BUILD)/final/$(TOP).odb flow/eco_route.tcl \
+                          scripts/eco_nets.py
 	@mkdir -p $(@D)
 	@rm -f $(@D)/time.txt $(@D)/steps.rpt
 	$(call timed,eco1/route) $(ODBPY) scripts/eco_nets.py unroute $(BUILD)/final/$(TOP).odb $< \
@@ -173,13 +175,21 @@ $(ECO1)/route/$(TOP).odb: $(ECO1)/edit/$(TOP).odb $(BUILD)/final/$(TOP).odb flow
 	STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow \
 	  VIA1_SPACING=$(ECO_VIA1_SPACING) ECO_ANTENNA_ROUNDS=0 $(call timed,eco1/route) \
 	  $(OPENROAD) -log $(@D)/route.log flow/eco_route.tcl > /dev/null
+	rm -f $(@D)/unrouted.odb
+	cp $(@D)/steps.rpt $(@D)/route_steps.rpt
+	mv $(@D)/rerouted.odb $@
+
+$(ECO1)/route/$(TOP).odb: $(ECO1)/route/routed.odb flow/eco_route.tcl scripts/eco_nets.py \
+                          flow/eco1_release.tcl flow/eco_check.tcl scripts/eco_close.py \
+                          flow/eco_close_fix.tcl flow/eco_electrical.tcl flow/eco1_size.tcl scripts/via_pairs.py
+	cp $< $(@D)/rerouted.odb
 	$(eco1_close_rounds)
 	$(call timed,eco1/route) $(ODBPY) scripts/via_pairs.py $(@D)/rerouted.odb $(@D)/via_pairs.rpt \
 	  > $(@D)/via_pairs.log 2>&1 || { cat $(@D)/via_pairs.log; exit 1; }
 	INPUT_DB=$(@D)/rerouted.odb OUTPUT_DB=$@ $(call timed,eco1/route) \
 	  $(OPENROAD) -log $(@D)/release.log flow/eco1_release.tcl > /dev/null
 	rm -f $(@D)/unrouted.odb $(@D)/rerouted.odb
-	@head -4 $(@D)/eco_nets.rpt; cat $(@D)/steps.rpt $(@D)/close.rpt $(@D)/via_pairs.rpt
+	@head -4 $(@D)/eco_nets.rpt; cat $(@D)/route_steps.rpt $(@D)/close.rpt $(@D)/via_pairs.rpt
 
 # --------------------------------------------------------------------
 # Final database, GDS and views

@@ -29,12 +29,68 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The resizer reports each change to the global router, which must hold
-# routes first (as in repair.tcl).
+# Nets without a pin on an ECO cell are held too, so that a buffer or a
+# clone goes only on the patch's own nets. Those are routed round the
+# released wires, up to two and a half times their bounding box (run
+# record 'Functional ECO 1: revision 2 on the released database',
+# section 6.3), and sizing alone left up to 1.5 ns of setup there.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set patch_net 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getPlacementStatus] eq "PLACED"} {
+      set patch_net 1
+      break
+    }
+  }
+  if {!$patch_net} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+
+# The patch's nets on the failing paths (those not held above) lose their wires, so that global
+# routing gives them routes: the resizer buffers a net along its global
+# route, and global routing leaves a routed net alone (RSZ-0074 and
+# EST-0005 with the wires kept). Those nets are routed again anyway. The
+# SPEF still gives each net its routed parasitics until repair changes
+# it, and the changed nets take their global routes.
 set ::clock_tree_built 1
+set failing_nets [dict create]
+foreach mode $::env(SETUP_MODES) {
+  sta::clear_sta
+  read_sdc $::env(SDC_DIR)/sre_chip_$mode.sdc
+  read_spef $::env(SPEF_FILE)
+  foreach path_end [find_timing_paths -path_delay max -slack_max $::env(CLOSE_SETUP_MARGIN) \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+      if {$net ne "NULL" && ![$net isDoNotTouch] && [$net getWire] ne "NULL"} {
+        dict set failing_nets [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $failing_nets {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "patch nets on failing paths unrouted: [dict size $failing_nets]"
+
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+sta::clear_sta
 read_sdc $::env(SDC_DIR)/sre_chip_func.sdc
 global_route -allow_congestion
 
@@ -167,6 +223,10 @@ proc size_released_cells {margin limit} {
     }
     set before [endpoint_slack $endpoint]
     set worst [sta::worst_slack -max]
+    # The released cells are held as dont_touch above, for repair_timing;
+    # the hold is lifted for the trial swap alone.
+    set held_here [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     foreach choice [lsort -integer -index 0 [dict get $kinds $kind]] {
       lassign $choice larger master
       if {$larger <= $drive || ![fits_in_place $inst [$master getWidth]]} {
@@ -181,6 +241,7 @@ proc size_released_cells {margin limit} {
       }
       $inst swapMaster $old
     }
+    $inst setDoNotTouch $held_here
     if {$count >= $limit} {
       break
     }
@@ -191,8 +252,10 @@ proc size_released_cells {margin limit} {
 foreach mode $::env(SETUP_MODES) {
   sta::clear_sta
   read_sdc $::env(SDC_DIR)/sre_chip_$mode.sdc
+  estimate_parasitics -global_routing
   read_spef $::env(SPEF_FILE)
-  repair_timing -setup -setup_margin $::env(CLOSE_SETUP_MARGIN) -max_passes 100 -sequence "sizeup"
+  repair_timing -setup -setup_margin $::env(CLOSE_SETUP_MARGIN) -max_passes 100 \
+    -sequence "sizeup,swap,buffer,clone"
   report_worst_slack -max -digits 3
   set sized_released [size_released_cells $::env(CLOSE_SETUP_MARGIN) 300]
   puts "released cells sized in place: $sized_released"
@@ -207,6 +270,9 @@ detailed_placement -max_displacement {600 600}
 check_placement -verbose
 foreach inst $held {
   $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 global_connect
 write_db $::env(OUTPUT_DB)
