@@ -602,3 +602,14 @@ and unloads each chain with 1,617 shift cycles, the longest chain's
 length, and takes the chain order from ``make scan-description`` on the
 revision 2 netlist. The hand-off views of revision 2 are written from its
 own final database.
+
+Revision 2's layout has not reached its final database (README, section
+1), so its port timing, power, static drop and checks outside the
+sign-off have not been read, and sections 2.3, 4 and 5 give release
+1.5's alone. After its first routing, before its closing rounds, the
+patch's own paths missed setup by up to 2.565 ns at the slow corner
+(run record 'Functional ECO 1: revision 2 on the released database',
+section 6.5). No port path was among them: the modulator outputs read
++0.183 ns of setup at the slow corner (mod_data[1]) in that check,
+against +0.300 ns in release 1.5, and no port had under 0.03 ns of
+hold slack at any corner.

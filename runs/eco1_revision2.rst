@@ -471,26 +471,145 @@ output folder).
    crossings             open, the scan_en tool row
    ====================  ============================================================
 
-The routing of the changed nets then started (global route 259 s). Its
-detailed route read 25,200, 8,684, 8,144 and 1,454 violations after its
-first four passes and was still running when this record was written.
+The routing of the changed nets then ran (make eco1 THREADS=14 at
+4d084a0, started again on the same edit): global route 248 s and
+detailed route 5,168 s, 21 passes from 25,200 violations to 0.
+
+6.4 Setup after the first routing
+---------------------------------
+
+The first closing round read the routed database with its own
+extraction. Setup at the slow corner missed by up to 2.565 ns on 71
+endpoints, where the edit's repair had reported a worst slack of 0 ns.
+That 0 ns was the lockup latch scan_lockup_1_1 borrowing, as in every
+run of this design, and it hid the flop-to-flop paths. A timing script
+on the edited database with global routing, which leaves out the
+latches' D pins, read only three misses there (cycle_count[29] to [31],
+down to -1.185 ns), so global routing also read these paths about
+1.4 ns better than the routed layout.
+
+.. table:: Worst setup after the first routing, slow corner, by register group (first closing round)
+
+   ========================================================  ========  ===========
+   Registers                                                 Misses    Worst (ns)
+   ========================================================  ========  ===========
+   u_core.u_engine.u_core_regs.cycle_count                   16        -2.565
+   u_core.u_out_fifo_ctrl.rd_empty_raw                       1         -0.542
+   u_core.mod_fifo_count (func)                              2         -0.391
+   u_core.u_engine.u_sequencer.issuing                       1         -0.309
+   u_core.u_engine.g_resample[0].u_resample.threshold        5         -0.287
+   u_core.u_out_fifo_ctrl.rd_gray                            1         -0.276
+   u_core.u_engine.u_sequencer.work_dy                       8         -0.256
+   u_core.u_engine.panel_height, image_height                14        -0.167
+   others (reg_wdata, panel_groups, mod_tx, walk_row, ...)   23        -0.088
+   ========================================================  ========  ===========
+
+The worst path runs from u_core.u_engine.start_reg through released
+gates (3.4 ns with the clock) into the patch's new cycle counter: its
+carry runs between the counter's released flops, which stand in three
+places up to 700 um apart (bits 0 to 14 near y = 1,370 um, 15 to 24
+near 960 um, 25 to 30 near 690 um), and the patch's gates sit at the
+centres of their loads, so the carry crosses twice. The patch's nets
+were routed round the released wires, at up to 2.5 times their
+bounding box (for example 1,375 um of wire on a net of 412 um), with
+250 to 350 fF on the chain's nets. In the release the same start path
+met with +2.601 ns into a different carry structure.
+
+Two trials of the edit with a second placement pass, which sets each
+patch gate at the mean of the centres of its nets (nets of at most 16
+pins, released cells and new flops held), read worse on global-routing
+parasitics: 37 failing endpoints, down to -4.354 ns at
+u_core.u_mod_tx.threshold_met with the edit's sizing-only repair, and
+27 down to -1.354 ns (image_width[11]) with buffers and clones allowed.
+Neither was taken.
+
+The closing rounds were mended instead, on the routed database:
+
+- The round's setup step (eco1_size.tcl) stopped with ODB-0368 when it
+  tried a released gate that it had itself held as dont_touch. The hold
+  is now lifted for the trial swap alone.
+- Sizing alone took the first round from -2.565 to -1.496 ns. The step
+  now also swaps pins and inserts buffers, on the patch's own nets only
+  (every net without a pin on an ECO cell is held). The resizer builds
+  a buffer tree along a net's global route, and global routing leaves a
+  routed net alone (RSZ-0074, EST-0005), so the patch's nets on the
+  failing paths (224 in the trial) lose their wires first; they are
+  routed again in any case. A trial on the first routed database read
+  -0.044 ns after 50 buffers, 16 gates sized and 30 released gates
+  sized in place, on global-routing parasitics for the changed nets and
+  the routed ones for the rest.
+- The first routing is now a target of its own (build/eco1/route/
+  routed.odb), so that a change to the closing rounds starts from it,
+  and the rounds are three.
+
+The routed database of the first routing was seeded as routed.odb
+(the same file, compared byte for byte with a copy taken when the route
+ended), and ``make eco1 THREADS=14`` at 4da37ce ran the closing rounds
+from it.
+
+6.5 Goals after the first routing, and the first closing round
+--------------------------------------------------------------
+
+``signoff --only goals,frozen`` on routed.odb (scratch copy of the
+configuration, own output folder) read:
+
+- frozen: pass, 7 of 7 (1,160 placement and 97 clock-tree changes
+  allowed by the exception list);
+- nets_rerouted: 6,198 against its bound of 3,998, missed. The router
+  took up and routed again the released neighbours of the new cells and
+  nets, as in the fifth form (3,374 against 1,918). With the trial of
+  held wires (section 6.2), that is the third attempt that missed the
+  bound, so it is in signoff/pending with this figure, and the bound is
+  kept as derived.
+
+The first closing round's check of the routed database listed 233 items
+under the closing margins: 74 setup endpoints (55 in func, -26.4 ns in
+all; 51 in capture, -24.9 ns), 15 hold endpoints (worst
+u_core.u_mod_tx.queue_entry[8]_reg/SCD, -0.248 ns at the typical corner
+in capture, -0.236 ns at the fast corner in func), 129 antenna gates, 9
+loads and 6 slews. The round then added 52 buffers (12 in capture,
+40 in func), sized 16 gates of the patch and 30 released gates in
+place, buffered 11 loads over their limits, put in 15 delay cells and 129 diodes, and took the wires off 226
+nets. Its setup step read -0.047 ns on global-routing parasitics for
+the changed nets.
+
+The round's detailed route read 8,120, 1,687, 1,366, 718, 611, 592, 572
+and 531 violations after its first eight passes, at 5 to 10 minutes a
+pass. 512 of the 531 lay in one strip near y = 1,200 to 1,300 um, round
+x = 1,500 um (462 shorts and 69 spacing errors, on Metal2 to Metal5),
+among released flops at 57% density, and most involved the patch's tap
+nets (eco1_tap_net_*) and the released net u_core.core_bus_wdata[13],
+with 22 against VDD. The tap nets carry the distance from a released
+driver to the patch's cone, up to about 1 mm, and cross that strip.
+The round was still routing when this record was written.
 
 7 What is not settled
 =====================
 
 - The mended patch's layout run had not ended when this record was
-  written: its detailed route stood at 1,454 violations after four
-  passes (section 6.3). Its final database, GDS, full sign-off and own
-  checks (make eco1-checks) were not reached, so DRC, LVS, power, IR
-  drop, gate-level simulation, port timing and the idle ratio of
-  revision 2 have not been read.
+  written: its first routing ended clean, but its first closing round
+  was still routing, at 531 violations in one strip after eight passes
+  (section 6.5). Its final database, GDS, full sign-off and own checks
+  (make eco1-checks) were not reached, so setup and hold after the
+  closing rounds, DRC, LVS, power, IR drop, gate-level simulation, port
+  timing and the idle ratio of revision 2 have not been read.
+- The patch's placement puts each copied gate at the centre of its
+  loads, with a tap buffer at each released driver, so the tap nets run
+  up to about 1 mm and the routed nets up to 2.5 times their bounding
+  box. The one alternative tried (a second pass to the centres of the
+  nets, section 6.4) read worse at global routing. No better placement
+  of the patch has been found.
+- Global routing read the patch's worst path 1.4 ns better than the
+  routed layout (section 6.4), so ideas for this stage cannot be judged
+  at global routing alone.
 - The release run of revision 2 (release 1.6) has not been made.
 - The router's antenna repair crashed with the released cells locked
   (section 4), and the closing rounds' diodes stand in for it.
-- Holding the released wires while routing, to keep nets_rerouted to
-  the changed nets, failed in its trial (section 6.2). The fifth form's
-  routing read 3,374 nets against a bound of 1,918, and the mended
-  patch's bound of 3,998 has not yet been read after routing.
+- nets_rerouted missed its bound in three attempts: the fifth form's
+  routing read 3,374 nets against 1,918, holding the released wires
+  stopped the router (section 6.2), and the mended patch's first
+  routing read 6,198 against 3,998 (section 6.5). It stays in
+  signoff/pending with that figure.
 - Survivor 11 of the first mended RTL (section 6.1) has no test.
 - In the own checks, OpenSTA's VCD reader took an identifier that starts
   with '#' in the revision 2 bench's dump as a time stamp and stopped

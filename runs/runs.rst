@@ -55,6 +55,7 @@ count are empty until the design is routed.
    a9db7f6  ECO 1      -                   -                   -5.465 / -          -        0         0    -             same record (13)
    487f9cf  ECO 1      -1.738 / -          -                   -1.738 / -          -0.009   0         0    -             same record (13)
    63f7fc1  ECO 1 ed.  0.000 / -           -                   -                   -                          -             same record (14)
+   4d084a0  ECO 1 rt.  -2.565 / -26.4      -                   -2.565 / -24.9      -0.236   0         0    -             same record (14)
    =======  =========  ==================  ==================  ==================  =======  ========  ===  ============  ===========================
 
 (1) Standard-cell area only, as that run's report gave it.
@@ -145,7 +146,11 @@ sign-off.
 
 (14) The ECO stage on the mended patch of revision 2, on a final
 database rebuilt from the committed files (base stages of release 1.5).
-The row is the edit step's repair on global-routing parasitics, in
-func (run record 'Functional ECO 1: revision 2 on the released
-database', section 6.3).
-Its detailed route had not ended when this table was written.
+The row of 63f7fc1 is the edit step's repair on global-routing
+parasitics, in func (run record 'Functional ECO 1: revision 2 on the
+released database', section 6.3); its 0.000 is the lockup latch's
+borrowing, which hid the patch's misses. The row of 4d084a0 is the
+first routing of that edit, read by the first closing round on its own
+extraction (section 6.5): TNS over the endpoints under the closing
+margin, hold at the fast corner in func, no setup miss in shift. The
+closing rounds had not ended when this table was written.

@@ -56,11 +56,13 @@ nets rerouted, derived from the patch's difference (run record, section
 
 The table gives what has been measured on revision 2, each with the run
 that gave it. The function checks ran on the final patched RTL (commit
-63f7fc1; the patch has not changed since e4189a5). The layout figures come from `make eco1` at
-commit 63f7fc1 in a build whose base stages were rebuilt from the
-committed files (their final timing reads as release 1.5's: setup 0 ns,
-hold +0.233 ns at the slow corner), read by `signoff --only` on the
-database named, with its own output folder.
+63f7fc1; the patch has not changed since e4189a5). The layout figures
+come from `make eco1 THREADS=14` in a build whose base stages were
+rebuilt from the committed files (their final timing reads as release
+1.5's: setup 0 ns, hold +0.233 ns at the slow corner): the edit and the
+first routing at 4d084a0, the closing rounds at 4da37ce. Sign-off
+figures were read by `signoff --only` on the database named, with its
+own output folder.
 
 | Item                                      | Goal or limit      | Figure                                  | Run                                   |
 |-------------------------------------------|--------------------|-----------------------------------------|---------------------------------------|
@@ -68,19 +70,33 @@ database named, with its own output folder.
 | Coverage, mutants                         | pass               | pass (survivors 14, 15, 26, as release 1.5) | `signoff --only coverage,mutants` |
 | Worst-case throughput, repaired counter   | >= 13.6 px/cycle   | 14.29                                   | same bench, workload run              |
 | Equivalence with the patched synthesis    | pass               | pass (6,480 registers)                  | edited database, before routing       |
-| Frozen ports, pins, pin order, outline, placement, clock tree | no change | pass, 1,245 names excepted | same                                  |
-| Cells added                               | <= 2,747           | 2,470                                   | same                                  |
-| Cells removed                             | <= 1,369           | 1,160                                   | same                                  |
-| Cells moved                               | 0                  | 0                                       | same                                  |
-| Nets rerouted                             | <= 3,998           | 1,979 before routing                    | same                                  |
-| Setup after the edit's repair             | >= 0               | 0 ns (global-routing parasitics)        | repair step of `make eco1`            |
+| Frozen ports, pins, pin order, outline, placement, clock tree | no change | pass, 1,245 names excepted | edited database; again on the first routing |
+| Cells added                               | <= 2,747           | 2,470                                   | edited database                       |
+| Cells removed                             | <= 1,369           | 1,160                                   | edited database                       |
+| Cells moved                               | 0                  | 0                                       | edited database                       |
+| Nets rerouted                             | <= 3,998           | 6,198, missed (1,979 before routing)    | first routing (routed.odb)            |
+| Router violations, first routing          | 0                  | 0 (21 passes, 5,168 s)                  | `make eco1`, route step               |
+| Setup after the first routing, slow       | >= 0               | -2.565 ns (cycle_count[31]), 74 endpoints | first closing round's check        |
+| Hold after the first routing              | >= 0               | -0.248 ns (queue_entry[8] SCD, capture, typical) | same                         |
 | Crossings                                 | pass               | open (scan_en, tool row)                | edited database                       |
 | Scan chains                               | balanced +-1       | 1,617 / 1,617 / 1,616 / 1,616           | scan stitching of the ECO             |
 
-At the time of these records the detailed routing of the changed nets (eco_route.tcl, global route 259 s) read 25,200, 8,684, 8,144 and 1,454 violations after its first four passes and was still running, so no routed reading exists yet.
+The edit's repair had reported 0 ns of setup, which was the lockup
+latch's borrowing; the patch's own paths missed once routed, worst in
+its new cycle counter, whose carry runs between released flops up to
+700 um apart over nets routed up to 2.5 times their bounding box. The
+closing rounds now buffer the patch's failing nets as well as sizing
+them. At the time of these records the first closing round (52
+buffers, 46 gates sized, 15 delay cells, 129 diodes) was still routing,
+at 531 violations in one strip after eight passes (run record
+'Functional ECO 1: revision 2 on the released database', sections 6.4
+and 6.5).
 
-**Revision 2 is not signed off, and it is not released.** Its routing, closing rounds, final database, GDS, full sign-off and own checks have not been reached, so setup, hold, antennas, DRC, LVS, power and the routed nets-rerouted figure of revision 2 are not known.
-Release 1.5 stays the release.
+**Revision 2 is not signed off, and it is not released.** Its closing
+rounds, final database, GDS, full sign-off and own checks have not
+been reached, so its setup and hold after closing, antennas, DRC, LVS,
+power and drop are not known. The nets-rerouted goal is missed and
+stays in signoff/pending. Release 1.5 stays the release.
 
 ## 2 Targets
 
@@ -129,14 +145,16 @@ to fail on its damaged input in the same run.
 
 ## 3 Open items
 
-The first item stands in signoff/pending with its reason, after its
-recorded attempts. **The design is not signed off.**
+The first item, and the nets-rerouted goal of revision 2 further down,
+stand in signoff/pending with their reasons, after their recorded
+attempts. **The design is not signed off.**
 
 - The scan_en crossing into the OCC synchronizers stays a tool row
   (signoff 1.6d takes scan_en as 0 once scan flops exist), and a bench
   check stands in (run record 'scan_en crossing into the OCC
   synchronizers'). Every retry gave the same result, this release's
-  included.
+  included, and so did a retry with `signoff --only crossings` on the
+  rebuilt final database at 4d084a0.
 - A simultaneous-switching simulation of the right-edge pads and ATPG
   were not run.
 - The throughput target 13.6 is above what the 16-bit, 100 MHz port
@@ -154,14 +172,19 @@ recorded attempts. **The design is not signed off.**
   budget holds only within that group. See 'Starflower-SRE integration
   notes', section 6.3.
 - Revision 2's layout with the three mends is not finished: its edited
-  database passes equivalence, frozen and the goals, and its routing had
-  not ended (1,454 violations after four passes). Its closing rounds,
+  database passes equivalence, frozen and the cell goals, and its first
+  routing ended clean, with setup missing by up to 2.565 ns on the
+  patch's paths. Its closing rounds had not ended (section 1), and its
   final database, full sign-off, own checks and release run (release
-  1.6) have not been made, so the integration notes still give release
-  1.5's port timing, power and drop. The earlier, unmended form missed
-  the nets-rerouted bound after routing (3,374 against 1,918), and a
-  trial that held the released wires to avoid that stopped in the
-  router (DRT-0222).
+  1.6) have not been made, so the integration notes give release 1.5's
+  port timing, power and drop, and none of revision 2.
+- The nets-rerouted goal of revision 2 (at most 3,998) is missed after
+  three attempts and stands in signoff/pending. Best figure: 6,198 on
+  the mended patch's first routing (the unmended form read 3,374
+  against its own bound of 1,918, and holding the released wires
+  stopped the router with DRT-0222). What limits it: the detailed
+  router routes again the released neighbours of every new cell and
+  net, and has no other way to hold a wire.
 
 ## 4 Build and run
 
