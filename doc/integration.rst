@@ -604,12 +604,30 @@ revision 2 netlist. The hand-off views of revision 2 are written from its
 own final database.
 
 Revision 2's layout has not reached its final database (README, section
-1), so its port timing, power, static drop and checks outside the
-sign-off have not been read, and sections 2.3, 4 and 5 give release
-1.5's alone. After its first routing, before its closing rounds, the
-patch's own paths missed setup by up to 2.565 ns at the slow corner
-(run record 'Functional ECO 1: revision 2 on the released database',
-section 6.5). No port path was among them: the modulator outputs read
-+0.183 ns of setup at the slow corner (mod_data[1]) in that check,
-against +0.300 ns in release 1.5, and no port had under 0.03 ns of
-hold slack at any corner.
+1), and sections 2.3, 4 and 5 give release 1.5's figures alone. The
+figures below were read by a sign-off run on its first routing, taken
+through the final and GDS steps without any closing round (run record
+'Functional ECO 1: revision 2 on the released database', section 6.6).
+That layout is not a hand-off: its own paths miss setup by up to
+2.634 ns and hold by up to 0.274 ns, and 53 new flops have clock-pin
+slews up to 833 ps.
+
+.. table:: Revision 2 on its first routing, no closing round
+
+   ==============================  ============================================================
+   Item                            Figure
+   ==============================  ============================================================
+   Modulator outputs               setup +0.166 ns (slow, mod_data[1]), hold +0.102 ns (fast,
+                                   mod_data[11]); release 1.5: +0.300 ns setup
+   Inputs                          worst hold +0.086 ns (fast, scan_in[1] into a SCD pin)
+   Port skew, slow corner          clk_in 0.162 ns (limit 0.6), clk_mod 0.090 ns (limit 0.5),
+                                   clk_scan in shift 0.161 ns (limit 1.2)
+   Power, workload test, typical   49.77 mW (clock 14.91, pads 16.37, SRAMs 4.46 mW) over
+                                   revision 2's own workload test, which differs from
+                                   release 1.5's
+   Static drop                     0.05% (0.617 mV) on the worst net
+   DRC, LVS                        0 markers, clean; the kit's extra rule deck not run
+   ==============================  ============================================================
+
+Not run on revision 2: the idle ratio (make eco1-checks), the kit's
+extra DRC rules, simultaneous switching, ATPG and dynamic drop.

@@ -1,8 +1,22 @@
 # Written by scripts/eco_apply.py (make eco1): the flops that revision 2
-# adds and removes, and the cells that its patch leaves without loads.
+# adds and removes, the clock leaf buffers that it adds for far flops,
+# and the cells that its patch leaves without loads.
 
 [frozen]
 except = [
+  "eco1_clock_leaf_0",
+  "eco1_clock_leaf_1",
+  "eco1_clock_leaf_10",
+  "eco1_clock_leaf_11",
+  "eco1_clock_leaf_12",
+  "eco1_clock_leaf_2",
+  "eco1_clock_leaf_3",
+  "eco1_clock_leaf_4",
+  "eco1_clock_leaf_5",
+  "eco1_clock_leaf_6",
+  "eco1_clock_leaf_7",
+  "eco1_clock_leaf_8",
+  "eco1_clock_leaf_9",
   "u_core.core_reg_refused_reg",
   "u_core.core_response_refused_reg",
   "u_core.mod_fifo_rdata[17]_reg",

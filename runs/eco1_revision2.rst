@@ -581,18 +581,117 @@ among released flops at 57% density, and most involved the patch's tap
 nets (eco1_tap_net_*) and the released net u_core.core_bus_wdata[13],
 with 22 against VDD. The tap nets carry the distance from a released
 driver to the patch's cone, up to about 1 mm, and cross that strip.
-The round was still routing when this record was written.
+The ninth and tenth passes read 511 and 508, the eighth had taken over
+40 minutes on a few threads, and the run was stopped there, since it was
+not converging and the rounds after it could not end in the time left.
+
+6.6 Sign-off of the first routing
+---------------------------------
+
+To read the figures that the closing rounds do not change much, the
+first routing (routed.odb) was taken through the stage's own last steps
+by hand, in a scratch folder: eco1_release.tcl, final.tcl (84,730
+fillers, 63% utilization), the seal ring, stream_gds.py and
+fill_gds.py, with the arguments of the eco1 targets. ``signoff run`` on
+a scratch copy of signoff/sre_chip_eco1.toml with odb and gds pointed at
+it (-j 8, own output folder) ended:
+
+::
+
+   SIGNOFF FAIL sre_chip_eco1 (not signed off): 24 passed; failed: antenna,
+   slack, clocks, electrical, record; open: crossings, goals; not
+   applicable: rebuilt, levels, faults
+
+.. table:: Sign-off of the first routing of revision 2, no closing round
+
+   ===========  =================================================================================
+   Check        Result
+   ===========  =================================================================================
+   pass         lock, design, size, structure, bench (19 of 19, 14.29 px/cycle), placement,
+                parasitics, corners, equiv, grid, coverage (lines 99.6%, branches 99.4%),
+                exceptions, sdc, frozen, constrained, macros, routing (0 violations), power,
+                ir, lvs, drc (0; the kit's extra rules not run), rtl, gatesim, mutants (90% /
+                100%)
+   slack        setup -2.634 ns at the slow corner in func and capture (start_reg to
+                cycle_count[31]; 61 endpoints in func, -28.29 ns in all); hold -0.193 / -0.248 /
+                -0.274 ns at the slow, typical and fast corners, mod_data_c2p[9]_reg/Q to
+                u_core.u_mod_tx.queue_entry[8]_reg/SCD (10 endpoints at the fast corner)
+   clocks       clock-pin slew 833.2 ps at the typical corner (limit 150 ps), 53 of 6,483 pins,
+                worst u_core.u_mod_tx.queue_entry[8]_reg/CLK; clock skew 3.252 ns
+   electrical   6 slews over at the slow corner (worst _40943_/A2, 2.681 ns against 2.507), 8
+                loads over (worst u_core.u_engine.s1_frac_y[41]_reg/Q, 409.4 fF against 300)
+   antenna      114 nets, worst 218.76 against 200 (net4412 at eco1_cell_706/A_N)
+   crossings    open, the scan_en tool row
+   goals        open, nets_rerouted 6,198 (the pending row); cells_added 2,470, cells_removed
+                1,160, cells_moved 0 pass
+   record       runs/signoff.csv has no row for sre_chip_eco1 (the run was not a --record run)
+   ===========  =================================================================================
+
+Other figures of that run: power 49.77 mW over revision 2's workload
+test (release 1.5 read 44.05 mW over its own, different workload
+test), of which clock 14.91 mW and pads 16.37 mW;
+static drop 0.05% (0.617 mV) on the worst net; port skew 0.162 ns;
+placed cells 44,281; wire 4,400,448 um.
+
+The port figures of that run: the modulator outputs have +0.166 ns of
+setup at the slow corner (mod_data[1]) and +0.102 ns of hold at the
+fast corner (mod_data[11]); the worst input hold is +0.086 ns at the
+fast corner (scan_in[1] into a SCD pin); every port figure passes.
+
+The clock-pin slew is a fault of the edit step, and no closing round
+sees it (the round's check reads signal nets only). A new flop takes
+the clock net of the nearest flop of its branch whose net has room
+under the fanout limit of 8. The modulator transmitter's queue flops
+stand near the right edge, where every clk_mod leaf net was full, so
+they joined leaf nets whose buffers stand up to 2 mm away:
+clock_tree_net_1464 (driver at x = 1,287 um, y = 971 um) runs 2,650
+um of wire to queue_entry[6] to [9], [68] and [69] near x = 2,350 um,
+y = 1,950 um, and clock_tree_net_1465 2,227 um. Such a flop needs a new
+leaf buffer beside it, as the reset and scan enable nets get a split
+buffer.
+
+The edit step was then changed (scripts/eco_apply.py): where the leaf
+buffer of the clock net that a new flop would join stands more than
+150 um from it, the flop gets a new leaf buffer beside it, of the cell
+of the nearest leaf buffer of its branch whose input net has room under
+the fanout limit, on that input net, and later new flops within 150 um
+share it. The scan stitching finds such a flop's clock domain through
+the leaf nets beside it. On a trial of the edit, placement and stitching
+with the committed patch (scratch folder), 13 leaf buffers were added,
+the distance from a new flop to its clock leaf buffer fell from at most
+2,128 um (median 834 um; 78 of 85 flops over 150 um) to at most 229 um
+(median 120 um; 23 over 150 um), the new leaf buffers stand 300 to
+697 um from their drivers (sg13g2_buf_16), and the chains kept their
+lengths. The frozen exception list gains the 13 buffers (1,258 names).
+On the trial's edited database, after its repair step (207 cells),
+``signoff --only frozen,equiv,structure`` (scratch copy of the
+configuration, own output folder) passed: frozen 7 of 7 (110 clock-tree
+changes allowed), equiv and structure. That form of the edit has not
+been routed.
+
+The layout picture of this database, with the cells that the ECO added
+marked, is runs/sre_chip_eco1_first_route.png. It was drawn by
+scripts/layout_picture.py with the arguments of the eco1-picture
+target, on the scratch final database. The added cells stand in the
+channels above and beside u_warp_table and along the right edge of the
+core.
 
 7 What is not settled
 =====================
 
-- The mended patch's layout run had not ended when this record was
-  written: its first routing ended clean, but its first closing round
-  was still routing, at 531 violations in one strip after eight passes
-  (section 6.5). Its final database, GDS, full sign-off and own checks
-  (make eco1-checks) were not reached, so setup and hold after the
-  closing rounds, DRC, LVS, power, IR drop, gate-level simulation, port
-  timing and the idle ratio of revision 2 have not been read.
+- The mended patch's layout is not closed: its first routing ended
+  clean, but its first closing round was stopped at 508 violations in
+  one strip after ten passes (section 6.5). Its sign-off on the first
+  routing fails slack, clocks, electrical and antenna (section 6.6).
+  The stage's final database, its full sign-off and its own checks
+  (make eco1-checks) were not reached, and the idle ratio of revision 2
+  has not been read.
+- New flops joined far clock leaf nets where the near ones were full,
+  with clock-pin slews up to 833 ps (section 6.6). The edit step now
+  adds leaf buffers for them, tried only up to scan stitching (section
+  6.6); the closing rounds still have no check of clock nets.
+- The closing rounds' first routing of 226 nets did not converge in one
+  strip of the tap nets (section 6.5).
 - The patch's placement puts each copied gate at the centre of its
   loads, with a tap buffer at each released driver, so the tap nets run
   up to about 1 mm and the routed nets up to 2.5 times their bounding

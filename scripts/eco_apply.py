@@ -26,6 +26,9 @@ SCAN_FLOP = "sg13g2_sdfrbpq_1"
 TAP_BUFFER = "sg13g2_buf_2"
 PLACE_PASSES = 20
 MAX_FANOUT = 8
+# A new flop further than this from the clock leaf that it would join
+# gets a leaf buffer of its own (database units, 150 um)
+CLOCK_REACH = 150000
 KEPT = re.compile(r"sg13g2_(s?dfrbp|dllrq|slgcp|lgcp|IOPad|fill|decap|antenna)|RM_IHPSG13|bondpad")
 
 
@@ -428,14 +431,64 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
     # nearest flop whose clock net has room. Every reset and scan enable
     # net is full, so that flop's pin moves onto a new buffer on its net,
     # which drives both flops.
+    # Where the leaf buffer of that net stands further than CLOCK_REACH
+    # from the new flop (every near leaf net full), the flop takes a new
+    # leaf buffer beside it, of the same cell as the nearest flop's leaf
+    # buffer and on that buffer's input net, if that net has room: on the
+    # first routing of revision 2, queue flops joined leaf nets whose
+    # buffers stood 2 mm away (833 ps of clock-pin slew). A new leaf
+    # buffer then serves the next new flops within reach, up to the
+    # fanout limit.
     splits = 0
+    new_leaves = []
+
+    def distance(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    def leaf_driver(net):
+        drivers = [it.getInst() for it in net.getITerms() if it.isOutputSignal()]
+        return drivers[0] if drivers else None
+
     for inst, siblings in siblings_used.items():
         x, y = placed[inst]
         room = [s for s in siblings if len(loads(s.findITerm("CLK").getNet())) < MAX_FANOUT]
         if not room:
             sys.exit("eco_apply: every clock net of the branch of %s is full" % inst.getName())
         nearest = min(room, key=lambda s: abs(centre(s)[0] - x) + abs(centre(s)[1] - y))
-        connect(inst.findITerm("CLK"), nearest.findITerm("CLK").getNet())
+        clock_net = nearest.findITerm("CLK").getNet()
+        driver = leaf_driver(clock_net)
+        if driver is not None and distance(centre(driver), (x, y)) > CLOCK_REACH:
+            # the leaf buffers of the branch, nearest first, each with the
+            # net that drives it
+            leaves = []
+            for sibling in sorted(siblings, key=lambda s: distance(centre(s), (x, y))):
+                leaf = leaf_driver(sibling.findITerm("CLK").getNet())
+                if leaf is None or leaf.findITerm("A") is None or leaf.findITerm("A").getNet() is None:
+                    continue
+                if all(leaf is not other for other, _ in leaves):
+                    leaves.append((leaf, leaf.findITerm("A").getNet()))
+            sources = {net.getName() for _, net in leaves}
+            own = [net for buffer, net, source in new_leaves
+                   if source.getName() in sources
+                   and len(loads(net)) < MAX_FANOUT and distance(placed[buffer], (x, y)) <= CLOCK_REACH]
+            roomy = [(leaf, net) for leaf, net in leaves if len(loads(net)) < MAX_FANOUT]
+            if own:
+                clock_net = own[0]
+            elif roomy:
+                leaf, parent = roomy[0]
+                index = len(new_leaves)
+                buffer = odb.dbInst_create(block, leaf.getMaster(), "eco1_clock_leaf_%d" % index)
+                out = odb.dbNet_create(block, "eco1_clock_leaf_net_%d" % index)
+                out.setSigType("CLOCK")
+                connect(buffer.findITerm("A"), parent)
+                connect(buffer.findITerm("X"), out)
+                buffer.setLocation(x - buffer.getMaster().getWidth() // 2, y)
+                buffer.setPlacementStatus("PLACED")
+                placed[buffer] = (x, y)
+                new_cells.append(buffer)
+                new_leaves.append((buffer, out, parent))
+                clock_net = out
+        connect(inst.findITerm("CLK"), clock_net)
         for pin in ("RESET_B", "SCE"):
             net = nearest.findITerm(pin).getNet()
             if len(loads(net)) < MAX_FANOUT:
@@ -456,6 +509,7 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
             splits += 1
         report.append(("branch of " + inst.getName(), nearest.getName()))
     report.append(("reset and scan enable nets split", splits))
+    report.append(("clock leaf buffers added", len(new_leaves)))
 
     report.append(("nets unrouted", unroute_touched(block)))
     odb.write_db(database, out_path)
@@ -472,13 +526,14 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
 
     # The cells that the frozen placement and clock tree may lack or
     # gain: the swept cells (their antenna diodes aside, which placement
-    # does not count) and the added flops
+    # does not count), the added flops and the added clock leaf buffers
     removed = sorted([name.replace("\\", "") for name, kind in swept if not kind.startswith("sg13g2_antenna")]
                      + list(patch["removed_flops"]))
-    added = sorted(patch["added_flops"])
+    added = sorted(list(patch["added_flops"]) + [buffer.getName() for buffer, _, _ in new_leaves])
     with open(os.path.join(os.path.dirname(report_path), "frozen_except.toml"), "w") as handle:
         handle.write("# Written by scripts/eco_apply.py (make eco1): the flops that revision 2\n")
-        handle.write("# adds and removes, and the cells that its patch leaves without loads.\n\n")
+        handle.write("# adds and removes, the clock leaf buffers that it adds for far flops,\n")
+        handle.write("# and the cells that its patch leaves without loads.\n\n")
         handle.write("[frozen]\n")
         handle.write("except = [\n")
         for name in added + removed:
@@ -498,16 +553,25 @@ def stitch(in_path, list_path, chains_in, chains_out, out_path, report_path):
     lines = []
 
     def domain_of(inst):
-        """Clock domain of a flop: that of a chain flop on the same clock net."""
+        """Clock domain of a flop: that of a chain flop on the same clock net,
+        or, behind a leaf buffer that the edit added, on a leaf net beside it."""
         net = inst.findITerm("CLK").getNet()
-        for it in net.getITerms():
-            other = it.getInst()
-            if other is inst:
-                continue
-            for chain in chains["chains"]:
-                for element in chain["elements"]:
-                    if element["name"] == other.getName():
-                        return element["domain"], element["edge"]
+        nets = [net]
+        drivers = [it.getInst() for it in net.getITerms() if it.isOutputSignal()]
+        if drivers and drivers[0].getName().startswith("eco1_clock_leaf_"):
+            for it in drivers[0].findITerm("A").getNet().getITerms():
+                if it.isInputSignal():
+                    nets += [o.getNet() for o in it.getInst().getITerms()
+                             if o.isOutputSignal() and o.getNet() is not None]
+        for candidate in nets:
+            for it in candidate.getITerms():
+                other = it.getInst()
+                if other is inst:
+                    continue
+                for chain in chains["chains"]:
+                    for element in chain["elements"]:
+                        if element["name"] == other.getName():
+                            return element["domain"], element["edge"]
         sys.exit("eco_apply: no chain flop shares the clock of %s" % inst.getName())
 
     # Flops that the edit removed leave the chain descriptions.

@@ -78,6 +78,13 @@ own output folder.
 | Router violations, first routing          | 0                  | 0 (21 passes, 5,168 s)                  | `make eco1`, route step               |
 | Setup after the first routing, slow       | >= 0               | -2.565 ns (cycle_count[31]), 74 endpoints | first closing round's check        |
 | Hold after the first routing              | >= 0               | -0.248 ns (queue_entry[8] SCD, capture, typical) | same                         |
+| Sign-off of the first routing, no closing round | SIGNOFF PASS | FAIL: slack, clocks, electrical, antenna; open: crossings, goals | `signoff run` on a scratch final of routed.odb |
+| Setup / hold in that sign-off             | >= 0               | -2.634 ns (slow) / -0.274 ns (fast)     | same                                  |
+| Clock-pin slew                            | <= 150 ps          | 833.2 ps, 53 pins (new flops on far leaf nets) | same                           |
+| Antenna, slew and load                    | 0                  | 114 nets; 6 slews and 8 loads over      | same                                  |
+| DRC, LVS, routing, equivalence, gate simulation | pass         | pass (DRC 0, router 0)                  | same                                  |
+| Modulator outputs, setup / hold           | >= 0               | +0.166 ns (slow) / +0.102 ns (fast)     | same                                  |
+| Power, workload test / static drop        | - / <= 3%          | 49.77 mW / 0.05%                        | same                                  |
 | Crossings                                 | pass               | open (scan_en, tool row)                | edited database                       |
 | Scan chains                               | balanced +-1       | 1,617 / 1,617 / 1,616 / 1,616           | scan stitching of the ECO             |
 
@@ -86,17 +93,25 @@ latch's borrowing; the patch's own paths missed once routed, worst in
 its new cycle counter, whose carry runs between released flops up to
 700 um apart over nets routed up to 2.5 times their bounding box. The
 closing rounds now buffer the patch's failing nets as well as sizing
-them. At the time of these records the first closing round (52
-buffers, 46 gates sized, 15 delay cells, 129 diodes) was still routing,
-at 531 violations in one strip after eight passes (run record
-'Functional ECO 1: revision 2 on the released database', sections 6.4
-and 6.5).
+them. The first closing round (52 buffers, 46 gates sized, 15 delay
+cells, 129 diodes) was stopped in its routing at 508 violations in one
+strip after ten passes, because it was not converging. A new flop also
+joins the nearest clock leaf net with room, up to 2 mm from its buffer,
+which gives the clock-pin slew above. The edit step now gives such
+flops new clock leaf buffers beside them (13 on a trial up to scan
+stitching, with the new flops at most 229 um from their leaf buffers),
+so the committed frozen exception list has 1,258 names; that form of
+the edit has not been routed, and the figures in the table are of the
+edit without it. The sign-off rows come from the first
+routing taken through the stage's release, final and GDS steps by
+hand in a scratch folder (run record 'Functional ECO 1: revision 2 on
+the released database', sections 6.4 to 6.6).
 
 **Revision 2 is not signed off, and it is not released.** Its closing
-rounds, final database, GDS, full sign-off and own checks have not
-been reached, so its setup and hold after closing, antennas, DRC, LVS,
-power and drop are not known. The nets-rerouted goal is missed and
-stays in signoff/pending. Release 1.5 stays the release.
+rounds have not ended, so `make eco1` has not written its final
+database, and its full sign-off and own checks (`make eco1-checks`,
+with the idle ratio) have not been run on one. The nets-rerouted goal
+is missed and stays in signoff/pending. Release 1.5 stays the release.
 
 ## 2 Targets
 
@@ -173,11 +188,14 @@ attempts. **The design is not signed off.**
   notes', section 6.3.
 - Revision 2's layout with the three mends is not finished: its edited
   database passes equivalence, frozen and the cell goals, and its first
-  routing ended clean, with setup missing by up to 2.565 ns on the
-  patch's paths. Its closing rounds had not ended (section 1), and its
+  routing ended clean, with setup missing by up to 2.634 ns on the
+  patch's paths, hold by 0.274 ns, clock-pin slew at 833 ps on new
+  flops that joined far clock leaf nets, and 114 antenna nets. Its
+  first closing round did not converge in routing (section 1), and its
   final database, full sign-off, own checks and release run (release
-  1.6) have not been made, so the integration notes give release 1.5's
-  port timing, power and drop, and none of revision 2.
+  1.6) have not been made. The integration notes give release 1.5's
+  port timing, power and drop, and revision 2's only as read on its
+  first routing.
 - The nets-rerouted goal of revision 2 (at most 3,998) is missed after
   three attempts and stands in signoff/pending. Best figure: 6,198 on
   the mended patch's first routing (the unmended form read 3,374
