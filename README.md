@@ -61,8 +61,9 @@ come from `make eco1 THREADS=14` in a build whose base stages were
 rebuilt from the committed files (their final timing reads as release
 1.5's: setup 0 ns, hold +0.233 ns at the slow corner): the edit and the
 first routing at 4d084a0, the closing rounds at 4da37ce. Sign-off
-figures were read by `signoff --only` on the database named, with its
-own output folder.
+figures were read by `signoff run` (all checks, or `--only` those named
+in the run record) on the database named, with a scratch copy of the
+configuration pointing at it and an output folder of its own.
 
 | Item                                      | Goal or limit      | Figure                                  | Run                                   |
 |-------------------------------------------|--------------------|-----------------------------------------|---------------------------------------|
@@ -105,7 +106,9 @@ the edit has not been routed, and the figures in the table are of the
 edit without it. The sign-off rows come from the first
 routing taken through the stage's release, final and GDS steps by
 hand in a scratch folder (run record 'Functional ECO 1: revision 2 on
-the released database', sections 6.4 to 6.6).
+the released database', sections 6.4 to 6.6). Its layout picture, with
+the cells that the ECO added marked, is
+runs/sre_chip_eco1_first_route.png.
 
 **Revision 2 is not signed off, and it is not released.** Its closing
 rounds have not ended, so `make eco1` has not written its final
