@@ -10,9 +10,10 @@ Starflower-SRE interface
 =======
 
 The interface has two revisions. Revision 1 is the released design and
-reads version 1 in ID. Revision 2 reads version 2 and differs from it only
+reads version 1 in ID. Revision 2 reads version 2 and differs from it
 in the write protection of section 6, which is marked where it changes a
-table below. Ports, pins and pin timing are the same in both.
+table below, in the three mends listed at the end of section 6, and in
+the start of a modulator line (section 3). Ports, pins and pin timing are the same in both.
 
 Every port is a pad cell in ``sre_chip``. Inputs use sg13g2_IOPadIn and
 outputs sg13g2_IOPadOut16mA. The table gives the signal ports.
@@ -75,7 +76,14 @@ ns of hold. Each cycle with mod_valid high carries one word. mod_line_sync
 is high with the first word of every panel row and is 0 while mod_valid
 is 0. A line is PANEL_W / 16 words. A line starts only on a FIFO entry
 marked first and only when the FIFO holds at least
-min(LINE_WORDS, START_LEVEL) entries, and never on an empty FIFO. Once a
+min(LINE_WORDS, START_LEVEL) entries, and never on an empty FIFO. In
+revision 2 a line also waits until three of its entries, or the whole
+line if it is shorter, are held, and it starts once all of these hold;
+the entries that the transmitter has read ahead count as held. Revision 1
+starts a line when the FIFO holds at least min(LINE_WORDS, START_LEVEL)
+entries, whatever the marks, and never while LINE_WORDS is 0 (section 6).
+The interface gives no bound on the delay from the write of the entry
+that completes the condition to the start of the line. Once a
 line has started, mod_valid stays high until its last word unless the
 output FIFO runs empty (UNDERFLOW). Lines are separated by at least one
 cycle with mod_valid low. mod_valid is low while the modulator
