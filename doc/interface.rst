@@ -13,7 +13,8 @@ The interface has two revisions. Revision 1 is the released design and
 reads version 1 in ID. Revision 2 reads version 2 and differs from it
 in the write protection of section 6, which is marked where it changes a
 table below, in the three mends listed at the end of section 6, and in
-the start of a modulator line (section 3). Ports, pins and pin timing are the same in both.
+the start of a modulator line (section 3). Ports, pins and pin timing
+are the same in both.
 
 Every port is a pad cell in ``sre_chip``. Inputs use sg13g2_IOPadIn and
 outputs sg13g2_IOPadOut16mA. The table gives the signal ports.

@@ -298,8 +298,8 @@ S7 writes one FIFO entry per group: bits 15:0 are the lanes (lane k at
 bit k), bit 16 marks the first group of a panel row and bit 17 the last.
 The modulator transmitter starts a line under the condition of the
 *Starflower-SRE interface*, section 3, which differs between the two
-revisions, and then sends one word per clk_mod cycle. Once a line has started, mod_valid stays high to its end unless
-the FIFO runs empty, which sets UNDERFLOW.
+revisions, and then sends one word per clk_mod cycle. Once a line has
+started, mod_valid stays high to its end unless the FIFO runs empty, which sets UNDERFLOW.
 
 7 Throughput
 ============
