@@ -72,8 +72,15 @@ $(ECO1)/patch/patch.json: $(BUILD)/synth/$(TOP).v $(ECO1)/synth/$(TOP).v scripts
 # legalized with every released cell locked, each new flop joins a scan
 # chain beside a flop of its clock domain, and the patch's nets are
 # buffered and its cells sized.
+# The edit's setup repair works to this margin on global-routing
+# parasitics (eco1_repair.tcl says why).
+ECO1_EDIT_SETUP_MARGIN := 1.0
+
+$(ECO1)/edit/settings.sha256: FORCE
+	$(call stamp,flow/eco1_repair.tcl,$(ECO1_EDIT_SETUP_MARGIN))
+
 $(ECO1)/edit/$(TOP).odb: $(BUILD)/final/$(TOP).odb $(ECO1)/patch/patch.json $(BUILD)/place/scan_chains.json \
-                         scripts/eco_apply.py flow/eco1_place.tcl flow/eco1_repair.tcl
+                         scripts/eco_apply.py flow/eco1_place.tcl flow/eco1_repair.tcl $(ECO1)/edit/settings.sha256
 	@mkdir -p $(@D)
 	@rm -f $(@D)/time.txt
 	$(call timed,eco1/edit) $(ODBPY) scripts/eco_apply.py edit $(BUILD)/final/$(TOP).odb \
@@ -85,7 +92,8 @@ $(ECO1)/edit/$(TOP).odb: $(BUILD)/final/$(TOP).odb $(ECO1)/patch/patch.json $(BU
 	  $(BUILD)/place/scan_chains.json $(@D)/scan_chains.json $(@D)/stitched.odb $(@D)/stitch.rpt \
 	  > $(@D)/stitch.log 2>&1 || { tail -5 $(@D)/stitch.log; exit 1; }
 	STAGE_DIR=$(@D) INPUT_DB=$(@D)/stitched.odb OUTPUT_DB=$@ NEW_CELLS=$(@D)/new_cells.txt CORNERS=slow \
-	  SDC_DIR=$(SDC_DIR) $(call timed,eco1/edit) $(OPENROAD) -log $(@D)/repair.log flow/eco1_repair.tcl > /dev/null
+	  SDC_DIR=$(SDC_DIR) EDIT_SETUP_MARGIN=$(ECO1_EDIT_SETUP_MARGIN) \
+	  $(call timed,eco1/edit) $(OPENROAD) -log $(@D)/repair.log flow/eco1_repair.tcl > /dev/null
 	rm -f $(@D)/patched.odb $(@D)/placed.odb $(@D)/stitched.odb
 	@cat $(@D)/edit.rpt | grep -v '^  ' ; cat $(@D)/stitch.rpt $(@D)/repair.rpt
 

@@ -101,8 +101,17 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 20
 
-# Setup repair sizes the new cells only: the released loads are held
-# now too, and no move rewires a net.
+# Setup repair changes the patch alone: it sizes the new cells, swaps
+# their pins and buffers or clones on the patch's own nets, with the
+# released loads held now too. Global routing reads the patch's paths
+# better than the routed layout does: on the first routing of the
+# mended patch the worst path (start_reg into cycle_count[31]) read
+# -1.185 ns here and -2.565 ns routed, with nets detoured round the
+# released wires up to 2.5 times their bounding box (run record
+# 'Functional ECO 1: revision 2 on the released database', section
+# 6.4), and sizing alone left it there. The repair here therefore works
+# to EDIT_SETUP_MARGIN and uses buffers, so that the first routing
+# already routes the buffered nets.
 foreach inst [$block getInsts] {
   if {![dict exists $new_cells [$inst getName]] && [$inst getPlacementStatus] ne "PLACED" &&
       ![$inst isDoNotTouch]} {
@@ -114,7 +123,12 @@ foreach mode {func capture shift} {
   sta::clear_sta
   read_sdc $::env(SDC_DIR)/sre_chip_$mode.sdc
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $::env(CLOSE_SETUP_MARGIN) -max_passes 50 -sequence "sizeup"
+  repair_timing -setup -setup_margin $::env(EDIT_SETUP_MARGIN) -max_passes 50 \
+    -sequence "sizeup,swap,buffer,clone"
+  # The lockup latches borrow, so the worst slack alone reads 0 ns: the
+  # endpoints list shows the flops' paths.
+  report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end \
+    -slack_max $::env(EDIT_SETUP_MARGIN)
 }
 
 # --------------------------------------------------------------------
