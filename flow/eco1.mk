@@ -112,6 +112,17 @@ $(ECO1)/edit/scan_chains.json: $(ECO1)/edit/$(TOP).odb
 # nets routed again. close.rpt names what is left.
 ECO1_CLOSE_ROUNDS := 3
 
+# A closing round's detailed route ends after ECO1_CLOSE_ROUTE_ITERATIONS
+# passes. Where violations are left, the nets that they name lose their
+# wires (scripts/eco_ripup.py) and are routed again, up to
+# ECO1_RIPUP_ROUNDS times: the router keeps every routed wire, and in the
+# first closing round of the mended patch it stalled at about 510
+# violations in one strip after eight passes, at up to 40 minutes a pass
+# (run record 'Functional ECO 1: revision 2 on the released database',
+# section 6.5). The first routing took 21 passes from 25,200 violations.
+ECO1_CLOSE_ROUTE_ITERATIONS := 20
+ECO1_RIPUP_ROUNDS := 3
+
 define eco1_close_rounds
 	rm -rf $(@D)/close; mkdir -p $(@D)/close
 	round=0; while :; do \
@@ -160,9 +171,19 @@ define eco1_close_rounds
 	    echo "closing round $$round changed no cell"; rm -f $(@D)/unrouted.odb; break; \
 	  fi; \
 	  STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow \
-	    VIA1_SPACING=$(ECO_VIA1_SPACING) ECO_ANTENNA_ROUNDS=0 $(call timed,eco1/route) \
-	    $(OPENROAD) -log $$dir/route.log flow/eco_route.tcl > /dev/null; \
+	    VIA1_SPACING=$(ECO_VIA1_SPACING) ECO_ANTENNA_ROUNDS=0 ROUTE_ITERATIONS=$(ECO1_CLOSE_ROUTE_ITERATIONS) \
+	    $(call timed,eco1/route) $(OPENROAD) -log $$dir/route.log flow/eco_route.tcl > /dev/null; \
 	  rm -f $(@D)/unrouted.odb; \
+	  ripup=0; while [ -s $(@D)/drc.rpt ] && [ $$ripup -lt $(ECO1_RIPUP_ROUNDS) ]; do \
+	    ripup=$$((ripup + 1)); cp $(@D)/drc.rpt $$dir/drc_before_ripup_$$ripup.rpt; \
+	    $(call timed,eco1/route) $(ODBPY) scripts/eco_ripup.py $(@D)/rerouted.odb $(@D)/drc.rpt \
+	      $(@D)/unrouted.odb $$dir/ripup_$$ripup.rpt > $$dir/ripup_$$ripup.log 2>&1 || \
+	      { cat $$dir/ripup_$$ripup.log; exit 1; }; \
+	    STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow \
+	      VIA1_SPACING=$(ECO_VIA1_SPACING) ECO_ANTENNA_ROUNDS=0 ROUTE_ITERATIONS=$(ECO1_CLOSE_ROUTE_ITERATIONS) \
+	      $(call timed,eco1/route) $(OPENROAD) -log $$dir/route_ripup_$$ripup.log flow/eco_route.tcl > /dev/null; \
+	    rm -f $(@D)/unrouted.odb; \
+	  done; \
 	done
 endef
 
@@ -189,7 +210,8 @@ $(ECO1)/route/routed.odb: $(ECO1)/edit/$(TOP).odb $(BUILD)/final/$(TOP).odb flow
 
 $(ECO1)/route/$(TOP).odb: $(ECO1)/route/routed.odb flow/eco_route.tcl scripts/eco_nets.py \
                           flow/eco1_release.tcl flow/eco_check.tcl scripts/eco_close.py \
-                          flow/eco_close_fix.tcl flow/eco_electrical.tcl flow/eco1_size.tcl scripts/via_pairs.py
+                          flow/eco_close_fix.tcl flow/eco_electrical.tcl flow/eco1_size.tcl scripts/via_pairs.py \
+                          scripts/eco_ripup.py
 	cp $< $(@D)/rerouted.odb
 	$(eco1_close_rounds)
 	$(call timed,eco1/route) $(ODBPY) scripts/via_pairs.py $(@D)/rerouted.odb $(@D)/via_pairs.rpt \
