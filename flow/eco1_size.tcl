@@ -252,7 +252,11 @@ proc size_released_cells {margin limit} {
 foreach mode $::env(SETUP_MODES) {
   sta::clear_sta
   read_sdc $::env(SDC_DIR)/sre_chip_$mode.sdc
-  estimate_parasitics -global_routing
+  # Nets that repair changes are estimated from placement: with the
+  # global-routing estimate the resizer builds buffer trees along global
+  # routes, and it stopped with RSZ-0074 on a routed net that was not on
+  # a path listed above (access_addr[6], first closing round at 66495b1).
+  estimate_parasitics -placement
   read_spef $::env(SPEF_FILE)
   repair_timing -setup -setup_margin $::env(CLOSE_SETUP_MARGIN) -max_passes 100 \
     -sequence "sizeup,swap,buffer,clone"
