@@ -605,12 +605,16 @@ own final database.
 
 Revision 2's layout has not reached its final database (README, section
 1), and sections 2.3, 4 and 5 give release 1.5's figures alone. The
-figures below were read by a sign-off run on its first routing, taken
-through the final and GDS steps without any closing round (run record
-'Functional ECO 1: revision 2 on the released database', section 6.6).
-That layout is not a hand-off: its own paths miss setup by up to
-2.634 ns and hold by up to 0.274 ns, and 53 new flops have clock-pin
-slews up to 833 ps.
+figures below were read by a sign-off run on the first routing of its
+first layout run, taken through the final and GDS steps without any
+closing round (run record 'Functional ECO 1: revision 2 on the released
+database', section 6.6). That layout is not a hand-off: its own paths
+miss setup by up to 2.634 ns and hold by up to 0.274 ns, and 53 new
+flops have clock-pin slews up to 833 ps. The first routing of a second
+layout run, with clock leaf buffers for the new flops, met hold and
+missed setup by up to 1.789 ns on its own extraction (same record,
+section 6.7); it has not been through sign-off, and its port figures
+have not been read.
 
 .. table:: Revision 2 on its first routing, no closing round
 

@@ -119,8 +119,10 @@ ECO1_CLOSE_ROUNDS := 3
 # first closing round of the mended patch it stalled at about 510
 # violations in one strip after eight passes, at up to 40 minutes a pass
 # (run record 'Functional ECO 1: revision 2 on the released database',
-# section 6.5). The first routing took 21 passes from 25,200 violations.
-ECO1_CLOSE_ROUTE_ITERATIONS := 20
+# section 6.5), and in the second layout run's first round at 558 after
+# six passes, in the same strip (section 6.7). The first routings took
+# 21 and 29 passes to 0 from about 25,000 violations.
+ECO1_CLOSE_ROUTE_ITERATIONS := 8
 ECO1_RIPUP_ROUNDS := 3
 
 define eco1_close_rounds

@@ -676,22 +676,164 @@ target, on the scratch final database. The added cells stand in the
 channels above and beside u_warp_table and along the right edge of the
 core.
 
+6.7 Second layout run: clock leaf buffers and a buffered edit repair
+-------------------------------------------------------------------
+
+This run was made on a new machine, with every base stage rebuilt from
+the committed files (``make build/final/sre_chip.odb THREADS=10``,
+base scripts of release 1.5, 15:04 to 17:25), then ``make eco1
+THREADS=14`` at a0b7c9c for the edit and the first routing. Two changes
+of the stage went into it, each from a reading of section 6:
+
+- the clock leaf buffers of section 6.6 (commit 131adb3);
+- the edit's setup repair also swaps pins, buffers and clones on the
+  patch's own nets, to a margin of 1.0 ns on global-routing parasitics
+  (ECO1_EDIT_SETUP_MARGIN), where it had sized the new cells alone to
+  the closing margin. On trial edits of the base's routed database
+  (before its ECO stage; scratch folders, four threads) the clk_core
+  flop endpoints read at least +0.98 ns after this repair with 248
+  repair cells in 190 s; with a margin of 1.5 ns, 292 cells, and the
+  worst of them still +0.94 ns, limited by released cells. The margin
+  of 1.0 ns was kept.
+
+The edit read (build/eco1/edit, edit.rpt and repair.log):
+
+.. table:: The edited database of the second layout run
+
+   ====================  ============================================================
+   Item                  Result
+   ====================  ============================================================
+   Patch                 1,371 gates copied, 85 flops added, 11 removed, 757 taps,
+                         36 reset and scan enable splits, 13 clock leaf buffers,
+                         1,167 cells swept, 318 endpoints rewired
+   Repair                232 cells; func worst setup -3.903 ns before it, the
+                         clk_core flop endpoints at least +0.98 ns after it
+                         (global-routing parasitics, slow corner)
+   equiv, frozen         pass; pass, 7 of 7 (1,160 placement and 110 clock-tree
+                         changes allowed)
+   goals                 cells_added 2,494 (2,747), cells_removed 1,160 (1,369),
+                         cells_moved 0 (0), nets_rerouted 1,953 (3,998)
+   frozen exceptions     equal to eco/sre_chip_eco1_except.toml (1,258 names)
+   ====================  ============================================================
+
+equiv, frozen and goals were read by ``signoff run --only
+goals,frozen,equiv`` on a scratch copy of the configuration pointing at
+the edited database (own output folder, -j 1); goals failed there only
+on the two figures that only a full run measures.
+
+The first routing (build/eco1/route/routed.odb) took 132 s of global
+routing and 5,359 s of detailed routing, 29 passes from 24,286
+violations to 0. ``signoff --only goals,frozen`` on it (scratch copy of
+the configuration) read frozen pass, 7 of 7, cells_added 2,494 and
+nets_rerouted 6,165 against 3,998.
+
+The first closing round's check of routed.odb (its own extraction,
+build/eco1/route/close/round_1) listed 257 items:
+
+.. table:: Closing check of the second first routing, by mode (slow corner setup, every corner hold)
+
+   ======  ===========================  ================================================
+   Mode    Setup misses, worst, TNS     Hold
+   ======  ===========================  ================================================
+   func    70, -1.789 ns, -24.00 ns     6 items under the margin, none below 0
+   capture 90, -1.789 ns, -34.47 ns     6 items under the margin, none below 0
+   shift   20, -1.156 ns, -10.47 ns     6 items under the margin, none below 0
+   ======  ===========================  ================================================
+
+The other items were 125 antenna gates, 14 loads and 22 slews. Against
+the first routing of section 6.5 (-2.565 ns on 74 endpoints, hold
+-0.248 ns at queue_entry[8] SCD), setup is 0.78 ns better and hold is
+met: the hold items are the warp table's A_DIN pins at +0.003 to
++0.029 ns.
+
+The worst path (``report_checks`` on routed.odb with the round's slow
+extraction, func) runs from u_core.u_engine.start_reg into
+cycle_count[19]. Its released part is as in the release: start_reg/Q
+drives 0.426 pF over a released net of 1,741 um (1,747 um after the
+ECO), and the path reaches the patch's tap at 7.22 ns. The patch's
+part then takes 5.6 ns, against 3.8 ns of room. Two of its nets each
+cost about 0.8 ns: net4307 (fanout4308, sg13g2_buf_2, 0.354 pF) and
+net4478 (rebuffer4479, sg13g2_buf_2, 0.321 pF). Each has loads on both
+sides of the warp table SRAM (x = 1,558 to 2,342 um, y = 1,047 to
+1,238 um), near y = 1,290 to 1,376 um and near y = 960 um, and each is
+routed at about 2.3 times its bounding box (1,503 um of wire on a
+bounding box of 640 um; 1,426 um). The counter's released flops stand
+above and below that SRAM (section 6.4), so the carry crosses it, and
+the routes go round it. The buffers that the edit's repair put on these
+nets were sized and placed on global-routing estimates, which read the
+crossing short.
+
+Twenty of the misses in capture, and all 20 in shift, are recovery
+checks at the reset pins of the modulator transmitter's new queue flops
+(worst queue_entry[9] RESET_B, -1.156 ns). The edit splits the full reset net of the nearest flop with
+one buffer for each new flop, and where new flops stand together each
+split hangs on the one before: the path to mod_data_c2p[11] RESET_B
+runs through eight eco1_tap_split buffers (sg13g2_buf_2, 0.6 to 0.8 ns
+each) in series. In func those checks meet (+0.625 ns at
+mod_data_c2p[11]).
+
+The first closing round on this routing stopped in its setup step
+(eco1_size.tcl) with RSZ-0074 on u_core.u_engine.u_core_regs.
+access_addr[6], a routed net that the step had not unrouted: the
+resizer builds buffer trees along global routes when the parasitics
+come from global routing. The step now estimates the nets that repair
+changes from placement (the routed nets keep their extraction), and a
+round's detailed route ends after 20 passes, after which the nets named
+by the remaining violations lose their wires and are routed again, up
+to three times (scripts/eco_ripup.py; ECO1_CLOSE_ROUTE_ITERATIONS,
+ECO1_RIPUP_ROUNDS). With that, the round's setup step took capture,
+the one mode that it was given to repair, from -1.755 to -0.330 ns on
+placement estimates for the changed nets (15 gates sized, 12 buffers,
+2 pin swaps, 25 released cells sized in place).
+
+The round then buffered 16 loads and slews, put in 6 delay cells (at the
+warp table's A_DIN pins) and 125 diodes, and took the wires off 230
+nets (211 cells added, resized or moved). Its detailed route, limited
+to 20 passes in this run, read 7,434, 1,490, 1,269, 734, 589 and 558
+violations after its first six passes. The router's report after the
+sixth pass lists 527 violations, 468 of them in the same strip as in
+section 6.5 (x = 1,400 to 1,650 um, y = 1,150 to 1,350 um): the gap between the corners of u_bank_11 (x up to 1,462 um,
+y from 1,297 um) and the warp table (x from 1,558 um, y up to
+1,238 um). Most of them name the patch's tap nets (eco1_tap_net_*),
+which run from released drivers to the patch's cones, and the round's
+delay cells there. The session ended with that route still running, so
+the round's rip-up (after the 20th pass) was not reached, and ``make
+eco1`` has written no final database. After these two stalls at the
+eighth and sixth passes, a round's route now ends after eight passes
+before its rip-up.
+
+The layout picture of the second run's first routing, with the cells
+that the ECO added marked, is runs/sre_chip_eco1_second_route.png,
+drawn by scripts/layout_picture.py (arguments of the eco1-picture
+target) from a DEF written from routed.odb. The patch's cells stand in
+two groups, one left of and below u_bank_11 above the host FIFO, the
+other above the warp table and along the right edge, and the nets
+between them pass the gap where the closing routes stall.
+
 7 What is not settled
 =====================
 
-- The mended patch's layout is not closed: its first routing ended
-  clean, but its first closing round was stopped at 508 violations in
-  one strip after ten passes (section 6.5). Its sign-off on the first
-  routing fails slack, clocks, electrical and antenna (section 6.6).
-  The stage's final database, its full sign-off and its own checks
-  (make eco1-checks) were not reached, and the idle ratio of revision 2
-  has not been read.
-- New flops joined far clock leaf nets where the near ones were full,
-  with clock-pin slews up to 833 ps (section 6.6). The edit step now
-  adds leaf buffers for them, tried only up to scan stitching (section
-  6.6); the closing rounds still have no check of clock nets.
-- The closing rounds' first routing of 226 nets did not converge in one
-  strip of the tap nets (section 6.5).
+- The mended patch's layout is not closed. In both layout runs the
+  first routing ended clean, and the first closing round's routing
+  stalled in one strip, the gap between u_bank_11 and the warp table
+  (508 violations after ten passes, section 6.5; 558 after six, section
+  6.7). The sign-off of the first run's first routing fails slack,
+  clocks, electrical and antenna (section 6.6). The stage's final
+  database, its full sign-off and its own checks (make eco1-checks)
+  were not reached, and the idle ratio of revision 2 has not been read.
+- The second run's first routing still misses setup by up to 1.789 ns
+  in the patch's cycle counter, whose carry crosses the warp table SRAM
+  over nets routed round it, and by 1.156 ns at the new queue flops'
+  reset pins in capture and shift, behind reset splits in series
+  (section 6.7). The edit's splitting hangs each new flop's split on
+  the one before, and its repair reads the crossing nets on
+  global-routing estimates; neither has been changed yet.
+- The clock leaf buffers (section 6.6) took the new flops' hold misses
+  away in the second run (section 6.7); its clock-pin slews have not
+  been read by a sign-off run, and the closing rounds still have no
+  check of clock nets.
+- The closing rounds' rip-up of the nets named by a stalled route
+  (section 6.7) has not yet run.
 - The patch's placement puts each copied gate at the centre of its
   loads, with a tap buffer at each released driver, so the tap nets run
   up to about 1 mm and the routed nets up to 2.5 times their bounding
@@ -708,7 +850,8 @@ core.
   routing read 3,374 nets against 1,918, holding the released wires
   stopped the router (section 6.2), and the mended patch's first
   routing read 6,198 against 3,998 (section 6.5). It stays in
-  signoff/pending with that figure.
+  signoff/pending; the second run's first routing read 6,165 (section
+  6.7).
 - Survivor 11 of the first mended RTL (section 6.1) has no test.
 - In the own checks, OpenSTA's VCD reader took an identifier that starts
   with '#' in the revision 2 bench's dump as a time stamp and stopped

@@ -56,6 +56,8 @@ count are empty until the design is routed.
    487f9cf  ECO 1      -1.738 / -          -                   -1.738 / -          -0.009   0         0    -             same record (13)
    63f7fc1  ECO 1 ed.  0.000 / -           -                   -                   -                          -             same record (14)
    4d084a0  ECO 1 rt.  -2.565 / -26.4      -                   -2.565 / -24.9      -0.236   0         0    -             same record (14)
+   a0b7c9c  ECO 1 ed.  0.000 / -           -                   -                   -                          -             same record (15)
+   a0b7c9c  ECO 1 rt.  -1.789 / -24.0      -1.156 / -10.5      -1.789 / -34.5      +0.003   0         0    -             same record (15)
    =======  =========  ==================  ==================  ==================  =======  ========  ===  ============  ===========================
 
 (1) Standard-cell area only, as that run's report gave it.
@@ -154,3 +156,13 @@ first routing of that edit, read by the first closing round on its own
 extraction (section 6.5): TNS over the endpoints under the closing
 margin, hold at the fast corner in func, no setup miss in shift. The
 closing rounds had not ended when this table was written.
+
+(15) The second layout run of the mended patch, with clock leaf buffers
+and the edit's buffered repair, on a final database rebuilt again from
+the committed files (run record 'Functional ECO 1: revision 2 on the
+released database', section 6.7). The ed. row is the edit's repair on
+global-routing parasitics in func; its 0.000 is the lockup latch's
+borrowing, and the clk_core flop endpoints read at least +0.98 ns there.
+The rt. row is the first routing, read by the first closing round on
+its own extraction: TNS over the endpoints under the closing margin,
+hold the worst at the fast corner in func.

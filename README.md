@@ -57,58 +57,63 @@ nets rerouted, derived from the patch's difference (run record, section
 The table gives what has been measured on revision 2, each with the run
 that gave it. The function checks ran on the final patched RTL (commit
 63f7fc1; the patch has not changed since e4189a5). The layout figures
-come from `make eco1 THREADS=14` in a build whose base stages were
-rebuilt from the committed files (their final timing reads as release
-1.5's: setup 0 ns, hold +0.233 ns at the slow corner): the edit and the
-first routing at 4d084a0, the closing rounds at 4da37ce. Sign-off
-figures were read by `signoff run` (all checks, or `--only` those named
-in the run record) on the database named, with a scratch copy of the
-configuration pointing at it and an output folder of its own.
+of the second layout run come from `make eco1 THREADS=14` at a0b7c9c
+(edit and first routing; its first closing round with the scripts of
+8acd663 and a route limit of 20 passes) in a build whose base stages were rebuilt from
+the committed files; the edit has clock leaf buffers for far new flops
+and a setup repair that buffers the patch's nets to a 1.0 ns margin.
+The sign-off rows come from the first layout run (edit of 4d084a0,
+without those two changes), whose first routing was taken through the
+stage's release, final and GDS steps by hand in a scratch folder.
+Sign-off figures were read by `signoff run` (all checks, or `--only`
+those named) on the database named, with a scratch copy of the
+configuration pointing at it and an output folder of its own (run
+record 'Functional ECO 1: revision 2 on the released database',
+sections 6.4 to 6.7).
 
 | Item                                      | Goal or limit      | Figure                                  | Run                                   |
 |-------------------------------------------|--------------------|-----------------------------------------|---------------------------------------|
 | Bench on the patched RTL                  | all pass           | 19 of 19                                | `signoff --only lock,design,bench`    |
 | Coverage, mutants                         | pass               | pass (survivors 14, 15, 26, as release 1.5) | `signoff --only coverage,mutants` |
 | Worst-case throughput, repaired counter   | >= 13.6 px/cycle   | 14.29                                   | same bench, workload run              |
-| Equivalence with the patched synthesis    | pass               | pass (6,480 registers)                  | edited database, before routing       |
-| Frozen ports, pins, pin order, outline, placement, clock tree | no change | pass, 1,245 names excepted | edited database; again on the first routing |
-| Cells added                               | <= 2,747           | 2,470                                   | edited database                       |
-| Cells removed                             | <= 1,369           | 1,160                                   | edited database                       |
-| Cells moved                               | 0                  | 0                                       | edited database                       |
-| Nets rerouted                             | <= 3,998           | 6,198, missed (1,979 before routing)    | first routing (routed.odb)            |
-| Router violations, first routing          | 0                  | 0 (21 passes, 5,168 s)                  | `make eco1`, route step               |
-| Setup after the first routing, slow       | >= 0               | -2.565 ns (cycle_count[31]), 74 endpoints | first closing round's check        |
-| Hold after the first routing              | >= 0               | -0.248 ns (queue_entry[8] SCD, capture, typical) | same                         |
-| Sign-off of the first routing, no closing round | SIGNOFF PASS | FAIL: slack, clocks, electrical, antenna; open: crossings, goals | `signoff run` on a scratch final of routed.odb |
+| Equivalence with the patched synthesis    | pass               | pass                                    | second run, edited database           |
+| Frozen ports, pins, pin order, outline, placement, clock tree | no change | pass, 1,258 names excepted | second run, edited database and first routing |
+| Cells added                               | <= 2,747           | 2,494                                   | second run, edited database and first routing |
+| Cells removed                             | <= 1,369           | 1,160                                   | second run, edited database           |
+| Cells moved                               | 0                  | 0                                       | second run, edited database           |
+| Nets rerouted                             | <= 3,998           | 6,165, missed (1,953 before routing)    | second run, first routing (routed.odb) |
+| Router violations, first routing          | 0                  | 0 (29 passes, 5,359 s)                  | second run, route step                |
+| Setup after the first routing, slow       | >= 0               | -1.789 ns (cycle_count[19]); 70 func, 90 capture, 20 shift endpoints | second run, first closing round's check |
+| Hold after the first routing              | >= 0               | met (worst +0.003 ns, warp table A_DIN, fast) | same                            |
+| Antenna, load and slew items after the first routing | 0      | 125 gates, 14 loads, 22 slews           | same                                  |
+| Sign-off of a first routing, no closing round | SIGNOFF PASS   | FAIL: slack, clocks, electrical, antenna; open: crossings, goals | first run, scratch final of its routed.odb |
 | Setup / hold in that sign-off             | >= 0               | -2.634 ns (slow) / -0.274 ns (fast)     | same                                  |
-| Clock-pin slew                            | <= 150 ps          | 833.2 ps, 53 pins (new flops on far leaf nets) | same                           |
-| Antenna, slew and load                    | 0                  | 114 nets; 6 slews and 8 loads over      | same                                  |
-| DRC, LVS, routing, equivalence, gate simulation | pass         | pass (DRC 0, router 0)                  | same                                  |
+| Clock-pin slew in that sign-off           | <= 150 ps          | 833.2 ps, 53 pins (new flops on far leaf nets; the second run's edit gives them leaf buffers) | same |
+| DRC, LVS, routing, gate simulation        | pass               | pass (DRC 0, router 0)                  | same                                  |
 | Modulator outputs, setup / hold           | >= 0               | +0.166 ns (slow) / +0.102 ns (fast)     | same                                  |
 | Power, workload test / static drop        | - / <= 3%          | 49.77 mW / 0.05%                        | same                                  |
-| Crossings                                 | pass               | open (scan_en, tool row)                | edited database                       |
-| Scan chains                               | balanced +-1       | 1,617 / 1,617 / 1,616 / 1,616           | scan stitching of the ECO             |
+| Crossings                                 | pass               | open (scan_en, tool row)                | first run, edited database            |
+| Scan chains                               | balanced +-1       | 1,617 / 1,617 / 1,616 / 1,616           | scan stitching of the ECO, both runs  |
 
-The edit's repair had reported 0 ns of setup, which was the lockup
-latch's borrowing; the patch's own paths missed once routed, worst in
-its new cycle counter, whose carry runs between released flops up to
-700 um apart over nets routed up to 2.5 times their bounding box. The
-closing rounds now buffer the patch's failing nets as well as sizing
-them. The first closing round (52 buffers, 46 gates sized, 15 delay
-cells, 129 diodes) was stopped in its routing at 508 violations in one
-strip after ten passes, because it was not converging. A new flop also
-joins the nearest clock leaf net with room, up to 2 mm from its buffer,
-which gives the clock-pin slew above. The edit step now gives such
-flops new clock leaf buffers beside them (13 on a trial up to scan
-stitching, with the new flops at most 229 um from their leaf buffers),
-so the committed frozen exception list has 1,258 names; that form of
-the edit has not been routed, and the figures in the table are of the
-edit without it. The sign-off rows come from the first
-routing taken through the stage's release, final and GDS steps by
-hand in a scratch folder (run record 'Functional ECO 1: revision 2 on
-the released database', sections 6.4 to 6.6). Its layout picture, with
-the cells that the ECO added marked, is
-runs/sre_chip_eco1_first_route.png.
+In the second run, setup after the first routing is 0.78 ns better than
+in the first and hold is met, but the patch still misses. Its worst
+paths run into the new cycle counter, whose carry crosses the warp
+table SRAM between released flops above and below it, over nets routed
+round the SRAM at about 2.3 times their bounding box; global routing
+read them short, so the edit's buffering did not cover them. The
+recovery misses in capture and shift come from the reset splits of the
+new modulator queue flops, which hang one on another, up to eight
+buffers in series. The closing rounds size and buffer the failing nets,
+add delay cells, diodes and load buffers, and route the changed nets
+again; a round's routing now ends after 20 passes and then takes the
+wires off the nets that its remaining violations name and routes them
+again, up to three times. The second run's first closing round
+stalled in its routing, as the first run's had, in the gap between the
+corners of the band SRAM u_bank_11 and the warp table, through which
+the patch's tap nets run (558 violations after six passes); the
+session ended before its rip-up. The layout picture of that routing,
+with the ECO's cells marked, is runs/sre_chip_eco1_second_route.png
+(the first run's is runs/sre_chip_eco1_first_route.png).
 
 **Revision 2 is not signed off, and it is not released.** Its closing
 rounds have not ended, so `make eco1` has not written its final
@@ -171,8 +176,8 @@ attempts. **The design is not signed off.**
   (signoff 1.6d takes scan_en as 0 once scan flops exist), and a bench
   check stands in (run record 'scan_en crossing into the OCC
   synchronizers'). Every retry gave the same result, this release's
-  included, and so did a retry with `signoff --only crossings` on the
-  rebuilt final database at 4d084a0.
+  included, and so did retries with `signoff --only crossings` on the
+  rebuilt final databases at 4d084a0 and a0b7c9c.
 - A simultaneous-switching simulation of the right-edge pads and ATPG
   were not run.
 - The throughput target 13.6 is above what the 16-bit, 100 MHz port
@@ -189,21 +194,24 @@ attempts. **The design is not signed off.**
   bottom edge that the requirements set for clock pads, because the DDR
   budget holds only within that group. See 'Starflower-SRE integration
   notes', section 6.3.
-- Revision 2's layout with the three mends is not finished: its edited
-  database passes equivalence, frozen and the cell goals, and its first
-  routing ended clean, with setup missing by up to 2.634 ns on the
-  patch's paths, hold by 0.274 ns, clock-pin slew at 833 ps on new
-  flops that joined far clock leaf nets, and 114 antenna nets. Its
-  first closing round did not converge in routing (section 1), and its
-  final database, full sign-off, own checks and release run (release
-  1.6) have not been made. The integration notes give release 1.5's
-  port timing, power and drop, and revision 2's only as read on its
-  first routing.
+- Revision 2's layout with the three mends is not finished. In its
+  second layout run the edited database passes equivalence, frozen and
+  the cell goals, and the first routing ended clean with hold met, but
+  setup missing by up to 1.789 ns on the patch's cycle counter (its
+  carry crosses the warp table SRAM) and by 1.156 ns at the reset pins
+  of the new modulator queue flops in capture and shift (reset splits in
+  series), with 125 antenna gates, 14 loads and 22 slews listed.
+  The closing rounds' routing stalls in the gap between u_bank_11 and
+  the warp table in both runs. Its final database, full sign-off, own checks (with the
+  idle ratio) and release run (release 1.6) have not been made. The
+  integration notes give release 1.5's port timing, power and drop, and
+  revision 2's only as read on the first layout run's first routing.
 - The nets-rerouted goal of revision 2 (at most 3,998) is missed after
-  three attempts and stands in signoff/pending. Best figure: 6,198 on
-  the mended patch's first routing (the unmended form read 3,374
-  against its own bound of 1,918, and holding the released wires
-  stopped the router with DRT-0222). What limits it: the detailed
+  three attempts and stands in signoff/pending. Best figure for the
+  mended patch: 6,165 on the first routing of its second layout run
+  (6,198 on the first run; the unmended form read 3,374 against its own
+  bound of 1,918, and holding the released wires stopped the router
+  with DRT-0222). What limits it: the detailed
   router routes again the released neighbours of every new cell and
   net, and has no other way to hold a wire.
 
