@@ -778,7 +778,8 @@ access_addr[6], a routed net that the step had not unrouted: the
 resizer builds buffer trees along global routes when the parasitics
 come from global routing. The step now estimates the nets that repair
 changes from placement (the routed nets keep their extraction), and a
-round's detailed route ends after 20 passes, after which the nets named
+round's detailed route ends after a set number of passes (20 in this
+run, eight since), after which the nets named
 by the remaining violations lose their wires and are routed again, up
 to three times (scripts/eco_ripup.py; ECO1_CLOSE_ROUTE_ITERATIONS,
 ECO1_RIPUP_ROUNDS). With that, the round's setup step took capture,
@@ -796,7 +797,7 @@ section 6.5 (x = 1,400 to 1,650 um, y = 1,150 to 1,350 um): the gap between the 
 y from 1,297 um) and the warp table (x from 1,558 um, y up to
 1,238 um). Most of them name the patch's tap nets (eco1_tap_net_*),
 which run from released drivers to the patch's cones, and the round's
-delay cells there. The session ended with that route still running, so
+delay cells there. The run was stopped with that route still running, so
 the round's rip-up (after the 20th pass) was not reached, and ``make
 eco1`` has written no final database. After these two stalls at the
 eighth and sixth passes, a round's route now ends after eight passes

@@ -59,8 +59,8 @@ that gave it. The function checks ran on the final patched RTL (commit
 63f7fc1; the patch has not changed since e4189a5). The layout figures
 of the second layout run come from `make eco1 THREADS=14` at a0b7c9c
 (edit and first routing; its first closing round with the scripts of
-8acd663 and a route limit of 20 passes) in a build whose base stages were rebuilt from
-the committed files; the edit has clock leaf buffers for far new flops
+8acd663 and a route limit of 20 passes) in a build whose base stages
+were rebuilt from the committed files; the edit has clock leaf buffers for far new flops
 and a setup repair that buffers the patch's nets to a 1.0 ns margin.
 The sign-off rows come from the first layout run (edit of 4d084a0,
 without those two changes), whose first routing was taken through the
@@ -105,13 +105,13 @@ recovery misses in capture and shift come from the reset splits of the
 new modulator queue flops, which hang one on another, up to eight
 buffers in series. The closing rounds size and buffer the failing nets,
 add delay cells, diodes and load buffers, and route the changed nets
-again; a round's routing now ends after 20 passes and then takes the
+again; a round's routing now ends after eight passes and then takes the
 wires off the nets that its remaining violations name and routes them
 again, up to three times. The second run's first closing round
 stalled in its routing, as the first run's had, in the gap between the
 corners of the band SRAM u_bank_11 and the warp table, through which
 the patch's tap nets run (558 violations after six passes); the
-session ended before its rip-up. The layout picture of that routing,
+run was stopped before its rip-up. The layout picture of that routing,
 with the ECO's cells marked, is runs/sre_chip_eco1_second_route.png
 (the first run's is runs/sre_chip_eco1_first_route.png).
 
