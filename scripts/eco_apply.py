@@ -489,8 +489,31 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
                 new_leaves.append((buffer, out, parent))
                 clock_net = out
         connect(inst.findITerm("CLK"), clock_net)
+        # A split hangs only on a released net, so that each reset or scan
+        # enable pin stays one split buffer from the released tree: where
+        # new flops stood together, each split had hung on the one before,
+        # up to eight buffers in series (recovery -1.156 ns in capture and
+        # shift, run record 'Functional ECO 1: revision 2 on the released
+        # database', section 6.7). A full split net sends the flop to the
+        # nearest flop of its branch whose net has room, or whose net is a
+        # released one to split.
+        by_distance = sorted(siblings, key=lambda s: distance(centre(s), (x, y)))
+
+        def split_net(net):
+            drivers = [it.getInst() for it in net.getITerms() if it.isOutputSignal()]
+            return any(d.getName().startswith("eco1_tap_split_") for d in drivers)
+
         for pin in ("RESET_B", "SCE"):
-            net = nearest.findITerm(pin).getNet()
+            anchor = nearest
+            net = anchor.findITerm(pin).getNet()
+            if len(loads(net)) >= MAX_FANOUT and split_net(net):
+                for sibling in by_distance:
+                    other = sibling.findITerm(pin).getNet()
+                    if len(loads(other)) < MAX_FANOUT or not split_net(other):
+                        anchor, net = sibling, other
+                        break
+                else:
+                    sys.exit("eco_apply: no %s net of the branch of %s can take a split" % (pin, inst.getName()))
             if len(loads(net)) < MAX_FANOUT:
                 connect(inst.findITerm(pin), net)
                 continue
@@ -499,10 +522,10 @@ def edit(in_path, patch_path, out_path, list_path, report_path):
             out.setSigType("SIGNAL")
             connect(buffer.findITerm("A"), net)
             connect(buffer.findITerm("X"), out)
-            disconnect(nearest.findITerm(pin))
-            connect(nearest.findITerm(pin), out)
+            disconnect(anchor.findITerm(pin))
+            connect(anchor.findITerm(pin), out)
             connect(inst.findITerm(pin), out)
-            bx, by = centre(nearest)
+            bx, by = centre(anchor)
             buffer.setLocation(bx - buffer.getMaster().getWidth() // 2, by)
             buffer.setPlacementStatus("PLACED")
             new_cells.append(buffer)

@@ -103,7 +103,8 @@ round the SRAM at about 2.3 times their bounding box; global routing
 read them short, so the edit's buffering did not cover them. The
 recovery misses in capture and shift come from the reset splits of the
 new modulator queue flops, which hang one on another, up to eight
-buffers in series. The closing rounds size and buffer the failing nets,
+buffers in series; the edit now hangs every split on a released net
+(on a trial edit, 34 splits with none in series; not yet routed). The closing rounds size and buffer the failing nets,
 add delay cells, diodes and load buffers, and route the changed nets
 again; a round's routing now ends after eight passes and then takes the
 wires off the nets that its remaining violations name and routes them
