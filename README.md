@@ -111,7 +111,7 @@ wires off the nets that its remaining violations name and routes them
 again, up to three times. The second run's first closing round
 stalled in its routing, as the first run's had, in the gap between the
 corners of the band SRAM u_bank_11 and the warp table, through which
-the patch's tap nets run (558 violations after six passes); the
+the patch's tap nets run (437 violations after ten passes); the
 run was stopped before its rip-up. The layout picture of that routing,
 with the ECO's cells marked, is runs/sre_chip_eco1_second_route.png
 (the first run's is runs/sre_chip_eco1_first_route.png).
