@@ -603,35 +603,39 @@ length, and takes the chain order from ``make scan-description`` on the
 revision 2 netlist. The hand-off views of revision 2 are written from its
 own final database.
 
-Revision 2's layout has not reached its final database (README, section
-1), and sections 2.3, 4 and 5 give release 1.5's figures alone. The
-figures below were read by a sign-off run on the first routing of its
-first layout run, taken through the final and GDS steps without any
-closing round (run record 'Functional ECO 1: revision 2 on the released
-database', section 6.6). That layout is not a hand-off: its own paths
-miss setup by up to 2.634 ns and hold by up to 0.274 ns, and 53 new
-flops have clock-pin slews up to 833 ps. The first routing of a second
-layout run, with clock leaf buffers for the new flops, met hold and
-missed setup by up to 1.789 ns on its own extraction (same record,
-section 6.7); it has not been through sign-off, and its port figures
-have not been read.
+Revision 2's final database misses setup by up to 0.366 ns on 33
+clk_core endpoints in func and capture at the slow corner (README,
+section 1), so it is not a hand-off, and sections 2.3, 4 and 5 give
+release 1.5's figures alone. The figures below were read by the
+sign-off run on the final database of its third layout run (run record
+'Functional ECO 1: revision 2 on the released database', section 6.8).
+Every port figure that it read passes.
 
-.. table:: Revision 2 on its first routing, no closing round
+.. table:: Revision 2, final database of the third layout run
 
    ==============================  ============================================================
    Item                            Figure
    ==============================  ============================================================
-   Modulator outputs               setup +0.166 ns (slow, mod_data[1]), hold +0.102 ns (fast,
-                                   mod_data[11]); release 1.5: +0.300 ns setup
-   Inputs                          worst hold +0.086 ns (fast, scan_in[1] into a SCD pin)
-   Port skew, slow corner          clk_in 0.162 ns (limit 0.6), clk_mod 0.090 ns (limit 0.5),
-                                   clk_scan in shift 0.161 ns (limit 1.2)
-   Power, workload test, typical   49.77 mW (clock 14.91, pads 16.37, SRAMs 4.46 mW) over
-                                   revision 2's own workload test, which differs from
-                                   release 1.5's
-   Static drop                     0.05% (0.617 mV) on the worst net
+   Modulator outputs               setup +0.181 ns (slow, mod_line_sync), +3.521 ns (fast);
+                                   hold +0.083 ns (fast, mod_data[11]); release 1.5: +0.300 ns
+                                   setup (slow)
+   Port skew, slow corner          clk_in 0.157 ns (limit 0.6), clk_mod 0.082 ns (limit 0.5),
+                                   clk_ring 0.062 ns (limit 1.2), clk_core 0.123 ns (limit
+                                   0.5), clk_scan in shift 0.170 ns (limit 1.2)
+   Hold, every mode                +0.069 / +0.069 / +0.036 ns at the slow, typical and fast
+                                   corners
+   Power, workload test, typical   49.61 mW over revision 2's own workload test, which differs
+                                   from release 1.5's
+   Static drop                     0.048% (0.575 mV) on VDD, 0.051% (0.614 mV) on VSS
    DRC, LVS                        0 markers, clean; the kit's extra rule deck not run
    ==============================  ============================================================
 
-Not run on revision 2: the idle ratio (make eco1-checks), the kit's
-extra DRC rules, simultaneous switching, ATPG and dynamic drop.
+Not run on revision 2: the kit's extra DRC rules, simultaneous
+switching, ATPG and dynamic drop.
+
+The own checks of ``make eco1-checks`` on the same database read
+idle standard-cell power at 5.59% of full load at the typical corner
+(limit 15%; 3.050 mW idle against 54.54 mW over the workload test), and
+clk_core insertion 3.426 ns with 0.390 ns skew at the slow corner
+(clk_mod 2.712 and 0.223 ns; limits 3.5 and 0.6 ns). Its scan flush,
+capture pulses and four-state run pass.

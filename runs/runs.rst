@@ -58,6 +58,9 @@ count are empty until the design is routed.
    4d084a0  ECO 1 rt.  -2.565 / -26.4      -                   -2.565 / -24.9      -0.236   0         0    -             same record (14)
    a0b7c9c  ECO 1 ed.  0.000 / -           -                   -                   -                          -             same record (15)
    a0b7c9c  ECO 1 rt.  -1.789 / -24.0      -1.156 / -10.5      -1.789 / -34.5      +0.003   0         0    -             same record (15)
+   e4d2ca5  ECO 1 ed.  0.000 / -           -                   -                   -                          -             same record (16)
+   e4d2ca5  ECO 1 rt.  -1.683 / -27.6      -                   -1.683 / -27.6      +0.002   0         0    -             same record (16)
+   e4d2ca5  ECO 1 fi.  -0.366 / -6.8       +0.142 / 0.0        -0.366 / -6.8       +0.069   0         0    -             same record (16)
    =======  =========  ==================  ==================  ==================  =======  ========  ===  ============  ===========================
 
 (1) Standard-cell area only, as that run's report gave it.
@@ -166,3 +169,12 @@ borrowing, and the clk_core flop endpoints read at least +0.98 ns there.
 The rt. row is the first routing, read by the first closing round on
 its own extraction: TNS over the endpoints under the closing margin,
 hold the worst at the fast corner in func.
+
+(16) The third layout run of the mended patch, whose edit hangs every
+reset and scan enable split on a released net, on the same rebuilt
+final database as (15) (run record 'Functional ECO 1: revision 2 on the
+released database', section 6.8). The ed. and rt. rows are read as in
+(15); the rt. row's TNS is over the endpoints below 0 ns, and shift had
+no endpoint under the closing margin. The fi. row is the sign-off of
+the stage's final database after three closing rounds, with hold at the
+slow corner (+0.036 ns at the fast corner).

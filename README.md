@@ -55,72 +55,64 @@ nets rerouted, derived from the patch's difference (run record, section
 3 and 6).
 
 The table gives what has been measured on revision 2, each with the run
-that gave it. The function checks ran on the final patched RTL (commit
-63f7fc1; the patch has not changed since e4189a5). The layout figures
-of the second layout run come from `make eco1 THREADS=14` at a0b7c9c
-(edit and first routing; its first closing round with the scripts of
-8acd663 and a route limit of 20 passes) in a build whose base stages
-were rebuilt from the committed files; the edit has clock leaf buffers for far new flops
-and a setup repair that buffers the patch's nets to a 1.0 ns margin.
-The sign-off rows come from the first layout run (edit of 4d084a0,
-without those two changes), whose first routing was taken through the
-stage's release, final and GDS steps by hand in a scratch folder.
-Sign-off figures were read by `signoff run` (all checks, or `--only`
-those named) on the database named, with a scratch copy of the
-configuration pointing at it and an output folder of its own (run
-record 'Functional ECO 1: revision 2 on the released database',
-sections 6.4 to 6.7).
+that gave it. The function checks ran on the final patched RTL (the
+patch has not changed since e4189a5). The layout figures come from the
+third layout run, `make eco1 THREADS=14` at e4d2ca5 (edit, first
+routing and three closing rounds; round 3's setup step ran with a trial
+setting that was then taken out again), in a build whose base stages
+were rebuilt from the committed files, and from `signoff run
+signoff/sre_chip_eco1.toml -j 14` on its final database, the command of
+`make eco1-signoff` (run record 'Functional ECO 1: revision 2 on the
+released database', section 6.8). The edit has clock leaf buffers for
+far new flops, a setup repair that buffers the patch's nets to a 1.0 ns
+margin, and reset and scan enable splits that each hang on a released
+net.
 
 | Item                                      | Goal or limit      | Figure                                  | Run                                   |
 |-------------------------------------------|--------------------|-----------------------------------------|---------------------------------------|
-| Bench on the patched RTL                  | all pass           | 19 of 19                                | `signoff --only lock,design,bench`    |
-| Coverage, mutants                         | pass               | pass (survivors 14, 15, 26, as release 1.5) | `signoff --only coverage,mutants` |
-| Worst-case throughput, repaired counter   | >= 13.6 px/cycle   | 14.29                                   | same bench, workload run              |
-| Equivalence with the patched synthesis    | pass               | pass                                    | second run, edited database           |
-| Frozen ports, pins, pin order, outline, placement, clock tree | no change | pass, 1,258 names excepted | second run, edited database and first routing |
-| Cells added                               | <= 2,747           | 2,494                                   | second run, edited database and first routing |
-| Cells removed                             | <= 1,369           | 1,160                                   | second run, edited database           |
-| Cells moved                               | 0                  | 0                                       | second run, edited database           |
-| Nets rerouted                             | <= 3,998           | 6,165, missed (1,953 before routing)    | second run, first routing (routed.odb) |
-| Router violations, first routing          | 0                  | 0 (29 passes, 5,359 s)                  | second run, route step                |
-| Setup after the first routing, slow       | >= 0               | -1.789 ns (cycle_count[19]); 70 func, 90 capture, 20 shift endpoints | second run, first closing round's check |
-| Hold after the first routing              | >= 0               | met (worst +0.003 ns, warp table A_DIN, fast) | same                            |
-| Antenna, load and slew items after the first routing | 0      | 125 gates, 14 loads, 22 slews           | same                                  |
-| Sign-off of a first routing, no closing round | SIGNOFF PASS   | FAIL: slack, clocks, electrical, antenna; open: crossings, goals | first run, scratch final of its routed.odb |
-| Setup / hold in that sign-off             | >= 0               | -2.634 ns (slow) / -0.274 ns (fast)     | same                                  |
-| Clock-pin slew in that sign-off           | <= 150 ps          | 833.2 ps, 53 pins (new flops on far leaf nets; the second run's edit gives them leaf buffers) | same |
-| DRC, LVS, routing, gate simulation        | pass               | pass (DRC 0, router 0)                  | same                                  |
-| Modulator outputs, setup / hold           | >= 0               | +0.166 ns (slow) / +0.102 ns (fast)     | same                                  |
-| Power, workload test / static drop        | - / <= 3%          | 49.77 mW / 0.05%                        | same                                  |
-| Crossings                                 | pass               | open (scan_en, tool row)                | first run, edited database            |
-| Scan chains                               | balanced +-1       | 1,617 / 1,617 / 1,616 / 1,616           | scan stitching of the ECO, both runs  |
+| Bench on the patched RTL                  | all pass           | 19 of 19                                | third run's sign-off                  |
+| Coverage, mutants                         | pass               | pass (survivors 14, 15, 26, as release 1.5) | third run's sign-off              |
+| Worst-case throughput, repaired counter   | >= 13.6 px/cycle   | 14.29                                   | third run's sign-off, workload run    |
+| Equivalence, RTL, gate simulation         | pass               | pass                                    | third run's sign-off                  |
+| Frozen ports, pins, pin order, outline, placement, clock tree | no change | pass, 1,258 names excepted | third run's sign-off           |
+| Cells added                               | <= 2,747           | 2,544                                   | third run's sign-off                  |
+| Cells removed                             | <= 1,369           | 1,160                                   | third run's sign-off                  |
+| Cells moved                               | 0                  | 0                                       | third run's sign-off                  |
+| Nets rerouted                             | <= 3,998           | 6,661, missed (1,957 before routing)    | third run's sign-off (edit: scratch sign-off) |
+| Router violations, DRC, LVS, antenna      | 0, 0, clean, 0     | 0, 0 (the kit's extra rules not run), clean, 0 | third run's sign-off           |
+| Setup, slow, func / capture               | >= 0               | -0.366 ns (warp_high[18]), 33 endpoints, -6.84 / -6.80 ns in all; missed | third run's sign-off |
+| Setup, shift; typical and fast corners    | >= 0               | +0.142 ns; met                          | third run's sign-off                  |
+| Hold, slow / typical / fast               | >= 0               | +0.069 / +0.069 / +0.036 ns             | third run's sign-off                  |
+| Recovery / removal                        | >= 0               | +3.298 / +0.490 ns                      | third run's sign-off                  |
+| Slew / load / fanout                      | 0 pins over        | 0 / 0 / 0                               | third run's sign-off                  |
+| Clock slew; port skew                     | 150 ps; per clock  | 125.76 ps; pass (at most 0.170 ns, clk_scan, limit 1.2) | third run's sign-off  |
+| Modulator outputs, setup / hold           | >= 0               | +0.181 ns (slow) / +0.083 ns (fast)     | third run's sign-off                  |
+| Power, workload test / static drop        | - / <= 3%          | 49.61 mW / 0.051%                       | third run's sign-off                  |
+| Crossings                                 | pass               | open (scan_en, tool row)                | third run's sign-off                  |
+| Scan chains                               | balanced +-1       | 1,617 / 1,617 / 1,616 / 1,616           | scan stitching of the ECO             |
+| Own checks (`make eco1-checks`)           | pass               | pass where finished: idle ratio 5.59% (limit 15%), clock tree (clk_core 3.426 / 0.390 ns slow), utilization, TopMetal2 spacing, scan flush, capture pulses, four-state run, scan description, throughput 14.29 on RTL and netlist, each with its fault rejected; see section 3 | third run's final database |
 
-In the second run, setup after the first routing is 0.78 ns better than
-in the first and hold is met, but the patch still misses. Its worst
-paths run into the new cycle counter, whose carry crosses the warp
-table SRAM between released flops above and below it, over nets routed
-round the SRAM at about 2.3 times their bounding box; global routing
-read them short, so the edit's buffering did not cover them. The
-recovery misses in capture and shift come from the reset splits of the
-new modulator queue flops, which hang one on another, up to eight
-buffers in series; the edit now hangs every split on a released net
-(on a trial edit, 34 splits with none in series; not yet routed). The closing rounds size and buffer the failing nets,
-add delay cells, diodes and load buffers, and route the changed nets
-again; a round's routing now ends after eight passes and then takes the
-wires off the nets that its remaining violations name and routes them
-again, up to three times. The second run's first closing round
-stalled in its routing, as the first run's had, in the gap between the
-corners of the band SRAM u_bank_11 and the warp table, through which
-the patch's tap nets run (437 violations after ten passes); the
-run was stopped before its rip-up. The layout picture of that routing,
-with the ECO's cells marked, is runs/sre_chip_eco1_second_route.png
-(the first run's is runs/sre_chip_eco1_first_route.png).
+The sign-off of the third run's final database ended `SIGNOFF FAIL
+sre_chip_eco1 (not signed off): 27 passed; failed: slack, record; open:
+crossings, goals`. record fails because the run was not a `--record`
+run, which is made only for a release. The closing rounds took setup
+from -1.683 ns on the first routing to -0.366 ns, and every other
+figure of the first layout run's failed sign-off (hold, clock-pin slew,
+electrical, antenna) to a pass. Thirty of the 33 failing endpoints start
+at the released walk_copy[1] register. Their path is made of released
+cells and had +0.487 ns in the release, but a closing round sized a
+released buffer on it in place. That made the net that drives the
+buffer be routed again, with twice its capacitance, behind a weak
+nor4_1. The other three endpoints are one cycle_count bit of the
+patch's counter, whose carry runs round the warp table SRAM, underruns
+and work_dy. The layout picture of the final database, with the ECO's
+cells marked, is runs/sre_chip_eco1_final.png; the first routings of
+the first and second runs are runs/sre_chip_eco1_first_route.png and
+runs/sre_chip_eco1_second_route.png.
 
-**Revision 2 is not signed off, and it is not released.** Its closing
-rounds have not ended, so `make eco1` has not written its final
-database, and its full sign-off and own checks (`make eco1-checks`,
-with the idle ratio) have not been run on one. The nets-rerouted goal
-is missed and stays in signoff/pending. Release 1.5 stays the release.
+**Revision 2 is not signed off, and it is not released.** Its final
+database misses setup by 0.366 ns, and the nets-rerouted goal is missed
+and stays in signoff/pending. Release 1.5 stays the release.
 
 ## 2 Targets
 
@@ -195,22 +187,23 @@ attempts. **The design is not signed off.**
   bottom edge that the requirements set for clock pads, because the DDR
   budget holds only within that group. See 'Starflower-SRE integration
   notes', section 6.3.
-- Revision 2's layout with the three mends is not finished. In its
-  second layout run the edited database passes equivalence, frozen and
-  the cell goals, and the first routing ended clean with hold met, but
-  setup missing by up to 1.789 ns on the patch's cycle counter (its
-  carry crosses the warp table SRAM) and by 1.156 ns at the reset pins
-  of the new modulator queue flops in capture and shift (reset splits in
-  series), with 125 antenna gates, 14 loads and 22 slews listed.
-  The closing rounds' routing stalls in the gap between u_bank_11 and
-  the warp table in both runs. Its final database, full sign-off, own checks (with the
-  idle ratio) and release run (release 1.6) have not been made. The
-  integration notes give release 1.5's port timing, power and drop, and
-  revision 2's only as read on the first layout run's first routing.
+- Revision 2's layout misses setup. The final database of its third
+  layout run passes every sign-off check but slack (setup -0.366 ns on 33
+  clk_core endpoints in func and capture at the slow corner) and record,
+  with crossings and goals open on their pending rows. Thirty of those
+  endpoints are on a released path that a closing round's sizing in
+  place slowed (section 1); the closing rounds' setup step weighs
+  neither the side paths of a sized gate nor the new routes of its input
+  nets. Of `make eco1-checks` on that database, the read-back of the
+  hand-off views and the capture pulses with the SDF had not ended when
+  this was written. Its release run (release 1.6) has not been made. The
+  integration notes give release 1.5's port timing, power and drop in
+  sections 2.3 to 5, and revision 2's in section 7.
 - The nets-rerouted goal of revision 2 (at most 3,998) is missed after
   three attempts and stands in signoff/pending. Best figure for the
   mended patch: 6,165 on the first routing of its second layout run
-  (6,198 on the first run; the unmended form read 3,374 against its own
+  (6,198 on the first run, 6,661 on the final database of the third,
+  after three closing rounds; the unmended form read 3,374 against its own
   bound of 1,918, and holding the released wires stopped the router
   with DRT-0222). What limits it: the detailed
   router routes again the released neighbours of every new cell and
