@@ -638,4 +638,5 @@ idle standard-cell power at 5.59% of full load at the typical corner
 (limit 15%; 3.050 mW idle against 54.54 mW over the workload test), and
 clk_core insertion 3.426 ns with 0.390 ns skew at the slow corner
 (clk_mod 2.712 and 0.223 ns; limits 3.5 and 0.6 ns). Its scan flush,
-capture pulses and four-state run pass.
+capture pulses (with the SDF too), four-state run and read-back of
+the hand-off views pass.

@@ -90,7 +90,7 @@ net.
 | Power, workload test / static drop        | - / <= 3%          | 49.61 mW / 0.051%                       | third run's sign-off                  |
 | Crossings                                 | pass               | open (scan_en, tool row)                | third run's sign-off                  |
 | Scan chains                               | balanced +-1       | 1,617 / 1,617 / 1,616 / 1,616           | scan stitching of the ECO             |
-| Own checks (`make eco1-checks`)           | pass               | pass where finished: idle ratio 5.59% (limit 15%), clock tree (clk_core 3.426 / 0.390 ns slow), utilization, TopMetal2 spacing, scan flush, capture pulses (with the SDF, slow and fast), four-state run, scan description, throughput 14.29 on RTL and netlist, hand-off views, each with its fault rejected but the SDF capture run's (still running); see section 3 | third run's final database |
+| Own checks (`make eco1-checks`)           | pass               | pass: idle ratio 5.59% (limit 15%), clock tree (clk_core 3.426 / 0.390 ns slow), utilization, TopMetal2 spacing, scan flush, capture pulses (with the SDF, slow and fast), four-state run, scan description, throughput 14.29 on RTL and netlist, hand-off views, each with its fault rejected | third run's final database |
 
 The sign-off of the third run's final database ended `SIGNOFF FAIL
 sre_chip_eco1 (not signed off): 27 passed; failed: slack, record; open:
@@ -194,9 +194,7 @@ attempts. **The design is not signed off.**
   endpoints are on a released path that a closing round's sizing in
   place slowed (section 1); the closing rounds' setup step weighs
   neither the side paths of a sized gate nor the new routes of its input
-  nets. Of `make eco1-checks` on that database, the damaged-input run
-  of the capture pulses with the SDF had not ended when this was
-  written; every other own check passed. Its release run (release 1.6) has not been made. The
+  nets. Every own check of `make eco1-checks` passed on that database. Its release run (release 1.6) has not been made. The
   integration notes give release 1.5's port timing, power and drop in
   sections 2.3 to 5, and revision 2's in section 7.
 - The nets-rerouted goal of revision 2 (at most 3,998) is missed after
