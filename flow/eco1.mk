@@ -131,7 +131,7 @@ define eco1_close_rounds
 	  round=$$((round + 1)); dir=$(@D)/close/round_$$round; mkdir -p $$dir; \
 	  for corner in $(ECO_LATE_CORNERS); do \
 	    INPUT_DB=$(@D)/rerouted.odb CORNERS=$$corner SPEF_FILE=$$dir/$$corner.spef \
-	      $(call timed,eco1/route) $(OPENROAD) -log $$dir/extract_$$corner.log flow/extract.tcl > /dev/null; \
+	      $(call timed,$(1)) $(OPENROAD) -log $$dir/extract_$$corner.log flow/extract.tcl > /dev/null; \
 	  done; \
 	  for mode in $(MODES); do \
 	    pids=; \
@@ -139,7 +139,7 @@ define eco1_close_rounds
 	      nets=0; [ $$mode = func ] && [ $$corner = slow ] && nets=1; \
 	      INPUT_DB=$(@D)/rerouted.odb MODE=$$mode CORNERS=$$corner SDC_FILE=$(SDC_DIR)/$(TOP)_$$mode.sdc \
 	        SPEF_FILE=$$dir/$$corner.spef CHECK_FILE=$$dir/check_$${mode}_$$corner.txt \
-	        CHECK_NETS=$$nets CHECK_ANTENNA=$$nets $(call timed,eco1/route) \
+	        CHECK_NETS=$$nets CHECK_ANTENNA=$$nets $(call timed,$(1)) \
 	        $(OPENROAD) -log $$dir/check_$${mode}_$$corner.log flow/eco_check.tcl > /dev/null & \
 	      pids="$$pids $$!"; \
 	    done; \
@@ -148,25 +148,30 @@ define eco1_close_rounds
 	  items=$$($(PYTHON) scripts/eco_close.py $(STD_LIB) $$dir $$dir/items.rpt); \
 	  cat $$dir/items.rpt; \
 	  cp $$dir/items.rpt $(@D)/close.rpt; \
-	  if [ $$items -eq 0 ] || [ $$round -gt $(ECO1_CLOSE_ROUNDS) ]; then break; fi; \
+	  if [ $$items -eq 0 ] || [ $$round -gt $(2) ]; then break; fi; \
 	  cp $(@D)/rerouted.odb $(@D)/repair.odb; \
 	  if [ -s $$dir/load_pins.txt ]; then \
 	    STAGE_DIR=$$dir INPUT_DB=$(@D)/rerouted.odb OUTPUT_DB=$(@D)/repair.odb CORNERS=slow \
 	      SDC_FILE=$(SDC_FUNC) SPEF_FILE=$$dir/slow.spef PINS_FILE=$$dir/load_pins.txt \
-	      BUFFER_PREFIX=eco1_load_$$round $(call timed,eco1/route) \
+	      BUFFER_PREFIX=eco1_load_$$round $(call timed,$(1)) \
 	      $(OPENROAD) -log $$dir/electrical.log flow/eco_electrical.tcl > /dev/null; \
 	  fi; \
-	  if [ -s $$dir/setup_modes.txt ]; then \
+	  if [ -s $$dir/setup_modes.txt ] && [ -z "$(3)" ]; then \
 	    STAGE_DIR=$$dir INPUT_DB=$(@D)/repair.odb OUTPUT_DB=$(@D)/repair.odb CORNERS=slow SDC_DIR=$(SDC_DIR) \
-	      SPEF_FILE=$$dir/slow.spef SETUP_MODES="$$(cat $$dir/setup_modes.txt)" $(call timed,eco1/route) \
+	      SPEF_FILE=$$dir/slow.spef SETUP_MODES="$$(cat $$dir/setup_modes.txt)" $(call timed,$(1)) \
 	      $(OPENROAD) -log $$dir/size.log flow/eco1_size.tcl > /dev/null; \
+	  fi; \
+	  if [ -s $$dir/setup_modes.txt ] && [ -n "$(3)" ]; then \
+	    STAGE_DIR=$$dir INPUT_DB=$(@D)/repair.odb CORNERS=slow SDC_FILE=$(SDC_FUNC) SDC_DIR=$(SDC_DIR) \
+	      SPEF_FILE=$$dir/slow.spef SETUP_MODES="$$(cat $$dir/setup_modes.txt)" BUFFER_SLEW=$(3) \
+	      $(call timed,$(1)) $(OPENROAD) -log $$dir/buffer.log flow/eco1_buffer.tcl > /dev/null; \
 	  fi; \
 	  if [ -s $$dir/hold_pins.txt ] || [ -s $$dir/antenna_pins.txt ]; then \
 	    STAGE_DIR=$$dir INPUT_DB=$(@D)/repair.odb CORNERS=slow SDC_FILE=$(SDC_FUNC) \
-	      SPEF_FILE=$$dir/slow.spef CLOSE_ROUND=eco1_$$round CLOSE_DIR=$$dir $(call timed,eco1/route) \
+	      SPEF_FILE=$$dir/slow.spef CLOSE_ROUND=eco1_$$round CLOSE_DIR=$$dir $(call timed,$(1)) \
 	      $(OPENROAD) -log $$dir/fix.log flow/eco_close_fix.tcl > /dev/null; \
 	  fi; \
-	  $(call timed,eco1/route) $(ODBPY) scripts/eco_nets.py unroute $(@D)/rerouted.odb $(@D)/repair.odb \
+	  $(call timed,$(1)) $(ODBPY) scripts/eco_nets.py unroute $(@D)/rerouted.odb $(@D)/repair.odb \
 	    $(@D)/unrouted.odb $$dir/eco_nets.rpt >> $(@D)/eco_nets.log 2>&1; \
 	  rm -f $(@D)/repair.odb; \
 	  if ! awk '/^cells (added|removed)/ {n += $$NF} END {exit n == 0}' $$dir/eco_nets.rpt; then \
@@ -174,16 +179,16 @@ define eco1_close_rounds
 	  fi; \
 	  STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow \
 	    VIA1_SPACING=$(ECO_VIA1_SPACING) ECO_ANTENNA_ROUNDS=0 ROUTE_ITERATIONS=$(ECO1_CLOSE_ROUTE_ITERATIONS) \
-	    $(call timed,eco1/route) $(OPENROAD) -log $$dir/route.log flow/eco_route.tcl > /dev/null; \
+	    $(call timed,$(1)) $(OPENROAD) -log $$dir/route.log flow/eco_route.tcl > /dev/null; \
 	  rm -f $(@D)/unrouted.odb; \
 	  ripup=0; while [ -s $(@D)/drc.rpt ] && [ $$ripup -lt $(ECO1_RIPUP_ROUNDS) ]; do \
 	    ripup=$$((ripup + 1)); cp $(@D)/drc.rpt $$dir/drc_before_ripup_$$ripup.rpt; \
-	    $(call timed,eco1/route) $(ODBPY) scripts/eco_ripup.py $(@D)/rerouted.odb $(@D)/drc.rpt \
+	    $(call timed,$(1)) $(ODBPY) scripts/eco_ripup.py $(@D)/rerouted.odb $(@D)/drc.rpt \
 	      $(@D)/unrouted.odb $$dir/ripup_$$ripup.rpt > $$dir/ripup_$$ripup.log 2>&1 || \
 	      { cat $$dir/ripup_$$ripup.log; exit 1; }; \
 	    STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow \
 	      VIA1_SPACING=$(ECO_VIA1_SPACING) ECO_ANTENNA_ROUNDS=0 ROUTE_ITERATIONS=$(ECO1_CLOSE_ROUTE_ITERATIONS) \
-	      $(call timed,eco1/route) $(OPENROAD) -log $$dir/route_ripup_$$ripup.log flow/eco_route.tcl > /dev/null; \
+	      $(call timed,$(1)) $(OPENROAD) -log $$dir/route_ripup_$$ripup.log flow/eco_route.tcl > /dev/null; \
 	    rm -f $(@D)/unrouted.odb; \
 	  done; \
 	done
@@ -215,7 +220,7 @@ $(ECO1)/route/$(TOP).odb: $(ECO1)/route/routed.odb flow/eco_route.tcl scripts/ec
                           flow/eco_close_fix.tcl flow/eco_electrical.tcl flow/eco1_size.tcl scripts/via_pairs.py \
                           scripts/eco_ripup.py
 	cp $< $(@D)/rerouted.odb
-	$(eco1_close_rounds)
+	$(call eco1_close_rounds,eco1/route,$(ECO1_CLOSE_ROUNDS),)
 	$(call timed,eco1/route) $(ODBPY) scripts/via_pairs.py $(@D)/rerouted.odb $(@D)/via_pairs.rpt \
 	  > $(@D)/via_pairs.log 2>&1 || { cat $(@D)/via_pairs.log; exit 1; }
 	INPUT_DB=$(@D)/rerouted.odb OUTPUT_DB=$@ $(call timed,eco1/route) \
@@ -224,12 +229,47 @@ $(ECO1)/route/$(TOP).odb: $(ECO1)/route/routed.odb flow/eco_route.tcl scripts/ec
 	@head -4 $(@D)/eco_nets.rpt; cat $(@D)/route_steps.rpt $(@D)/close.rpt $(@D)/via_pairs.rpt
 
 # --------------------------------------------------------------------
+# Trimming: a buffer behind each slow released driver
+# --------------------------------------------------------------------
+
+# The closing rounds hold every released cell and net, and their last
+# setup misses ran through released drivers that the ECO's routing had
+# loaded with long wires (33 endpoints at up to -0.366 ns in the full
+# sign-off of the third layout run, 30 of them behind one nor4_1 whose
+# released net was routed again at 0.085 pF). The trimming rounds work on
+# the routed database with its released cells locked again
+# (scripts/eco_relock.py): the same checks as a closing round, and in
+# place of the sizing pass a buffer right behind each driver on a path
+# under the closing margin whose output slew at the slow corner is over
+# ECO1_TRIM_BUFFER_SLEW ns (eco1_buffer.tcl), with delay cells for hold
+# and diodes for antennas as before. The second round is there for the
+# hold and antenna items that the first one's buffers and routes bring.
+ECO1_TRIM_ROUNDS      := 2
+ECO1_TRIM_BUFFER_SLEW := 0.6
+
+$(ECO1)/trim/$(TOP).odb: $(ECO1)/route/$(TOP).odb $(BUILD)/final/$(TOP).odb scripts/eco_relock.py \
+                         flow/eco1_buffer.tcl flow/eco_session.tcl flow/eco_route.tcl scripts/eco_nets.py \
+                         flow/eco1_release.tcl flow/eco_check.tcl scripts/eco_close.py flow/eco_close_fix.tcl \
+                         flow/eco_electrical.tcl scripts/via_pairs.py scripts/eco_ripup.py
+	@mkdir -p $(@D)
+	@rm -f $(@D)/time.txt
+	$(call timed,eco1/trim) $(ODBPY) scripts/eco_relock.py $(BUILD)/final/$(TOP).odb $< $(@D)/rerouted.odb \
+	  $(@D)/relock.rpt > $(@D)/relock.log 2>&1 || { cat $(@D)/relock.log; exit 1; }
+	$(call eco1_close_rounds,eco1/trim,$(ECO1_TRIM_ROUNDS),$(ECO1_TRIM_BUFFER_SLEW))
+	$(call timed,eco1/trim) $(ODBPY) scripts/via_pairs.py $(@D)/rerouted.odb $(@D)/via_pairs.rpt \
+	  > $(@D)/via_pairs.log 2>&1 || { cat $(@D)/via_pairs.log; exit 1; }
+	INPUT_DB=$(@D)/rerouted.odb OUTPUT_DB=$@ $(call timed,eco1/trim) \
+	  $(OPENROAD) -log $(@D)/release.log flow/eco1_release.tcl > /dev/null
+	rm -f $(@D)/unrouted.odb $(@D)/rerouted.odb
+	@cat $(@D)/relock.rpt $(@D)/close/round_*/buffer.rpt $(@D)/close.rpt $(@D)/via_pairs.rpt
+
+# --------------------------------------------------------------------
 # Final database, GDS and views
 # --------------------------------------------------------------------
 
 eco1-final: $(ECO1_DB)
 
-$(ECO1_DB): $(ECO1)/route/$(TOP).odb flow/final.tcl
+$(ECO1_DB): $(ECO1)/trim/$(TOP).odb flow/final.tcl
 	@mkdir -p $(@D)
 	@rm -f $(@D)/time.txt
 	STAGE_DIR=$(@D) INPUT_DB=$< $(call timed,eco1/final) $(OPENROAD) -log $(@D)/final.log flow/final.tcl > /dev/null
