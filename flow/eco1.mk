@@ -318,6 +318,27 @@ eco1-signoff: $(ECO1)/synth/$(TOP).v $(ECO1_DB) $(ECO1)/final/$(TOP).gds
 	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF)
 
 # --------------------------------------------------------------------
+# Port slack for the integration notes
+# --------------------------------------------------------------------
+
+# The worst setup and hold of each port group, and the worst setup
+# endpoints that are not a scan lockup latch, on the final database with the sign-off's
+# extraction, in func and shift at the slow and fast corners
+# (flow/port_slack.tcl). Run after eco1-signoff.
+.PHONY: eco1-port-slack
+eco1-port-slack: $(ECO1_DB)
+	$(call require_file,$(ECO1_SIGNOFF)/parasitics/$(CHECK_SLOW).spef $(ECO1_SIGNOFF)/parasitics/$(CHECK_FAST).spef,ECO 1 sign-off parasitics)
+	@rm -f $(ECO1)/port_slack.rpt
+	@for mode in func shift; do for corner in slow fast; do \
+	  spef=$(ECO1_SIGNOFF)/parasitics/$(CHECK_SLOW).spef; [ $$corner = fast ] && spef=$(ECO1_SIGNOFF)/parasitics/$(CHECK_FAST).spef; \
+	  INPUT_DB=$(ECO1_DB) MODE=$$mode CORNERS=$$corner SDC_FILE=$(SDC_DIR)/$(TOP)_$$mode.sdc SPEF_FILE=$$spef \
+	    $(OPENROAD) -log $(ECO1)/port_slack_$${mode}_$$corner.log flow/port_slack.tcl > /dev/null || exit 1; \
+	  grep -E '^(port|setup_endpoint) ' $(ECO1)/port_slack_$${mode}_$$corner.log >> $(ECO1)/port_slack.rpt || \
+	    { echo "FAIL: no port slack read in $$mode at $$corner"; exit 1; }; \
+	done; done
+	@cat $(ECO1)/port_slack.rpt
+
+# --------------------------------------------------------------------
 # Layout picture with the cells that the ECO added
 # --------------------------------------------------------------------
 
