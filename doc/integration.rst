@@ -6,12 +6,20 @@
 Starflower-SRE integration notes
 =====================================
 
-These notes describe release 1.5, commit a074079, built by one ``make
-signoff`` from a clean clone of that commit. The release is not signed
-off, because its sign-off left the scan_en crossing into the OCC
-synchronizers open as a tool row. Every other sign-off item and every
-own check passes (run record 'clean make signoff run at a074079',
-section 1). A figure read on an earlier run names that run.
+These notes describe sre_chip at revision 2, the release 1.5 layout
+with one functional ECO (section 7). Its port timing, power, static drop
+and the checks not run (sections 2.3, 4, 5 and 6.1) are read on
+revision 2's trimmed final database: the third layout run of ``make
+eco1`` at e4d2ca5 with the trimming stage of 8f6728e, signed off by
+``make eco1-signoff`` (run record 'Functional ECO 1: revision 2 on the
+released database', section 6.9). That sign-off ended SIGNOFF OPEN, with
+the scan_en crossing into the OCC synchronizers (a tool row) and the
+nets-rerouted goal of the ECO open on their pending rows, so revision 2
+is not signed off. It is not a release either: no clean ``make
+signoff`` run of it has been made, and release 1.5 (commit a074079)
+stays the release. Section 3 gives the scan chains of the release, and
+section 7 what revision 2 changes at the ports, with release 1.5's own
+figures. A figure read on another run names that run.
 
 1 Hand-off
 ==========
@@ -290,42 +298,46 @@ of setup and 1.0 ns of hold. mod_clk_out is a generated clock at its own
 pin, so the delay of its pad is part of the analysis. The ring is
 system-synchronous at 25 MHz against clk_ring at the pins.
 
-The results below are the sign-off figures of release 1.5 (run record
-'clean make signoff run at a074079', section 3). Each slack is given at
-the corner that the record names, with the port where it names one.
-Port skew is the sign-off's skew check of the registers at the pads of
-that clock, against its limit.
+The results below are revision 2's, from its sign-off and from ``make
+eco1-port-slack`` on the same final database with the sign-off's
+extraction (runs/sre_chip_eco1_port_slack.rpt; run record 'Functional
+ECO 1: revision 2 on the released database', section 6.9). Setup is the
+worst path of the group at the slow corner and hold at the fast corner,
+which are the worst of the slow and fast corners read. The typical
+corner was read by the sign-off alone, which passes it. Port skew is the
+sign-off's skew check of the registers at the pads of that clock, at the
+slow corner, against its limit.
 
-.. table:: Port timing, release 1.5
+.. table:: Port timing, revision 2
 
-   =================  =====  ===========================  ===============  ================================
-   Interface          Mode   Setup slack (ns)             Hold slack (ns)  Port skew (ns)
-   =================  =====  ===========================  ===============  ================================
-   Host inputs        func                                                 clk_in 0.160 (slow), limit 0.6
-   Modulator outputs  func   +0.300 (slow, mod_data[12])
-   Ring inputs        func
-   Ring outputs       func
-   Scan inputs        shift                                                clk_scan 0.140 (slow), limit 1.2
-   Scan outputs       shift                                                clk_scan 0.140 (slow), limit 1.2
-   =================  =====  ===========================  ===============  ================================
+   =================  =====  ================================  ================================  ================================
+   Interface          Mode   Setup slack (ns)                  Hold slack (ns)                   Port skew (ns)
+   =================  =====  ================================  ================================  ================================
+   Host inputs        func   +1.774 (host_data[0])             +0.743 (host_data[1])             clk_in 0.157, limit 0.6
+   Modulator outputs  func   +0.181 (mod_line_sync)            +0.083 (mod_data[11])             clk_mod 0.082, limit 0.5
+   Ring inputs        func   +18.300 (ring_frame_in)           +0.662 (ring_data_in)             clk_ring 0.062, limit 1.2
+   Ring outputs       func   +11.088 (ring_data_out)           +2.450 (ring_data_out)            clk_ring 0.062, limit 1.2
+   Scan inputs        shift  +19.674 (scan_in[3])              +0.071 (scan_in[1])               clk_scan 0.170, limit 1.2
+   Scan outputs       shift  +11.422 (scan_out[0])             +3.045 (scan_out[3])              clk_scan 0.170, limit 1.2
+   =================  =====  ================================  ================================  ================================
 
-The setup and hold of the host, ring and scan ports, the hold of each
-output interface and the port skew of clk_mod and clk_ring were not read
-on release 1.5 and so are not given.
+Every port figure passes. In shift the host inputs, timed on clk_scan,
+have +0.142 ns of setup at the slow corner and +0.070 ns of hold at the
+fast corner. The modulator outputs have +3.521 ns of setup at the fast
+corner. clk_core's own port registers (the output FIFO's read-pointer
+synchronizer) have 0.123 ns of skew at the slow corner, against 0.5.
 
-Every port figure that was read passes. The modulator output budgets
-have +3.523 ns at the fast corner. The record gives the output hold at
-the fast corner as +0.100 ns, without naming a port or interface.
-
-Away from the pads, recovery has +4.228 ns at the slow corner and
-removal +0.485 ns at the fast corner. Setup reads 0 ns in func and
-capture at the slow corner, because the lockup latch scan_lockup_1_1
-borrows from its D pin. Between two flip-flops the worst setup slack at
-the slow corner is +0.036 ns in func and capture and +7.037 ns in shift.
-Hold has +0.233 ns at the slow corner, +0.128 ns at the typical corner
-and +0.060 ns at the fast corner in every mode. The worst hold endpoint
-at every corner is band_write_data[2] into the A_DIN[2] pins of
-u_bank_00 and u_bank_01.
+Away from the pads, recovery has +3.299 ns at the slow corner and
+removal +0.490 ns at the fast corner. The sign-off reads setup as 0 ns in
+every mode and corner, because the lockup latches scan_lockup_1_1 and
+scan_lockup_1_0 borrow at their D pins. The worst other setup endpoint
+at the slow corner is +0.116 ns in func and capture (between two
+flip-flops of the lane coordinates) and +0.142 ns in shift (host_data[0]).
+Hold has +0.070 ns at the slow corner, +0.069 ns at the typical corner
+and +0.036 ns at the fast corner in every mode. The worst hold endpoint
+is band_write_data[52] into A_DIN[52] of u_bank_10 at the slow corner
+and table_write_data[9] into A_DIN[9] of the warp table at the typical
+and fast corners.
 
 3 Test
 ======
@@ -447,10 +459,11 @@ drops add.
 4.1 Idle and full load
 ----------------------
 
-The idle ratio is measured by ``make idle-power`` on the final database
-of release 1.5. Activity comes from two bench simulations of the final
+The idle ratio of revision 2 is measured by ``make eco1-checks`` (the
+idle power check of ``make idle-power``, on revision 2's final database
+and bench). Activity comes from two bench simulations of the final
 netlist, and power is computed at the typical corner (1.20 V, 25 C) with
-the extracted parasitics of the run. The requirement on the idle ratio
+the sign-off's extracted parasitics. The requirement on the idle ratio
 names no corner. The simulations carry no cell delays, so glitch power
 is not counted.
 
@@ -460,49 +473,51 @@ is not counted.
   modulator word, with every pad clock running and the idle enables at
   their reset value.
 
-The power of release 1.5 at the typical corner is given below (run
-record 'clean make signoff run at a074079', sections 3 and 5). The
-workload test row is the sign-off power check, the average over the
-whole test of standard cells, SRAMs and pads together.
+The power of revision 2 at the typical corner is given below (run record
+'Functional ECO 1: revision 2 on the released database', section 6.9).
+The workload test row is the sign-off power check, the average over the
+whole test of standard cells, SRAMs and pads together; its split is the
+sign-off's.
 
-.. table:: Power at the typical corner, release 1.5
+.. table:: Power at the typical corner, revision 2
 
    =============  ===========  ===================  ==========  =========  ==========
    Window         Length (ns)  Standard cells (mW)  SRAMs (mW)  Pads (mW)  Total (mW)
    =============  ===========  ===================  ==========  =========  ==========
-   Full load
-   Idle
-   Workload test                                                           44.05
+   Full load      30,920       54.54                33.10       26.74      114.38
+   Idle           10,000       3.05                 0.00        12.41      15.46
+   Workload test  1,316,729    28.78                4.46        16.37      49.61
    =============  ===========  ===================  ==========  =========  ==========
 
-Idle standard-cell power is 5.77% of full load, against a limit of 15%.
-The lengths and power of the full-load and idle windows and the length
-of the workload test were not read on release 1.5 and so are not given.
+Idle standard-cell power is 5.59% of full load, against a limit of 15%.
+In idle the pads' power is that of the running pad clocks and of
+mod_clk_out.
 
 4.2 Static IR drop
 ------------------
 
-The sign-off of release 1.5 gives a static drop of 0.05% on the worst
-net, against the limit above (run record 'clean make signoff run at
-a074079', section 3). It is computed with ideal supplies at the grid's
-TopMetal2 pin shapes, without the pads' own current. IOVDD and IOVSS are
-not analysed, since they feed no logic cell or SRAM. The drop of VDD and
-of VSS on its own was not read on release 1.5 and so is not given.
+The sign-off of revision 2 gives a static drop of 0.048% (0.576 mV) on
+VDD and 0.051% (0.614 mV) on VSS, against the limit above (run record
+'Functional ECO 1: revision 2 on the released database', section 6.9).
+It is computed with ideal supplies at the grid's TopMetal2 pin shapes
+(110 on VDD, 137 on VSS), without the pads' own current. IOVDD and IOVSS
+are not analysed, since they feed no logic cell or SRAM.
 
 5 Checks outside the sign-off
 =============================
 
 The sign-off leaves the kit's extra DRC rule deck out of a design of
-over 10,000 cells. On release 1.5 the deck was run after the sign-off
-run by ``signoff run -j 4 --only drc``, with a scratch copy of the
+over 10,000 cells. On revision 2 the deck was run after the sign-off by
+``signoff run -j 4 --only drc``, with a scratch copy of the
 configuration that sets extra_rules, in an output folder of its own and
-reading the release's GDS. Its 863 KLayout rules with density gave 0
-markers in 1,505 s, and drc passes (run record 'clean make signoff run
-at a074079', section 6). The 992 Pad.fR markers where a bond pad meets
-its I/O cell are noted and not counted, as in every drc run.
+reading the trimmed final database's GDS. Its 863 KLayout rules with
+density gave 0 markers in 2,030 s, and drc passes (run record
+'Functional ECO 1: revision 2 on the released database', section 6.9).
+The 992 Pad.fR markers where a bond pad meets its I/O cell are noted and
+not counted, as in every drc run.
 
-The following were not run on release 1.5 or its views. The run record
-lists the first three in its section 7.
+The following were not run on revision 2 or its views. The README,
+section 3, lists the first two among the open items.
 
 - Simultaneous switching. No simulation of the right edge's outputs was
   run, with or without a package model. The bounce figures of section 2.1
@@ -510,11 +525,9 @@ lists the first three in its section 7.
 - Test patterns. No ATPG was run, so there is no tester pattern set and
   no fault coverage figure. ``make scan-description`` gives the chains,
   the OCC timing and the procedure of section 3.2, without patterns.
-- The bench cases of fca4640, soft resets in a stalled stroke with both
-  gates closed and at their shortest length. They came after a074079 and
-  passed on the RTL and at gate level on the scratch netlist of the run
-  record 'ECO closing rounds'.
 - Dynamic IR drop. Only the static drop of section 4.2 was computed.
+- A clean ``make signoff`` run of revision 2 from the committed files
+  (its release run).
 
 6 Conflicts in the requirements
 ===============================
@@ -532,15 +545,20 @@ The modulator port carries one 16-bit word per clk_mod cycle, 16 pixels
 at 100 MHz, which is 13.56 pixels per cycle of the 118 MHz core clock.
 The rate delivered at the pins over a stroke cannot exceed 13.56.
 
-In release 1.5 the workload test measures 15.07 pixels per core cycle on
-the RTL and on the final netlist (run record 'clean make signoff run at
-a074079', section 5). The figure is the expander's production rate, the
-words written to the output FIFO, times 16, over the core cycles that
-PERF_CYCLES counts in the stroke. It reads high, because the copies of
-the workload were rotated by 0.5, 1 and 2 mrad and because the
-PERF_CYCLES counter of release 1.5 leaves out every cycle in which the
-output FIFO threshold is set, settle cycles and cycles with a band write
-pending among them ('Release notes', section 1).
+On revision 2 the workload test measures 14.29 pixels per core cycle on
+the RTL (the sign-off's bench) and on the final netlist (``make
+eco1-checks``), with every copy at 2 mrad and the rows arriving during
+the stroke, the worst case of the Starflower-SRE expander specification,
+section 7 (run record 'Functional ECO 1: revision 2 on the released
+database', section 6.9). The figure is the expander's production rate,
+the words written to the output FIFO, times 16, over the core cycles
+that PERF_CYCLES counts in the stroke, which leaves out only the cycles
+that the FIFO threshold alone holds. It can exceed the port's 13.56
+because a cycle in which the full output FIFO alone stops issue is not
+counted, so the figure measures the expander and not the port. Release 1.5 read 15.07
+on a workload with copies at 0.5, 1 and 2 mrad and a counter that also
+left out settle cycles and cycles with a band write pending ('Release
+notes', section 1).
 
 6.2 Copies per panel row and the source band
 --------------------------------------------
@@ -603,40 +621,31 @@ length, and takes the chain order from ``make scan-description`` on the
 revision 2 netlist. The hand-off views of revision 2 are written from its
 own final database.
 
-Revision 2's final database misses setup by up to 0.366 ns on 33
-clk_core endpoints in func and capture at the slow corner (README,
-section 1), so it is not a hand-off, and sections 2.3, 4 and 5 give
-release 1.5's figures alone. The figures below were read by the
-sign-off run on the final database of its third layout run (run record
-'Functional ECO 1: revision 2 on the released database', section 6.8).
-Every port figure that it read passes.
+Release 1.5's own figures, which sections 2.3 to 5 gave before
+revision 2 reached its sign-off, are below (run record 'clean make
+signoff run at a074079', sections 3, 5 and 6). Its hold, recovery and
+power differ from revision 2's: the ECO's cells and routes changed the
+layout, and revision 2's workload test differs from the release's.
 
-.. table:: Revision 2, final database of the third layout run
+.. table:: Release 1.5, commit a074079
 
    ==============================  ============================================================
    Item                            Figure
    ==============================  ============================================================
-   Modulator outputs               setup +0.181 ns (slow, mod_line_sync), +3.521 ns (fast);
-                                   hold +0.083 ns (fast, mod_data[11]); release 1.5: +0.300 ns
-                                   setup (slow)
-   Port skew, slow corner          clk_in 0.157 ns (limit 0.6), clk_mod 0.082 ns (limit 0.5),
-                                   clk_ring 0.062 ns (limit 1.2), clk_core 0.123 ns (limit
-                                   0.5), clk_scan in shift 0.170 ns (limit 1.2)
-   Hold, every mode                +0.069 / +0.069 / +0.036 ns at the slow, typical and fast
-                                   corners
-   Power, workload test, typical   49.61 mW over revision 2's own workload test, which differs
-                                   from release 1.5's
-   Static drop                     0.048% (0.575 mV) on VDD, 0.051% (0.614 mV) on VSS
-   DRC, LVS                        0 markers, clean; the kit's extra rule deck not run
+   Modulator outputs               setup +0.300 ns (slow, mod_data[12]), +3.523 ns (fast);
+                                   hold +0.100 ns (fast, no port named in the record)
+   Port skew, slow corner          clk_in 0.160 ns (limit 0.6), clk_scan in shift 0.140 ns
+                                   (limit 1.2); clk_mod and clk_ring not read
+   Setup between two flip-flops    +0.036 ns in func and capture, +7.037 ns in shift (slow)
+   Hold, every mode                +0.233 / +0.128 / +0.060 ns at the slow, typical and fast
+                                   corners (band_write_data[2] into u_bank_00 and u_bank_01)
+   Recovery, removal               +4.228 ns (slow), +0.485 ns (fast)
+   Power, workload test, typical   44.05 mW; idle standard-cell power 5.77% of full load
+   Static drop                     0.05% on the worst net
+   DRC with the kit's extra rules  0 markers (863 rules with density, 1,505 s)
    ==============================  ============================================================
 
-Not run on revision 2: the kit's extra DRC rules, simultaneous
-switching, ATPG and dynamic drop.
-
-The own checks of ``make eco1-checks`` on the same database read
-idle standard-cell power at 5.59% of full load at the typical corner
-(limit 15%; 3.050 mW idle against 54.54 mW over the workload test), and
-clk_core insertion 3.426 ns with 0.390 ns skew at the slow corner
-(clk_mod 2.712 and 0.223 ns; limits 3.5 and 0.6 ns). Its scan flush,
-capture pulses (with the SDF too), four-state run and read-back of
-the hand-off views pass.
+The setup and hold of the release's host, ring and scan ports and the
+lengths and power of its idle and full-load windows were not read. The
+release has the three faults that revision 2 mends ('Release notes',
+section 1).

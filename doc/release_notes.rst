@@ -14,11 +14,12 @@ by them. Each run is cited by the title of its run record, and each flow
 change by its commit.
 
 Revision 2, the first functional ECO on release 1.5's database, with
-the mends of the three faults listed in section 1, has a final database
-whose full sign-off fails setup by 0.366 ns at the slow corner and opens
-nets_rerouted, so it is not released. Its status and records are in the
-README and the run record 'Functional ECO 1: revision 2 on the released
-database'. It becomes release 1.6 only through a clean run of its own.
+the mends of the three faults listed in section 1, has a trimmed final
+database whose sign-off ends SIGNOFF OPEN, with the scan_en crossing
+and the ECO's nets-rerouted goal open on their pending rows. It is not
+released: it becomes release 1.6 only through a clean run of its own.
+Its status and records are in the README and the run record
+'Functional ECO 1: revision 2 on the released database'.
 
 The table lists the releases and runs, newest first.
 

@@ -61,6 +61,7 @@ count are empty until the design is routed.
    e4d2ca5  ECO 1 ed.  0.000 / -           -                   -                   -                          -             same record (16)
    e4d2ca5  ECO 1 rt.  -1.683 / -27.6      -                   -1.683 / -27.6      +0.002   0         0    -             same record (16)
    e4d2ca5  ECO 1 fi.  -0.366 / -6.8       +0.142 / 0.0        -0.366 / -6.8       +0.069   0         0    -             same record (16)
+   8f6728e  ECO 1 tr.  +0.116 / 0.0        +0.142 / 0.0        +0.116 / 0.0        +0.070   0         0    -             same record (17)
    =======  =========  ==================  ==================  ==================  =======  ========  ===  ============  ===========================
 
 (1) Standard-cell area only, as that run's report gave it.
@@ -178,3 +179,12 @@ released database', section 6.8). The ed. and rt. rows are read as in
 no endpoint under the closing margin. The fi. row is the sign-off of
 the stage's final database after three closing rounds, with hold at the
 slow corner (+0.036 ns at the fast corner).
+
+(17) The trimming stage of 8f6728e on the routed database of (16): a
+buffer behind each slow driver on the failing paths, then the final
+database and its sign-off, SIGNOFF OPEN on the pending rows (run record
+'Functional ECO 1: revision 2 on the released database', section 6.9).
+WNS is the worst endpoint other than a scan lockup latch, read by ``make
+eco1-port-slack`` on the sign-off's extraction (the sign-off reads 0 ns
+there, the latch's borrowing); hold at the slow corner (+0.036 ns at the
+fast corner).

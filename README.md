@@ -57,107 +57,114 @@ nets rerouted, derived from the patch's difference (run record, section
 The table gives what has been measured on revision 2, each with the run
 that gave it. The function checks ran on the final patched RTL (the
 patch has not changed since e4189a5). The layout figures come from the
-third layout run, `make eco1 THREADS=14` at e4d2ca5 (edit, first
-routing and three closing rounds; round 3's setup step ran with a trial
-setting that was then taken out again), in a build whose base stages
-were rebuilt from the committed files, and from `signoff run
-signoff/sre_chip_eco1.toml -j 14` on its final database, the command of
-`make eco1-signoff` (run record 'Functional ECO 1: revision 2 on the
-released database', section 6.8). The edit has clock leaf buffers for
+trimmed final database: the third layout run, `make eco1 THREADS=14` at
+e4d2ca5 (edit, first routing and three closing rounds; round 3's setup
+step ran with a trial setting that was then taken out again), followed
+by the trimming stage of 8f6728e (a buffer behind each slow driver on
+the failing paths), in a build whose base stages were rebuilt from the
+committed files, and from `make eco1-signoff THREADS=14` on that
+database (run record 'Functional ECO 1: revision 2 on the released
+database', sections 6.8 and 6.9). The edit has clock leaf buffers for
 far new flops, a setup repair that buffers the patch's nets to a 1.0 ns
 margin, and reset and scan enable splits that each hang on a released
 net.
 
 | Item                                      | Goal or limit      | Figure                                  | Run                                   |
 |-------------------------------------------|--------------------|-----------------------------------------|---------------------------------------|
-| Bench on the patched RTL                  | all pass           | 19 of 19                                | third run's sign-off                  |
-| Coverage, mutants                         | pass               | pass (survivors 14, 15, 26, as release 1.5) | third run's sign-off              |
-| Worst-case throughput, repaired counter   | >= 13.6 px/cycle   | 14.29                                   | third run's sign-off, workload run    |
-| Equivalence, RTL, gate simulation         | pass               | pass                                    | third run's sign-off                  |
-| Frozen ports, pins, pin order, outline, placement, clock tree | no change | pass, 1,258 names excepted | third run's sign-off           |
-| Cells added                               | <= 2,747           | 2,544                                   | third run's sign-off                  |
-| Cells removed                             | <= 1,369           | 1,160                                   | third run's sign-off                  |
-| Cells moved                               | 0                  | 0                                       | third run's sign-off                  |
-| Nets rerouted                             | <= 3,998           | 6,661, missed (1,957 before routing)    | third run's sign-off (edit: scratch sign-off) |
-| Router violations, DRC, LVS, antenna      | 0, 0, clean, 0     | 0, 0 (the kit's extra rules not run), clean, 0 | third run's sign-off           |
-| Setup, slow, func / capture               | >= 0               | -0.366 ns (warp_high[18]), 33 endpoints, -6.84 / -6.80 ns in all; missed | third run's sign-off |
-| Setup, shift; typical and fast corners    | >= 0               | +0.142 ns; met                          | third run's sign-off                  |
-| Hold, slow / typical / fast               | >= 0               | +0.069 / +0.069 / +0.036 ns             | third run's sign-off                  |
-| Recovery / removal                        | >= 0               | +3.298 / +0.490 ns                      | third run's sign-off                  |
-| Slew / load / fanout                      | 0 pins over        | 0 / 0 / 0                               | third run's sign-off                  |
-| Clock slew; port skew                     | 150 ps; per clock  | 125.76 ps; pass (at most 0.170 ns, clk_scan, limit 1.2) | third run's sign-off  |
-| Modulator outputs, setup / hold           | >= 0               | +0.181 ns (slow) / +0.083 ns (fast)     | third run's sign-off                  |
-| Power, workload test / static drop        | - / <= 3%          | 49.61 mW / 0.051%                       | third run's sign-off                  |
-| Crossings                                 | pass               | open (scan_en, tool row)                | third run's sign-off                  |
+| Bench on the patched RTL                  | all pass           | 19 of 19                                | trimmed database's sign-off           |
+| Coverage, mutants                         | pass               | pass (survivors 14, 15, 26, as release 1.5) | trimmed database's sign-off       |
+| Worst-case throughput, repaired counter   | >= 13.6 px/cycle   | 14.29                                   | trimmed database's sign-off, workload run |
+| Equivalence, RTL, gate simulation         | pass               | pass                                    | trimmed database's sign-off           |
+| Frozen ports, pins, pin order, outline, placement, clock tree | no change | pass, 1,258 names excepted | trimmed database's sign-off  |
+| Cells added                               | <= 2,747           | 2,558                                   | trimmed database's sign-off           |
+| Cells removed                             | <= 1,369           | 1,160                                   | trimmed database's sign-off           |
+| Cells moved                               | 0                  | 0                                       | trimmed database's sign-off           |
+| Nets rerouted                             | <= 3,998           | 6,689, missed (1,957 before routing)    | trimmed database's sign-off (edit: scratch sign-off) |
+| Router violations, DRC, LVS, antenna      | 0, 0, clean, 0     | 0, 0 (with the kit's extra rules too: 863 rules, 0 markers), clean, 0 | trimmed database's sign-off; extra rules: `signoff --only drc` with extra_rules set |
+| Setup, func / capture / shift, slow       | >= 0               | 0 ns (lockup latch borrowing); worst other endpoint +0.116 / +0.116 / +0.142 ns | sign-off; `make eco1-port-slack` |
+| Setup, typical and fast corners           | >= 0               | met                                     | trimmed database's sign-off           |
+| Hold, slow / typical / fast               | >= 0               | +0.070 / +0.069 / +0.036 ns             | trimmed database's sign-off           |
+| Recovery / removal                        | >= 0               | +3.299 / +0.490 ns                      | trimmed database's sign-off           |
+| Slew / load / fanout                      | 0 pins over        | 0 / 0 / 0                               | trimmed database's sign-off           |
+| Clock slew; port skew                     | 150 ps; per clock  | 125.76 ps; pass (at most 0.170 ns, clk_scan, limit 1.2) | trimmed database's sign-off |
+| Modulator outputs, setup / hold           | >= 0               | +0.181 ns (slow) / +0.083 ns (fast)     | trimmed database's sign-off           |
+| Power, workload test / static drop        | - / <= 3%          | 49.61 mW / 0.051%                       | trimmed database's sign-off           |
+| Crossings                                 | pass               | open (scan_en, tool row)                | trimmed database's sign-off           |
 | Scan chains                               | balanced +-1       | 1,617 / 1,617 / 1,616 / 1,616           | scan stitching of the ECO             |
-| Own checks (`make eco1-checks`)           | pass               | pass: idle ratio 5.59% (limit 15%), clock tree (clk_core 3.426 / 0.390 ns slow), utilization, TopMetal2 spacing, scan flush, capture pulses (with the SDF, slow and fast), four-state run, scan description, throughput 14.29 on RTL and netlist, hand-off views, each with its fault rejected | third run's final database |
+| Own checks (`make eco1-checks`)           | pass               | pass: idle ratio 5.59% (limit 15%), clock tree (clk_core 3.426 / 0.390 ns slow), utilization, TopMetal2 spacing, scan flush, capture pulses (with the SDF, slow and fast), four-state run, scan description, throughput 14.29 on RTL and netlist, hand-off views, each with its fault rejected | trimmed final database | trimmed final database |
 
-The sign-off of the third run's final database ended `SIGNOFF FAIL
-sre_chip_eco1 (not signed off): 27 passed; failed: slack, record; open:
-crossings, goals`. record fails because the run was not a `--record`
-run, which is made only for a release. The closing rounds took setup
-from -1.683 ns on the first routing to -0.366 ns, and every other
-figure of the first layout run's failed sign-off (hold, clock-pin slew,
-electrical, antenna) to a pass. Thirty of the 33 failing endpoints start
-at the released walk_copy[1] register. Their path is made of released
-cells and had +0.487 ns in the release, but a closing round sized a
-released buffer on it in place. That made the net that drives the
-buffer be routed again, with twice its capacitance, behind a weak
-nor4_1. The other three endpoints are one cycle_count bit of the
-patch's counter, whose carry runs round the warp table SRAM, underruns
-and work_dy. The layout picture of the final database, with the ECO's
-cells marked, is runs/sre_chip_eco1_final.png; the first routings of
-the first and second runs are runs/sre_chip_eco1_first_route.png and
-runs/sre_chip_eco1_second_route.png.
+The sign-off of the trimmed final database ended `SIGNOFF OPEN
+sre_chip_eco1 (not signed off): 28 passed; open: crossings, goals`.
+Both open items stand on their pending rows: the scan_en crossing (a
+tool row, tried again in this run) and the nets-rerouted goal. The
+closing rounds took setup from -1.683 ns on the first routing to -0.366
+ns on 33 endpoints; the trimming stage added 14 buffers beside released
+drivers that the ECO's routing had loaded with long wires (a nor4_1
+behind walk_copy[1] took 2.06 ns into 0.085 pF), and the check after it
+read no endpoint under the 0.05 ns closing margin. The layout picture
+of the final database, with the ECO's cells marked, is
+runs/sre_chip_eco1_final.png; the first routings of the first and
+second runs are runs/sre_chip_eco1_first_route.png and
+runs/sre_chip_eco1_second_route.png. The port groups' slack is in
+runs/sre_chip_eco1_port_slack.rpt.
 
-**Revision 2 is not signed off, and it is not released.** Its final
-database misses setup by 0.366 ns, and the nets-rerouted goal is missed
-and stays in signoff/pending. Release 1.5 stays the release.
+**Revision 2 is not signed off, and it is not released.** Its verdict is
+OPEN, not PASS, and no clean `make signoff` run of it (release 1.6) has
+been made. The database rests on the third run's closing round 3, made
+with a step that the committed files no longer have, so a run from the
+committed files would differ from it from that round on. Release 1.5
+stays the release.
 
 ## 2 Targets
 
 The table gives every target of the specification against the release
-run. Source is the section of its run record, or the figure's name in
-runs/signoff.csv (written by that run). Pass means the record states a
-pass without a number.
+run and against revision 2's trimmed final database. For the release,
+Source is the section of its run record, or the figure's name in
+runs/signoff.csv (written by that run). Revision 2's figures come from
+its sign-off (`make eco1-signoff`, which wrote its rows of
+runs/signoff.csv), `make eco1-port-slack` and `make eco1-checks` on that
+database (run record 'Functional ECO 1: revision 2 on the released
+database', section 6.9). Pass means the record states a pass without a
+number.
 
-| Target                                 | Limit            | Release run                            | Source                     | Check                      |
-|----------------------------------------|------------------|----------------------------------------|----------------------------|----------------------------|
-| Sustained throughput, worst case (every copy at 2 mrad, rows during the stroke), revision 2 RTL with the repaired counter | >= 13.6 px/cycle | 14.29 | run record 'workload throughput, RTL and netlist', last section | `signoff` bench (revision 2) |
-| Sustained throughput (release workload, copies at 0.5, 1 and 2 mrad, release counter) | >= 13.6 px/cycle | 15.07 on RTL and final netlist, reads high (release notes, section 1) | §5, bench_pixels_per_cycle | `make throughput`          |
-| Bench runs on RTL                      | all pass         | pass                                   | §1                         | `signoff` bench            |
-| Synthesized cells                      | <= 62,000        | 31,632                                 | §2, synth_cells            | `signoff` size             |
-| Line and branch coverage               | >= 90%           | pass                                   | §1                         | `signoff` coverage (in CI) |
-| Mutants caught, all / control          | 85% / 70%        | pass                                   | §1                         | `signoff` mutants (in CI)  |
-| Setup WNS, func and capture, slow      | >= 0             | 0 ns (lockup latch borrowing)          | §3, setup_slack_ns         | `signoff` slack            |
-| Setup, flop to flop, func / capture / shift, slow | >= 0  | +0.036 / +0.036 / +7.037 ns            | §3                         | `signoff` slack            |
-| Setup, shift; typical and fast corners | >= 0             | pass                                   | §1                         | `signoff` slack            |
-| Output budgets (mod_*), slow / fast    | >= 0             | +0.300 / +3.523 ns                     | §3                         | `signoff` slack            |
-| Hold WNS, slow / typical / fast        | >= 0             | +0.233 / +0.128 / +0.060 ns            | §3, hold_slack_ns          | `signoff` slack            |
-| Recovery / removal                     | >= 0             | +4.228 / +0.485 ns                     | §3                         | `signoff` slack            |
-| Router violations, DRC, LVS, antenna   | 0, 0, clean, 0   | 0, 0 markers, clean, 0 nets            | §3                         | `signoff` routing, drc, lvs, antenna |
-| Slew / load / fanout                   | 0 pins over      | 0 / 0 / 0                              | §3                         | `signoff` electrical       |
-| Port skew, clk_in / clk_scan in shift  | 0.6 / 1.2 ns     | 0.160 / 0.140 ns                       | §3                         | `signoff` clocks           |
-| Clock slew                             | 150 ps           | 126.7 ps                               | §3                         | `signoff` clocks           |
-| Crossings                              | pass             | open (scan_en, tool row)               | §1, §4                     | `signoff` crossings        |
-| Clock insertion / skew, clk_core, slow | 3.5 / 0.6 ns     | 3.360 / 0.335 ns                       | §5                         | `make clock-tree-report`   |
-| Clock insertion / skew, clk_core, fast | 3.5 / 0.6 ns     | 1.446 / 0.150 ns                       | §5                         | `make clock-tree-report`   |
-| Clock insertion / skew, clk_mod, slow  | 3.5 / 0.6 ns     | 2.553 / 0.138 ns                       | §5                         | `make clock-tree-report`   |
-| Idle over full-load cell power         | <= 15%           | 5.77% (typical corner)                 | §5                         | `make idle-power`          |
-| Static IR drop                         | <= 3%            | 0.05% (worst net)                      | §3                         | `signoff` ir               |
-| Core utilization at floorplan          | 53%              | 52.89% (final 62.09%)                  | §5                         | `make utilization`         |
-| TopMetal2 spacing                      | 0 violations     | 0                                      | §5                         | `make tm2-spacing`         |
-| Scan chains                            | 4, balanced +-1  | 1,598 flops each, flush passes         | §5                         | `make scan-flush`          |
-| Capture pulses, no delays              | exactly 2        | 2 in each of 64 captures               | §5                         | `make capture-pulses`      |
-| Capture pulses with SDF, slow / fast   | exactly 2        | 2, narrowest clk_core 4.823 / 4.475 ns | §5                         | `make capture-pulses-sdf`  |
-| Control outputs known after reset      | no X             | none unknown (9 outputs)               | §5                         | `make xcheck`              |
-| Hand-off views read back               | pass             | pass, each fault rejected              | §5                         | `make views-check`         |
-| Equivalence, gate simulation           | pass             | pass                                   | §1                         | `signoff` equiv, gatesim   |
+| Target                                 | Limit            | Release 1.5                            | Revision 2                               | Source (release)           | Check                      |
+|----------------------------------------|------------------|----------------------------------------|------------------------------------------|----------------------------|----------------------------|
+| Sustained throughput                   | >= 13.6 px/cycle | 15.07 on RTL and final netlist, copies at 0.5, 1 and 2 mrad, counter reads high (release notes, section 1) | 14.29 on RTL and final netlist, every copy at 2 mrad, rows during the stroke, repaired counter | §5, bench_pixels_per_cycle | `signoff` bench, `make throughput` |
+| Bench runs on RTL                      | all pass         | pass                                   | 19 of 19                                 | §1                         | `signoff` bench            |
+| Synthesized cells                      | <= 62,000        | 31,632                                 | 31,999                                   | §2, synth_cells            | `signoff` size             |
+| Line and branch coverage               | >= 90%           | pass                                   | 99.64% / 99.43%                          | §1                         | `signoff` coverage (in CI) |
+| Mutants caught, all / control          | 85% / 70%        | pass                                   | 90% / 100%                               | §1                         | `signoff` mutants (in CI)  |
+| Setup WNS, func and capture, slow      | >= 0             | 0 ns (lockup latch borrowing)          | 0 ns (lockup latch borrowing)            | §3, setup_slack_ns         | `signoff` slack            |
+| Setup, other endpoints, func / capture / shift, slow | >= 0 | +0.036 / +0.036 / +7.037 ns (flop to flop) | +0.116 / +0.116 / +0.142 ns (shift: host_data[0]) | §3          | `make eco1-port-slack`     |
+| Setup, typical and fast corners        | >= 0             | pass                                   | pass                                     | §1                         | `signoff` slack            |
+| Output budgets (mod_*), slow / fast    | >= 0             | +0.300 / +3.523 ns                     | +0.181 / +3.521 ns                       | §3                         | `signoff` slack            |
+| Hold WNS, slow / typical / fast        | >= 0             | +0.233 / +0.128 / +0.060 ns            | +0.070 / +0.069 / +0.036 ns              | §3, hold_slack_ns          | `signoff` slack            |
+| Recovery / removal                     | >= 0             | +4.228 / +0.485 ns                     | +3.299 / +0.490 ns                       | §3                         | `signoff` slack            |
+| Router violations, DRC, LVS, antenna   | 0, 0, clean, 0   | 0, 0 markers, clean, 0 nets            | 0, 0 markers, clean, 0 nets              | §3                         | `signoff` routing, drc, lvs, antenna |
+| Slew / load / fanout                   | 0 pins over      | 0 / 0 / 0                              | 0 / 0 / 0                                | §3                         | `signoff` electrical       |
+| Port skew, clk_in / clk_scan in shift  | 0.6 / 1.2 ns     | 0.160 / 0.140 ns                       | 0.157 / 0.170 ns                         | §3                         | `signoff` clocks           |
+| Clock slew                             | 150 ps           | 126.7 ps                               | 125.76 ps                                | §3                         | `signoff` clocks           |
+| Crossings                              | pass             | open (scan_en, tool row)               | open (scan_en, tool row)                 | §1, §4                     | `signoff` crossings        |
+| Clock insertion / skew, clk_core, slow | 3.5 / 0.6 ns     | 3.360 / 0.335 ns                       | 3.426 / 0.390 ns                         | §5                         | `make clock-tree-report`   |
+| Clock insertion / skew, clk_core, fast | 3.5 / 0.6 ns     | 1.446 / 0.150 ns                       | 1.468 / 0.166 ns                         | §5                         | `make clock-tree-report`   |
+| Clock insertion / skew, clk_mod, slow  | 3.5 / 0.6 ns     | 2.553 / 0.138 ns                       | 2.712 / 0.223 ns                         | §5                         | `make clock-tree-report`   |
+| Idle over full-load cell power         | <= 15%           | 5.77% (typical corner)                 | 5.59% (typical corner)                   | §5                         | `make idle-power`          |
+| Static IR drop                         | <= 3%            | 0.05% (worst net)                      | 0.051% (VSS; VDD 0.048%)                 | §3                         | `signoff` ir               |
+| Core utilization at floorplan          | 53%              | 52.89% (final 62.09%)                  | 52.89% (final 62.69%)                    | §5                         | `make utilization`         |
+| TopMetal2 spacing                      | 0 violations     | 0                                      | 0                                        | §5                         | `make tm2-spacing`         |
+| Scan chains                            | 4, balanced +-1  | 1,598 flops each, flush passes         | 1,617 / 1,617 / 1,616 / 1,616, flush passes | §5                      | `make scan-flush`          |
+| Capture pulses, no delays              | exactly 2        | 2 in each of 64 captures               | 2 in each of 64 captures                 | §5                         | `make capture-pulses`      |
+| Capture pulses with SDF, slow / fast   | exactly 2        | 2, narrowest clk_core 4.823 / 4.475 ns | 2, narrowest clk_core 4.822 / 4.476 ns   | §5                         | `make capture-pulses-sdf`  |
+| Control outputs known after reset      | no X             | none unknown (9 outputs)               | none unknown (9 outputs)                 | §5                         | `make xcheck`              |
+| Hand-off views read back               | pass             | pass, each fault rejected              | pass, each fault rejected                | §5                         | `make views-check`         |
+| Equivalence, gate simulation           | pass             | pass                                   | pass                                     | §1                         | `signoff` equiv, gatesim   |
 
-The placed size is 42,989 instances, above the estimate of about 31,000.
+The placed size is 42,989 instances in the release and 44,530 in
+revision 2, above the estimate of about 31,000.
 LANES stays 16, because fewer lanes cannot reach the throughput target
 (run record 'first synthesis at 16 lanes'). Every own check was also seen
-to fail on its damaged input in the same run.
+to fail on its damaged input in the same run, for the release and for
+revision 2.
 
 ## 3 Open items
 
@@ -187,21 +194,21 @@ attempts. **The design is not signed off.**
   bottom edge that the requirements set for clock pads, because the DDR
   budget holds only within that group. See 'Starflower-SRE integration
   notes', section 6.3.
-- Revision 2's layout misses setup. The final database of its third
-  layout run passes every sign-off check but slack (setup -0.366 ns on 33
-  clk_core endpoints in func and capture at the slow corner) and record,
-  with crossings and goals open on their pending rows. Thirty of those
-  endpoints are on a released path that a closing round's sizing in
-  place slowed (section 1); the closing rounds' setup step weighs
-  neither the side paths of a sized gate nor the new routes of its input
-  nets. Every own check of `make eco1-checks` passed on that database. Its release run (release 1.6) has not been made. The
-  integration notes give release 1.5's port timing, power and drop in
-  sections 2.3 to 5, and revision 2's in section 7.
+- Revision 2's trimmed final database reads SIGNOFF OPEN: every check
+  passes but crossings and goals, which stand on their pending rows.
+  It is not a release: the release run of revision 2 (release 1.6, one
+  `make signoff` in a clean clone) has not been made, and the database
+  rests on a closing round made with a step that the committed files no
+  longer have (section 1). The closing rounds' sizing of a released gate
+  in place does not weigh the new routes of its input nets; the trimming
+  stage buffers the slow drivers that this leaves. The integration notes
+  give revision 2's port timing, power and drop in sections 2.3 to 5,
+  and release 1.5's in section 7.
 - The nets-rerouted goal of revision 2 (at most 3,998) is missed after
   three attempts and stands in signoff/pending. Best figure for the
   mended patch: 6,165 on the first routing of its second layout run
   (6,198 on the first run, 6,661 on the final database of the third,
-  after three closing rounds; the unmended form read 3,374 against its own
+  after three closing rounds, 6,689 after its trimming stage; the unmended form read 3,374 against its own
   bound of 1,918, and holding the released wires stopped the router
   with DRT-0222). What limits it: the detailed
   router routes again the released neighbours of every new cell and
@@ -230,6 +237,7 @@ proves that three surviving mutants change no output.
 | `make eco1`               | revision 2: patched copy, its synthesis, the ECO on the final database, its GDS (build/eco1/) |
 | `make eco1-signoff`       | `signoff run signoff/sre_chip_eco1.toml` on revision 2's final database |
 | `make eco1-checks`        | every own check of `make signoff` on revision 2's final database |
+| `make eco1-port-slack`    | worst setup and hold of each port group on revision 2's final database, after `make eco1-signoff` |
 | `make signoff`            | the whole flow to GDS, `signoff run signoff/sre_chip.toml` and every own check on the final database, then the same for revision 2 |
 | `make own-checks`         | clock tree, utilization, TopMetal2 spacing and idle power       |
 | `make scan-checks`        | scan flush, capture pulses and four-state run, with their faults |
