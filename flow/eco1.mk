@@ -125,6 +125,11 @@ ECO1_CLOSE_ROUNDS := 3
 ECO1_CLOSE_ROUTE_ITERATIONS := 8
 ECO1_RIPUP_ROUNDS := 3
 
+# $(call eco1_close_rounds,TIMER,ROUNDS,BUFFER_SLEW,PREFIX): the rounds of
+# the target's folder, timed under TIMER; with BUFFER_SLEW set the setup
+# pass is eco1_buffer.tcl instead of eco1_size.tcl. PREFIX starts the
+# names of the round's delay cells, diodes and load buffers, so that the
+# trimming rounds' cells do not take the closing rounds' names.
 define eco1_close_rounds
 	rm -rf $(@D)/close; mkdir -p $(@D)/close
 	round=0; while :; do \
@@ -153,7 +158,7 @@ define eco1_close_rounds
 	  if [ -s $$dir/load_pins.txt ]; then \
 	    STAGE_DIR=$$dir INPUT_DB=$(@D)/rerouted.odb OUTPUT_DB=$(@D)/repair.odb CORNERS=slow \
 	      SDC_FILE=$(SDC_FUNC) SPEF_FILE=$$dir/slow.spef PINS_FILE=$$dir/load_pins.txt \
-	      BUFFER_PREFIX=eco1_load_$$round $(call timed,$(1)) \
+	      BUFFER_PREFIX=$(4)_load_$$round $(call timed,$(1)) \
 	      $(OPENROAD) -log $$dir/electrical.log flow/eco_electrical.tcl > /dev/null; \
 	  fi; \
 	  if [ -s $$dir/setup_modes.txt ] && [ -z "$(3)" ]; then \
@@ -168,7 +173,7 @@ define eco1_close_rounds
 	  fi; \
 	  if [ -s $$dir/hold_pins.txt ] || [ -s $$dir/antenna_pins.txt ]; then \
 	    STAGE_DIR=$$dir INPUT_DB=$(@D)/repair.odb CORNERS=slow SDC_FILE=$(SDC_FUNC) \
-	      SPEF_FILE=$$dir/slow.spef CLOSE_ROUND=eco1_$$round CLOSE_DIR=$$dir $(call timed,$(1)) \
+	      SPEF_FILE=$$dir/slow.spef CLOSE_ROUND=$(4)_$$round CLOSE_DIR=$$dir $(call timed,$(1)) \
 	      $(OPENROAD) -log $$dir/fix.log flow/eco_close_fix.tcl > /dev/null; \
 	  fi; \
 	  $(call timed,$(1)) $(ODBPY) scripts/eco_nets.py unroute $(@D)/rerouted.odb $(@D)/repair.odb \
@@ -220,7 +225,7 @@ $(ECO1)/route/$(TOP).odb: $(ECO1)/route/routed.odb flow/eco_route.tcl scripts/ec
                           flow/eco_close_fix.tcl flow/eco_electrical.tcl flow/eco1_size.tcl scripts/via_pairs.py \
                           scripts/eco_ripup.py
 	cp $< $(@D)/rerouted.odb
-	$(call eco1_close_rounds,eco1/route,$(ECO1_CLOSE_ROUNDS),)
+	$(call eco1_close_rounds,eco1/route,$(ECO1_CLOSE_ROUNDS),,eco1)
 	$(call timed,eco1/route) $(ODBPY) scripts/via_pairs.py $(@D)/rerouted.odb $(@D)/via_pairs.rpt \
 	  > $(@D)/via_pairs.log 2>&1 || { cat $(@D)/via_pairs.log; exit 1; }
 	INPUT_DB=$(@D)/rerouted.odb OUTPUT_DB=$@ $(call timed,eco1/route) \
@@ -255,7 +260,7 @@ $(ECO1)/trim/$(TOP).odb: $(ECO1)/route/$(TOP).odb $(BUILD)/final/$(TOP).odb scri
 	@rm -f $(@D)/time.txt
 	$(call timed,eco1/trim) $(ODBPY) scripts/eco_relock.py $(BUILD)/final/$(TOP).odb $< $(@D)/rerouted.odb \
 	  $(@D)/relock.rpt > $(@D)/relock.log 2>&1 || { cat $(@D)/relock.log; exit 1; }
-	$(call eco1_close_rounds,eco1/trim,$(ECO1_TRIM_ROUNDS),$(ECO1_TRIM_BUFFER_SLEW))
+	$(call eco1_close_rounds,eco1/trim,$(ECO1_TRIM_ROUNDS),$(ECO1_TRIM_BUFFER_SLEW),eco1_trim)
 	$(call timed,eco1/trim) $(ODBPY) scripts/via_pairs.py $(@D)/rerouted.odb $(@D)/via_pairs.rpt \
 	  > $(@D)/via_pairs.log 2>&1 || { cat $(@D)/via_pairs.log; exit 1; }
 	INPUT_DB=$(@D)/rerouted.odb OUTPUT_DB=$@ $(call timed,eco1/trim) \
