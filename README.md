@@ -111,9 +111,12 @@ runs/sre_chip_eco1_port_slack.rpt.
 **Revision 2 is not signed off, and it is not released.** Its verdict is
 OPEN, not PASS, and no clean `make signoff` run of it (release 1.6) has
 been made. The database rests on the third run's closing round 3, made
-with a step that the committed files no longer have, so a run from the
-committed files would differ from it from that round on. Release 1.5
-stays the release.
+with a step that the committed files no longer have. A run of the
+closing rounds and the trimming stage from the committed files, on the
+same first routing in a clean clone, ended with perf_tick_reg 0.957 ns
+short of setup (func, slow corner; its closing check, not signed off),
+so the committed files do not rebuild the signed-off database (run
+record, section 6.9). Release 1.5 stays the release.
 
 ## 2 Targets
 
@@ -199,7 +202,9 @@ attempts. **The design is not signed off.**
   It is not a release: the release run of revision 2 (release 1.6, one
   `make signoff` in a clean clone) has not been made, and the database
   rests on a closing round made with a step that the committed files no
-  longer have (section 1). The closing rounds' sizing of a released gate
+  longer have; from the committed files the same stages end with
+  perf_tick_reg 0.957 ns short of setup (section 1). The closing
+  rounds' sizing of a released gate
   in place does not weigh the new routes of its input nets; the trimming
   stage buffers the slow drivers that this leaves. The integration notes
   give revision 2's port timing, power and drop in sections 2.3 to 5,
