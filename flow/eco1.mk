@@ -109,7 +109,11 @@ $(ECO1)/edit/scan_chains.json: $(ECO1)/edit/$(TOP).odb
 # over its limit, placed in free sites, and setup repaired on the ECO's
 # own nets by sizing, pin swaps and buffers, with released gates sized
 # in place where the wider cell fits (eco1_size.tcl), then the changed
-# nets routed again. close.rpt names what is left.
+# nets routed again. close.rpt names what is left. A round is kept only
+# if the check on its routing reads the worst setup slack no lower than
+# the check that it started from, or at 0 ns or above
+# (scripts/eco_round_guard.py); else its routing is dropped, the rounds
+# end, and the database that the round started from goes on.
 ECO1_CLOSE_ROUNDS := 3
 
 # A closing round's detailed route ends after ECO1_CLOSE_ROUTE_ITERATIONS
@@ -153,8 +157,19 @@ define eco1_close_rounds
 	  items=$$($(PYTHON) scripts/eco_close.py $(STD_LIB) $$dir $$dir/items.rpt); \
 	  cat $$dir/items.rpt; \
 	  cp $$dir/items.rpt $(@D)/close.rpt; \
+	  if [ $$round -gt 1 ]; then \
+	    previous=$(@D)/close/round_$$((round - 1)); \
+	    if ! CLOSE_SETUP_MARGIN=$(CLOSE_SETUP_MARGIN) $(PYTHON) scripts/eco_round_guard.py \
+	           $$previous/items.rpt $$dir/items.rpt > $$dir/guard.rpt; then \
+	      cat $$dir/guard.rpt; grep -q '^round undone' $$dir/guard.rpt || exit 1; \
+	      mv $(@D)/previous.odb $(@D)/rerouted.odb; cp $$previous/items.rpt $(@D)/close.rpt; \
+	      echo "closing round $$((round - 1)) undone: its routing is dropped"; break; \
+	    fi; \
+	    cat $$dir/guard.rpt; \
+	  fi; \
 	  if [ $$items -eq 0 ] || [ $$round -gt $(2) ]; then break; fi; \
 	  cp $(@D)/rerouted.odb $(@D)/repair.odb; \
+	  cp $(@D)/rerouted.odb $(@D)/previous.odb; \
 	  if [ -s $$dir/load_pins.txt ]; then \
 	    STAGE_DIR=$$dir INPUT_DB=$(@D)/rerouted.odb OUTPUT_DB=$(@D)/repair.odb CORNERS=slow \
 	      SDC_FILE=$(SDC_FUNC) SPEF_FILE=$$dir/slow.spef PINS_FILE=$$dir/load_pins.txt \
@@ -223,14 +238,14 @@ $(ECO1)/route/routed.odb: $(ECO1)/edit/$(TOP).odb $(BUILD)/final/$(TOP).odb flow
 $(ECO1)/route/$(TOP).odb: $(ECO1)/route/routed.odb flow/eco_route.tcl scripts/eco_nets.py \
                           flow/eco1_release.tcl flow/eco_check.tcl scripts/eco_close.py \
                           flow/eco_close_fix.tcl flow/eco_electrical.tcl flow/eco1_size.tcl scripts/via_pairs.py \
-                          scripts/eco_ripup.py
+                          scripts/eco_ripup.py scripts/eco_round_guard.py
 	cp $< $(@D)/rerouted.odb
 	$(call eco1_close_rounds,eco1/route,$(ECO1_CLOSE_ROUNDS),,eco1)
 	$(call timed,eco1/route) $(ODBPY) scripts/via_pairs.py $(@D)/rerouted.odb $(@D)/via_pairs.rpt \
 	  > $(@D)/via_pairs.log 2>&1 || { cat $(@D)/via_pairs.log; exit 1; }
 	INPUT_DB=$(@D)/rerouted.odb OUTPUT_DB=$@ $(call timed,eco1/route) \
 	  $(OPENROAD) -log $(@D)/release.log flow/eco1_release.tcl > /dev/null
-	rm -f $(@D)/unrouted.odb $(@D)/rerouted.odb
+	rm -f $(@D)/unrouted.odb $(@D)/rerouted.odb $(@D)/previous.odb
 	@head -4 $(@D)/eco_nets.rpt; cat $(@D)/route_steps.rpt $(@D)/close.rpt $(@D)/via_pairs.rpt
 
 # --------------------------------------------------------------------
@@ -255,7 +270,7 @@ ECO1_TRIM_BUFFER_SLEW := 0.6
 $(ECO1)/trim/$(TOP).odb: $(ECO1)/route/$(TOP).odb $(BUILD)/final/$(TOP).odb scripts/eco_relock.py \
                          flow/eco1_buffer.tcl flow/eco_session.tcl flow/eco_route.tcl scripts/eco_nets.py \
                          flow/eco1_release.tcl flow/eco_check.tcl scripts/eco_close.py flow/eco_close_fix.tcl \
-                         flow/eco_electrical.tcl scripts/via_pairs.py scripts/eco_ripup.py
+                         flow/eco_electrical.tcl scripts/via_pairs.py scripts/eco_ripup.py scripts/eco_round_guard.py
 	@mkdir -p $(@D)
 	@rm -f $(@D)/time.txt
 	$(call timed,eco1/trim) $(ODBPY) scripts/eco_relock.py $(BUILD)/final/$(TOP).odb $< $(@D)/rerouted.odb \
@@ -265,7 +280,7 @@ $(ECO1)/trim/$(TOP).odb: $(ECO1)/route/$(TOP).odb $(BUILD)/final/$(TOP).odb scri
 	  > $(@D)/via_pairs.log 2>&1 || { cat $(@D)/via_pairs.log; exit 1; }
 	INPUT_DB=$(@D)/rerouted.odb OUTPUT_DB=$@ $(call timed,eco1/trim) \
 	  $(OPENROAD) -log $(@D)/release.log flow/eco1_release.tcl > /dev/null
-	rm -f $(@D)/unrouted.odb $(@D)/rerouted.odb
+	rm -f $(@D)/unrouted.odb $(@D)/rerouted.odb $(@D)/previous.odb
 	@cat $(@D)/relock.rpt $(@D)/close/round_*/buffer.rpt $(@D)/close.rpt $(@D)/via_pairs.rpt
 
 # --------------------------------------------------------------------
