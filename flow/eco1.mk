@@ -113,8 +113,12 @@ $(ECO1)/edit/scan_chains.json: $(ECO1)/edit/$(TOP).odb
 # if the check on its routing reads the worst setup slack no lower than
 # the check that it started from, or at 0 ns or above
 # (scripts/eco_round_guard.py); else its routing is dropped, the rounds
-# end, and the database that the round started from goes on.
-ECO1_CLOSE_ROUNDS := 3
+# end, and the database that the round started from goes on. Two rounds:
+# from the committed files, the third took the worst setup slack from
+# -0.543 to -1.587 ns on its routing (run record 'Functional ECO 1:
+# revision 2 on the released database', section 6.9), so the guard
+# would drop it, after 40 minutes of routing.
+ECO1_CLOSE_ROUNDS := 2
 
 # A closing round's detailed route ends after ECO1_CLOSE_ROUTE_ITERATIONS
 # passes. Where violations are left, the nets that they name lose their
