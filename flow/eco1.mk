@@ -266,9 +266,13 @@ $(ECO1)/route/$(TOP).odb: $(ECO1)/route/routed.odb flow/eco_route.tcl scripts/ec
 # place of the sizing pass a buffer right behind each driver on a path
 # under the closing margin whose output slew at the slow corner is over
 # ECO1_TRIM_BUFFER_SLEW ns (eco1_buffer.tcl), with delay cells for hold
-# and diodes for antennas as before. The second round is there for the
-# hold and antenna items that the first one's buffers and routes bring.
-ECO1_TRIM_ROUNDS      := 2
+# and diodes for antennas as before. The later rounds are there for the
+# hold and antenna items that a round's buffers and routes bring, and for
+# setup endpoints that a round's buffers leave under 0 ns; a round that
+# reads worse on its routing is undone (scripts/eco_round_guard.py), and
+# the rounds end early once a check reads no item or a round changes no
+# cell.
+ECO1_TRIM_ROUNDS      := 3
 ECO1_TRIM_BUFFER_SLEW := 0.6
 
 $(ECO1)/trim/$(TOP).odb: $(ECO1)/route/$(TOP).odb $(BUILD)/final/$(TOP).odb scripts/eco_relock.py \
