@@ -88,7 +88,16 @@ set added 0
 foreach candidate $candidates {
   lassign $candidate mode endpoint pin_name path_slack slew
   set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  # The database keeps bus brackets escaped in instance names (a flop such
+  # as panel_height\[1\]_reg), and the timer gives them plain.
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "no instance in the database for the driver $pin_name"
+  }
   set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
   set net [$iterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL" ||
