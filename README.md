@@ -108,6 +108,17 @@ second runs are runs/sre_chip_eco1_first_route.png and
 runs/sre_chip_eco1_second_route.png. The port groups' slack is in
 runs/sre_chip_eco1_port_slack.rpt.
 
+**Where revision 2 stands.** The last finished release layout is
+release 1.5 (a074079), which still has the three faults. The committed
+flow (two guarded closing rounds, guarded trimming rounds) was run from
+a rebuilt base at 7eb747c: its closing rounds ended at worst setup
+-0.543 ns on 40 endpoints (cycle_count[31], func, slow), and its
+trimming stage stopped on a name lookup that e17e13b mends; the run
+after that mend did not end, so no database of the committed flow is
+finished or signed off (run record, section 6.10). The last revision 2
+database with a full sign-off is the trimmed third-run database below,
+which the committed files do not rebuild.
+
 **Revision 2 is not signed off, and it is not released.** Its verdict is
 OPEN, not PASS, and no clean `make signoff` run of it (release 1.6) has
 been made. The database rests on the third run's closing round 3, made
