@@ -70,7 +70,8 @@ foreach mode $::env(SETUP_MODES) {
         continue
       }
       set name [get_full_name $pin]
-      if {[dict exists $seen $name] || [get_property $pin slew_max] <= $slew_limit} {
+      # a port of the chip has no driver cell to buffer
+      if {[get_full_name [$pin instance]] eq "" || [dict exists $seen $name] || [get_property $pin slew_max] <= $slew_limit} {
         continue
       }
       dict set seen $name 1
@@ -105,12 +106,13 @@ foreach candidate $candidates {
     puts $report "left: $pin_name (clock, rule or clock-control net)"
     continue
   }
+  # the database's name, brackets escaped, is the timer's pattern for it
   set net_name [$net getName]
   lassign [$inst getLocation] x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set best_cell ""
   foreach cell $buffer_cells {
-    insert_buffer -buffer_cell $cell -net [get_nets [string map {[ \\[ ] \\]} $net_name]] \
+    insert_buffer -buffer_cell $cell -net [get_nets $net_name] \
       -location $location -buffer_name eco1_trim_buf_ -net_name eco1_trim_net_
     set buffer [new_buffer $iterm]
     set slack [endpoint_slack $endpoint]
@@ -120,7 +122,7 @@ foreach candidate $candidates {
     }
     undo_buffer $iterm $buffer $net
   }
-  insert_buffer -buffer_cell $best_cell -net [get_nets [string map {[ \\[ ] \\]} $net_name]] \
+  insert_buffer -buffer_cell $best_cell -net [get_nets $net_name] \
     -location $location -buffer_name eco1_trim_buf_ -net_name eco1_trim_net_
   set buffer [new_buffer $iterm]
   puts $report [format "%s %s behind %s (%s, slew %.3f ns), on %s's path to %s at %.3f ns" \

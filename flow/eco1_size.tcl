@@ -58,6 +58,20 @@ foreach net [$block getNets] {
 # EST-0005 with the wires kept). Those nets are routed again anyway. The
 # SPEF still gives each net its routed parasitics until repair changes
 # it, and the changed nets take their global routes.
+# The database keeps bus brackets escaped in instance names (a flop such
+# as panel_height\[1\]_reg), and the timer gives them plain.
+proc db_inst {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "no instance in the database for $name"
+  }
+  return $inst
+}
+
 set ::clock_tree_built 1
 set failing_nets [dict create]
 foreach mode $::env(SETUP_MODES) {
@@ -71,10 +85,12 @@ foreach mode $::env(SETUP_MODES) {
       if {[get_property $pin direction] ne "output"} {
         continue
       }
-      set inst [$block findInst [get_full_name [$pin instance]]]
-      if {$inst eq "NULL"} {
+      set name [get_full_name [$pin instance]]
+      # a port of the chip has no cell to size
+      if {$name eq ""} {
         continue
       }
+      set inst [db_inst $name]
       set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
       if {$net ne "NULL" && ![$net isDoNotTouch] && [$net getWire] ne "NULL"} {
         dict set failing_nets [$net getName] $net
@@ -193,7 +209,7 @@ proc size_released_cells {margin limit} {
         continue
       }
       set name [get_full_name [$pin instance]]
-      if {![dict exists $seen $name]} {
+      if {$name ne "" && ![dict exists $seen $name]} {
         dict set seen $name 1
         lappend candidates [list $endpoint $name]
       }
@@ -203,8 +219,8 @@ proc size_released_cells {margin limit} {
   set count 0
   foreach candidate $candidates {
     lassign $candidate endpoint name
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst getPlacementStatus] ne "LOCKED"} {
+    set inst [db_inst $name]
+    if {[$inst getPlacementStatus] ne "LOCKED"} {
       continue
     }
     set on_clock 0
