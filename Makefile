@@ -268,7 +268,7 @@ ci-early: $(CHECK_DB)
 	signoff run signoff/$(TOP).toml --early $(CHECK_DB) --out $(BUILD)/signoff/early -j $(THREADS)
 
 ci: ci-model ci-function ci-flow ci-early check-floorplan check-floorplan-fault mutant-proofs mutant-proofs-fault \
-    check-chains-fault xcheck xcheck-fault utilization utilization-fault ci-eco1
+    check-chains-fault xcheck xcheck-fault utilization utilization-fault antenna-strict-fault ci-eco1
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn \
@@ -404,7 +404,7 @@ route: $(BUILD)/route/$(TOP).odb $(BUILD)/route/route.rpt \
 	@for report in $(BUILD)/route/timing_*.rpt; do head -5 $$report; done
 
 $(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(TOP).odb FORCE
-	$(call stamp,$(BUILD)/cts/$(TOP).odb flow/route.tcl flow/route_detail.tcl flow/corners.tcl flow/clock_report.tcl flow/clock_balance.tcl \
+	$(call stamp,$(BUILD)/cts/$(TOP).odb flow/route.tcl flow/macro_diodes.tcl flow/route_detail.tcl flow/corners.tcl flow/clock_report.tcl flow/clock_balance.tcl \
 	  $(SDC_ALL),$(ROUTE_SETTINGS))
 
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
@@ -575,7 +575,7 @@ eco: $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/route.rpt
 
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb FORCE
 	$(call stamp,$(BUILD)/route/$(TOP).odb flow/repair.tcl flow/output_trim.tcl flow/extract.tcl flow/corners.tcl \
-	  flow/eco_session.tcl flow/slew_buffer.tcl flow/port_hold.tcl flow/eco_route.tcl flow/rule_wires.tcl flow/cut_spacing.tcl scripts/via_pairs.py flow/eco_metrics.tcl flow/eco_electrical.tcl flow/eco_check.tcl flow/eco_close_fix.tcl scripts/eco_nets.py scripts/eco_accept.py scripts/eco_close.py $(STD_LIB) $(SDC_ALL), \
+	  flow/eco_session.tcl flow/macro_diodes.tcl flow/slew_buffer.tcl flow/port_hold.tcl flow/eco_route.tcl flow/rule_wires.tcl flow/cut_spacing.tcl scripts/via_pairs.py flow/eco_metrics.tcl flow/eco_electrical.tcl flow/eco_check.tcl flow/eco_close_fix.tcl scripts/eco_nets.py scripts/eco_accept.py scripts/eco_close.py $(STD_LIB) $(SDC_ALL), \
 	  $(ECO_PASSES) $(ECO_LATE_CORNERS) $(ECO_LATE_PASSES) $(ECO_LATE_SETUP_MARGIN) $(ECO_LATE_HOLD_MARGIN) $(SLEW_BUFFER) $(SLEW_BUFFER_NS) $(SLEW_BUFFER_FF) $(PORT_HOLD_MARGIN) $(PORT_HOLD_CELL) $(PORT_HOLD_CELLS) $(ECO_ANTENNA_ROUNDS) $(ECO_VIA1_SPACING) $(ECO_CLOSE_ROUNDS) $(CLOSE_HOLD_MARGIN) $(CLOSE_SETUP_MARGIN) $(HOLD_CELL_SETUP_NEED) $(HOLD_LOAD_FF) $(HOLD_LOAD_BUFFER) $(ECO_LOAD_BUFFER) $(ROUTE_SETTINGS))
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256

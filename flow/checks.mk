@@ -12,11 +12,12 @@ CHECK_KLAYOUT   = $(or $(PYTHON_EXE),$(error PYTHON_EXE is not set, so KLayout c
 
 .PHONY: own-checks own-checks-fault clock-tree-report clock-tree-report-fault \
         utilization utilization-fault tm2-spacing tm2-spacing-fault \
-        idle-power idle-power-fault
+        idle-power idle-power-fault antenna-strict antenna-strict-fault
 
-own-checks: clock-tree-report utilization tm2-spacing idle-power
+own-checks: clock-tree-report utilization tm2-spacing idle-power antenna-strict
 
-own-checks-fault: clock-tree-report-fault utilization-fault tm2-spacing-fault idle-power-fault
+own-checks-fault: clock-tree-report-fault utilization-fault tm2-spacing-fault idle-power-fault \
+                  antenna-strict-fault
 
 # A file that a check needs must be there, or the check fails.
 require_file = @for file in $(1); do \
@@ -137,6 +138,62 @@ tm2-spacing-fault:
 	 elif ! grep -q '^FAIL: violation [0-9]*: 4.000 um apart over 100.0 um' $(FAULTS)/tm2.log; then \
 	   cat $(FAULTS)/tm2.log; echo "FAIL: the check stopped without naming the narrow gap"; exit 1; \
 	 else grep '^FAIL' $(FAULTS)/tm2.log; echo "PASS: the narrow gap was rejected"; fi
+
+# --------------------------------------------------------------------
+# Antennas in the GDS, with the SRAMs' metal and gates
+# --------------------------------------------------------------------
+
+# The sign-off's antenna check (check_antennas) reads an SRAM's abstract,
+# which gives its inputs' gate area and none of its own metal, and the
+# kit's antenna deck counts a gate as protected once any diode or driver
+# diffusion is on its net, through whatever metal joins it. This check
+# runs the kit's deck, edited as it is read so that a diode or driver
+# protects a gate only from the metal layer that joins it upward, on the
+# final GDS with the SRAMs' layout in it (an hour or so on the full
+# chip). scripts/antenna_strict.py reads its markers: a gate's ratio may
+# stand up to 1.1 times the rule's limit (220 on metal), and any marker
+# over that, or of another rule, fails.
+ANTENNA_DECKS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS ?= $(CHECK_THREADS)
+ANTENNA_GDS     ?= $(CHECK_FINAL_GDS)
+antenna_deck = sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/' \
+                 -e 's/area(\#{var})/area(d) > 0.16 ? 0 : &/' \
+                 -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(1); \
+               grep -q '"d" => diode, var =>' $(1) && grep -q "'has_diode', 0)" $(1) && \
+                 grep -Fq 'area(d) > 0.16 ? 0 : area(' $(1) || \
+                 { echo "FAIL: the kit's antenna deck did not take the edit"; exit 1; }
+
+antenna-strict:
+	$(call require_file,$(ANTENNA_GDS) $(CHECK_FINAL_DB) $(ANTENNA_DECKS)/antenna.drc,final GDS and database)
+	@mkdir -p $(CHECKS)
+	@$(call antenna_deck,$(CHECKS)/antenna_strict.drc)
+	klayout -b -r $(CHECKS)/antenna_strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=$(TOP) \
+	  -rd report=$(CHECKS)/antenna_strict.lyrdb -rd threads=$(ANTENNA_THREADS) \
+	  > $(CHECKS)/antenna_strict.log 2>&1 || { tail -20 $(CHECKS)/antenna_strict.log; exit 1; }
+	@status=0; $(CHECK_ODBPY) scripts/antenna_strict.py $(CHECKS)/antenna_strict.lyrdb \
+	  $(CHECKS)/antenna_strict.rpt $(CHECK_FINAL_DB) || status=$$?; \
+	 head -40 $(CHECKS)/antenna_strict.rpt; exit $$status
+
+# The check must reject an inverter whose input climbs to a Metal3 plate
+# of about 414 times its gate area (scripts/antenna_probe.py).
+antenna-strict-fault:
+	@mkdir -p $(FAULTS)
+	@$(call antenna_deck,$(FAULTS)/antenna_strict.drc)
+	klayout -b -r scripts/antenna_probe.py \
+	  -rd cells=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  -rd output=$(FAULTS)/antenna_probe.gds > $(FAULTS)/antenna_probe.log 2>&1 || \
+	  { cat $(FAULTS)/antenna_probe.log; exit 1; }
+	klayout -b -r $(FAULTS)/antenna_strict.drc -rd input=$(FAULTS)/antenna_probe.gds -rd topcell=probe \
+	  -rd report=$(FAULTS)/antenna_probe.lyrdb -rd threads=1 > $(FAULTS)/antenna_deck.log 2>&1 || \
+	  { tail -20 $(FAULTS)/antenna_deck.log; exit 1; }
+	@status=0; $(CHECK_ODBPY) scripts/antenna_strict.py $(FAULTS)/antenna_probe.lyrdb \
+	   $(FAULTS)/antenna_probe.rpt - > $(FAULTS)/antenna_strict.log 2>&1 || status=$$?; \
+	 cat $(FAULTS)/antenna_probe.rpt 2>/dev/null; \
+	 if [ $$status -ne 1 ]; then \
+	   cat $(FAULTS)/antenna_strict.log; echo "FAIL: the probe's Metal3 plate was not failed (exit $$status)"; exit 1; \
+	 elif ! grep -Eq '^Ant.b +Metal3 +4[01][0-9][.][0-9] +200 .* FAIL' $(FAULTS)/antenna_probe.rpt; then \
+	   echo "FAIL: the check stopped without naming the probe's ratio on Metal3"; exit 1; \
+	 else echo "PASS: the probe's Metal3 plate was rejected"; fi
 
 # --------------------------------------------------------------------
 # Idle power

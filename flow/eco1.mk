@@ -80,7 +80,7 @@ $(ECO1)/edit/settings.sha256: FORCE
 	$(call stamp,flow/eco1_repair.tcl,$(ECO1_EDIT_SETUP_MARGIN))
 
 $(ECO1)/edit/$(TOP).odb: $(BUILD)/final/$(TOP).odb $(ECO1)/patch/patch.json $(BUILD)/place/scan_chains.json \
-                         scripts/eco_apply.py flow/eco1_place.tcl flow/eco1_repair.tcl $(ECO1)/edit/settings.sha256
+                         scripts/eco_apply.py flow/eco1_place.tcl flow/macro_diodes.tcl flow/eco1_repair.tcl $(ECO1)/edit/settings.sha256
 	@mkdir -p $(@D)
 	@rm -f $(@D)/time.txt
 	$(call timed,eco1/edit) $(ODBPY) scripts/eco_apply.py edit $(BUILD)/final/$(TOP).odb \
@@ -241,7 +241,8 @@ $(ECO1)/route/routed.odb: $(ECO1)/edit/$(TOP).odb $(BUILD)/final/$(TOP).odb flow
 
 $(ECO1)/route/$(TOP).odb: $(ECO1)/route/routed.odb flow/eco_route.tcl scripts/eco_nets.py \
                           flow/eco1_release.tcl flow/eco_check.tcl scripts/eco_close.py \
-                          flow/eco_close_fix.tcl flow/eco_electrical.tcl flow/eco1_size.tcl scripts/via_pairs.py \
+                          flow/eco_close_fix.tcl flow/eco_session.tcl flow/macro_diodes.tcl flow/eco_electrical.tcl \
+                          flow/eco1_size.tcl scripts/via_pairs.py \
                           scripts/eco_ripup.py scripts/eco_round_guard.py
 	cp $< $(@D)/rerouted.odb
 	$(call eco1_close_rounds,eco1/route,$(ECO1_CLOSE_ROUNDS),,eco1)
@@ -276,7 +277,7 @@ ECO1_TRIM_ROUNDS      := 3
 ECO1_TRIM_BUFFER_SLEW := 0.6
 
 $(ECO1)/trim/$(TOP).odb: $(ECO1)/route/$(TOP).odb $(BUILD)/final/$(TOP).odb scripts/eco_relock.py \
-                         flow/eco1_buffer.tcl flow/eco_session.tcl flow/eco_route.tcl scripts/eco_nets.py \
+                         flow/eco1_buffer.tcl flow/eco_session.tcl flow/macro_diodes.tcl flow/eco_route.tcl scripts/eco_nets.py \
                          flow/eco1_release.tcl flow/eco_check.tcl scripts/eco_close.py flow/eco_close_fix.tcl \
                          flow/eco_electrical.tcl scripts/via_pairs.py scripts/eco_ripup.py scripts/eco_round_guard.py
 	@mkdir -p $(@D)

@@ -35,6 +35,12 @@ puts "cells locked: $locked"
 # Legal placement of the new cells
 # --------------------------------------------------------------------
 
+# A pin across an SRAM's or pad's edge that the patch put on a new net
+# gets its diode (macro_diodes.tcl), placed with the new cells.
+source flow/macro_diodes.tcl
+file delete $stage_dir/macro_diodes.rpt
+macro_diodes eco1_diode $stage_dir/macro_diodes.rpt
+
 # The placement check follows in eco1_repair.tcl, once the keep-outs
 # over the clock wires are out: released cells stand under them.
 detailed_placement -max_displacement {600 600}

@@ -33,9 +33,13 @@ foreach inst [$block getInsts] {
 }
 
 # Cells present before the pass stay where they are: only new and
-# resized cells move in legalization (as in repair.tcl).
+# resized cells move in legalization (as in repair.tcl). A pin across an
+# SRAM's or pad's edge that the pass has put on a new net gets its diode
+# first (macro_diodes.tcl).
+source flow/macro_diodes.tcl
 proc legalize {} {
   global block masters
+  macro_diodes eco_diode $::env(STAGE_DIR)/macro_diodes.rpt
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

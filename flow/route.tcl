@@ -148,6 +148,16 @@ report_checks -path_delay min -group_path_count 10 -format summary >> $report
 # Antennas
 # --------------------------------------------------------------------
 
+# A diode beside each pin across an SRAM's or pad's edge (macro_diodes.tcl),
+# where check_antennas sees only the abstract; then the router's own repair.
+source flow/macro_diodes.tcl
+file delete $stage_dir/macro_diodes.rpt
+global_route -start_incremental
+macro_diodes macro_diode $stage_dir/macro_diodes.rpt
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_diodes.rpt
+global_connect
+
 repair_antennas sg13g2_antennanp -iterations $::env(ANTENNA_ITERATIONS) \
   -ratio_margin $::env(ANTENNA_MARGIN)
 global_connect
