@@ -831,6 +831,7 @@ signoff: $(BUILD)/synth/$(TOP).v $(FINAL_DB) $(BUILD)/final/$(TOP).gds $(BUILD)/
 	 $(MAKE) eco1-signoff || status=1; \
 	 $(MAKE) -k eco1-checks eco1-picture || status=1; \
 	 for report in $(BUILD)/signoff/$(TOP)/report.json $(BUILD)/eco1/signoff/$(TOP)/report.json; do \
+	   if [ ! -f $$report ]; then echo "FAIL: $$report missing (that sign-off did not run)"; status=1; continue; fi; \
 	   $(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); print("sign-off verdict:", r["name"], r["verdict"])' \
 	     $$report || status=1; \
 	 done; \
