@@ -149,8 +149,9 @@ tm2-spacing-fault:
 # diffusion is on its net, through whatever metal joins it. This check
 # runs the kit's deck, edited as it is read so that a diode or driver
 # protects a gate only from the metal layer that joins it upward, on the
-# final GDS with the SRAMs' layout in it (an hour or so on the full
-# chip). scripts/antenna_strict.py reads its markers: a gate's ratio may
+# final GDS with the SRAMs' layout in it (about 10 minutes on the full
+# chip). KLayout takes a relative report path from the GDS's folder, so
+# both paths are given whole. scripts/antenna_strict.py reads its markers: a gate's ratio may
 # stand up to 1.1 times the rule's limit (220 on metal), and any marker
 # over that, or of another rule, fails.
 ANTENNA_DECKS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
@@ -167,8 +168,9 @@ antenna-strict:
 	$(call require_file,$(ANTENNA_GDS) $(CHECK_FINAL_DB) $(ANTENNA_DECKS)/antenna.drc,final GDS and database)
 	@mkdir -p $(CHECKS)
 	@$(call antenna_deck,$(CHECKS)/antenna_strict.drc)
-	klayout -b -r $(CHECKS)/antenna_strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=$(TOP) \
-	  -rd report=$(CHECKS)/antenna_strict.lyrdb -rd threads=$(ANTENNA_THREADS) \
+	@rm -f $(CHECKS)/antenna_strict.lyrdb
+	klayout -b -r $(CHECKS)/antenna_strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(TOP) \
+	  -rd report=$(abspath $(CHECKS)/antenna_strict.lyrdb) -rd threads=$(ANTENNA_THREADS) \
 	  > $(CHECKS)/antenna_strict.log 2>&1 || { tail -20 $(CHECKS)/antenna_strict.log; exit 1; }
 	@status=0; $(CHECK_ODBPY) scripts/antenna_strict.py $(CHECKS)/antenna_strict.lyrdb \
 	  $(CHECKS)/antenna_strict.rpt $(CHECK_FINAL_DB) || status=$$?; \
@@ -183,8 +185,9 @@ antenna-strict-fault:
 	  -rd cells=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	  -rd output=$(FAULTS)/antenna_probe.gds > $(FAULTS)/antenna_probe.log 2>&1 || \
 	  { cat $(FAULTS)/antenna_probe.log; exit 1; }
-	klayout -b -r $(FAULTS)/antenna_strict.drc -rd input=$(FAULTS)/antenna_probe.gds -rd topcell=probe \
-	  -rd report=$(FAULTS)/antenna_probe.lyrdb -rd threads=1 > $(FAULTS)/antenna_deck.log 2>&1 || \
+	@rm -f $(FAULTS)/antenna_probe.lyrdb
+	klayout -b -r $(FAULTS)/antenna_strict.drc -rd input=$(abspath $(FAULTS)/antenna_probe.gds) -rd topcell=probe \
+	  -rd report=$(abspath $(FAULTS)/antenna_probe.lyrdb) -rd threads=1 > $(FAULTS)/antenna_deck.log 2>&1 || \
 	  { tail -20 $(FAULTS)/antenna_deck.log; exit 1; }
 	@status=0; $(CHECK_ODBPY) scripts/antenna_strict.py $(FAULTS)/antenna_probe.lyrdb \
 	   $(FAULTS)/antenna_probe.rpt - > $(FAULTS)/antenna_strict.log 2>&1 || status=$$?; \
