@@ -14,7 +14,8 @@ ECO1_DB    := $(ECO1)/final/$(TOP).odb
 
 ECO1_LIBS := $(STD_LIB) $(MACRO_LIBS)
 
-.PHONY: eco1 eco1-source eco1-synth eco1-patch eco1-final eco1-gds eco1-signoff eco1-except ci-eco1 eco1-picture
+.PHONY: eco1 eco1-source eco1-synth eco1-patch eco1-final eco1-gds eco1-signoff eco1-except ci-eco1 eco1-picture \
+        eco1-buffer-trial
 
 eco1: $(ECO1_DB) $(ECO1)/final/$(TOP).gds
 	@cat $(ECO1)/patch/patch.rpt $(ECO1)/edit/edit.rpt $(ECO1)/edit/stitch.rpt | grep -v '^  '
@@ -291,6 +292,28 @@ $(ECO1)/trim/$(TOP).odb: $(ECO1)/route/$(TOP).odb $(BUILD)/final/$(TOP).odb scri
 	  $(OPENROAD) -log $(@D)/release.log flow/eco1_release.tcl > /dev/null
 	rm -f $(@D)/unrouted.odb $(@D)/rerouted.odb $(@D)/previous.odb
 	@cat $(@D)/relock.rpt $(@D)/close/round_*/buffer.rpt $(@D)/close.rpt $(@D)/via_pairs.rpt
+
+# A trial of the buffer pass alone on the released final database, its
+# fillers taken out, at a wider margin and a lower slew than the stage's
+# so that released flops with bus brackets in their names are among the
+# drivers (as panel_height[1]_reg was in the stage). It must end with its
+# buffers legalized and a bracketed driver buffered. Outside CI and
+# make signoff: about two minutes after the final database.
+ECO1_TRIAL := $(ECO1)/buffer_trial
+
+eco1-buffer-trial: $(BUILD)/final/$(TOP).odb $(BUILD)/final/slow.spef flow/eco1_buffer.tcl \
+                   flow/eco_session.tcl flow/macro_diodes.tcl scripts/remove_fillers.py
+	@rm -rf $(ECO1_TRIAL); mkdir -p $(ECO1_TRIAL)
+	$(ODBPY) scripts/remove_fillers.py $(BUILD)/final/$(TOP).odb $(ECO1_TRIAL)/trial.odb
+	STAGE_DIR=$(ECO1_TRIAL) INPUT_DB=$(ECO1_TRIAL)/trial.odb CORNERS=slow SDC_FILE=$(SDC_FUNC) \
+	  SDC_DIR=$(SDC_DIR) SPEF_FILE=$(BUILD)/final/slow.spef SETUP_MODES="func capture" \
+	  BUFFER_SLEW=0.3 CLOSE_SETUP_MARGIN=0.15 \
+	  $(OPENROAD) -log $(ECO1_TRIAL)/buffer.log flow/eco1_buffer.tcl > /dev/null
+	@cat $(ECO1_TRIAL)/buffer.rpt
+	@grep -q '^buffers added: [1-9]' $(ECO1_TRIAL)/buffer.rpt && \
+	 grep -Eq ' behind [^ ]*\[[0-9]+\]_reg/Q ' $(ECO1_TRIAL)/buffer.rpt || \
+	 { echo "FAIL: the trial buffered no bracketed driver, or ended without its count"; exit 1; }
+	@echo "PASS: the buffer pass ran through, bracketed drivers included"
 
 # --------------------------------------------------------------------
 # Final database, GDS and views

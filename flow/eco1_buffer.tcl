@@ -15,8 +15,9 @@
 # A driver qualifies when its output slew at the slow corner is over
 # BUFFER_SLEW (ns) on a path under CLOSE_SETUP_MARGIN, in any mode of
 # SETUP_MODES, all found before the first change. sg13g2_buf_4 and
-# sg13g2_buf_8 are tried, and the better one stays. The nets changed here
-# are read on placement estimates until they are routed.
+# sg13g2_buf_8 are tried, and the better one stays if it reads better
+# than no buffer. The nets changed here are read on placement estimates
+# until they are routed.
 
 source flow/eco_session.tcl
 
@@ -84,7 +85,8 @@ foreach mode $::env(SETUP_MODES) {
 # Each buffer goes in with the session on the last mode's constraints.
 # The two sizes are tried against each other (both read the changed nets
 # on placement estimates, which for the longest such net gave 0.049 pF
-# against 0.075 pF extracted), and the better one stays.
+# against 0.075 pF extracted), and the better one stays if it beats no
+# buffer.
 set added 0
 foreach candidate $candidates {
   lassign $candidate mode endpoint pin_name path_slack slew
@@ -106,10 +108,17 @@ foreach candidate $candidates {
     puts $report "left: $pin_name (clock, rule or clock-control net)"
     continue
   }
+  # A pad's output to its bond pad is a port net, which has no wires and
+  # takes no buffer (insert_buffer finds no driver on it: RSZ-3002).
+  if {[$net isSpecial] || [llength [$net getBTerms]] > 0} {
+    puts $report "left: $pin_name (port net)"
+    continue
+  }
   # the database's name, brackets escaped, is the timer's pattern for it
   set net_name [$net getName]
   lassign [$inst getLocation] x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set before [endpoint_slack $endpoint]
   set best_cell ""
   foreach cell $buffer_cells {
     insert_buffer -buffer_cell $cell -net [get_nets $net_name] \
@@ -121,6 +130,13 @@ foreach candidate $candidates {
       set best_slack $slack
     }
     undo_buffer $iterm $buffer $net
+  }
+  # A buffer that reads no better than none stays out (seen on a pad's
+  # input to a DDR capture flop, where either size lost 0.37 ns).
+  if {$best_slack <= $before + 0.001} {
+    puts $report [format "left: %s (%s reads %.3f ns with a buffer, %.3f ns without)" \
+                    $pin_name $endpoint $best_slack $before]
+    continue
   }
   insert_buffer -buffer_cell $best_cell -net [get_nets $net_name] \
     -location $location -buffer_name eco1_trim_buf_ -net_name eco1_trim_net_
