@@ -628,9 +628,12 @@ Revision 2 is the first functional change after the release. It makes
 host writes during a stroke defined: while BUSY is 1 the core refuses
 every write that would change what the running stroke reads
 ('Starflower-SRE interface', section 6). It is delivered as an ECO. The
-released RTL, flow scripts and databases stay as they are, the RTL and
-bench changes are patches that make applies to a copy, and the layout
-change is a scripted stage on the released final database.
+released RTL stays as it is, the RTL and bench changes are patches that
+make applies to a copy, and the layout change is a scripted stage on the
+final database of the base flow. That flow has since release 1.5 put an
+antenna diode beside each SRAM pin, so its final database differs from
+release 1.5's in those diodes (run record 'diodes at the SRAM pins, and
+GDS antennas').
 
 15.1 Function
 -------------

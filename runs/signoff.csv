@@ -1,17 +1,17 @@
 name,figure,value
-sre_chip,bench_pixels_per_cycle,15.07
+sre_chip,bench_pixels_per_cycle,14.31
 sre_chip,cell_area_um2,851843
 sre_chip,core_area_um2,2.97842e+06
 sre_chip,die_area_um2,9.4864e+06
-sre_chip,excepted_endpoints,39412
+sre_chip,excepted_endpoints,39422
 sre_chip,exceptions,29
 sre_chip,hold_slack_ns,0.060337
 sre_chip,max_delays_ns,8.474
 sre_chip,period_ns,8.474
-sre_chip,power_mw,44.05
+sre_chip,power_mw,45.4936
 sre_chip,setup_slack_ns,0
 sre_chip,synth_cells,31632
-sre_chip,timed_endpoints,65865
+sre_chip,timed_endpoints,65870
 sre_chip,wire_length_um,3.71084e+06
 sre_chip_eco1,bench_pixels_per_cycle,14.29
 sre_chip_eco1,cell_area_um2,869791
