@@ -21,6 +21,11 @@ released: it becomes release 1.6 only through a clean run of its own.
 Its status and records are in the README and the run record
 'Functional ECO 1: revision 2 on the released database'.
 
+Since af99a4f the flow puts an antenna diode beside each SRAM pin, so
+the base that the committed files build differs from release 1.5's
+layout. That base has had a scratch sign-off and the GDS antenna check,
+no clean run (run record 'diodes at the SRAM pins, and GDS antennas').
+
 The table lists the releases and runs, newest first.
 
 .. table:: Releases and clean runs
@@ -61,6 +66,11 @@ among them: clk_core reads 3.360 ns of insertion and 0.335 ns of skew at
 the slow corner, against 3.790 and 0.521 ns in release 1.4. The kit's
 extra DRC rules gave 0 markers on its GDS. The release is not signed
 off.
+
+Release 1.5 was laid out with no diode at the SRAM pins, whose nets the
+sign-off's antenna check reads only through the SRAMs' abstracts. Its
+GDS has not been read by the project's GDS antenna check (``make
+antenna-strict``), which came later.
 
 Three faults of the RTL, found at the chip's ports after this run, are
 present in release 1.5. They are mended in revision 2 ('Starflower-SRE

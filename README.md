@@ -145,15 +145,26 @@ runs/sre_chip_eco1_second_route.png. The port groups' slack is in
 runs/sre_chip_eco1_port_slack.rpt.
 
 **Where revision 2 stands.** The last finished release layout is
-release 1.5 (a074079), which still has the three faults. The committed
-flow (two guarded closing rounds, guarded trimming rounds) was run from
-a rebuilt base at 7eb747c: its closing rounds ended at worst setup
--0.543 ns on 40 endpoints (cycle_count[31], func, slow), and its
-trimming stage stopped on a name lookup that e17e13b mends; the run
-after that mend did not end, so no database of the committed flow is
-finished or signed off (run record, section 6.10). The last revision 2
-database with a full sign-off is the trimmed third-run database below,
-which the committed files do not rebuild.
+release 1.5 (a074079), which still has the three faults. Revision 2's
+stages now run on the base with the SRAM pin diodes (section above). On
+the base rebuilt from af99a4f's files, `make eco1 THREADS=10` ran its
+edit (1,371 gates copied, 85 flops added, 11 removed, 235 repair cells,
+two diodes beside SRAM pins on the patch's nets; `make eco1-except`
+PASS) and its first routing (168 s global and 4,416 s detailed, to 0
+violations), whose check read 196 items: 49 setup endpoints under the
+closing margin, all in capture, 42 of them below 0 ns (worst -0.670 ns
+at image_height[4], slow corner), 4 hold (warp table data inputs, fast
+corner), 124 antenna gates, 11 loads and 8 slews. Its closing rounds were still running when this was written. Its
+trimming stage, final database and sign-off have not run on these
+files. The trimming stage's stop in a clean `make signoff` of 097cbf2
+(a net name escaped twice) is mended at 9e99a11 and 769012e, and `make
+eco1-buffer-trial` ran the buffer pass through on the base's final
+database (19 buffers, three of them behind flops with bracketed names),
+but the stage itself has not run since (run record 'Functional ECO 1:
+revision 2 on the released database', section 6.11). The last revision
+2 database with a full sign-off is the trimmed third-run database
+described above, on a base without the SRAM pin diodes, which the
+committed files do not rebuild.
 
 **Revision 2 is not signed off, and it is not released.** Its verdict is
 OPEN, not PASS, and no clean `make signoff` run of it (release 1.6) has
