@@ -86,8 +86,9 @@ missing marker database. Both paths are now given whole.
 
 ``make antenna-strict`` on this build's final GDS (the files of
 af99a4f, with the whole paths of fc4150c) read 0 markers in about 10
-minutes: PASS. The base has no gate over the limit, SRAM inputs and
-the gates that SRAMs drive included.
+minutes: PASS (its report is runs/antenna_strict_af99a4f.rpt). The
+base has no gate over the limit, SRAM inputs and the gates that SRAMs
+drive included.
 
 ``signoff run signoff/sre_chip.toml -j 3`` on the same final database
 (08:55 to 09:59) ended SIGNOFF FAIL: 28 passed, record failed, crossings
