@@ -154,7 +154,10 @@ PASS) and its first routing (168 s global and 4,416 s detailed, to 0
 violations), whose check read 196 items: 49 setup endpoints under the
 closing margin, all in capture, 42 of them below 0 ns (worst -0.670 ns
 at image_height[4], slow corner), 4 hold (warp table data inputs, fast
-corner), 124 antenna gates, 11 loads and 8 slews. Its closing rounds were still running when this was written. Its
+corner), 124 antenna gates, 11 loads and 8 slews. Its first closing round (124 diodes, 4 delay cells, 5
+released cells sized) was still routing at 11:38 by that run's clock,
+with 141 violations left in its second rip-up round, and was stopped
+there. Its
 trimming stage, final database and sign-off have not run on these
 files. The trimming stage's stop in a clean `make signoff` of 097cbf2
 (a net name escaped twice) is mended at 9e99a11 and 769012e, and `make
