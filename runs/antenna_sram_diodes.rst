@@ -99,8 +99,8 @@ at the slow / typical / fast corners (release 1.5: +0.233 / +0.128 /
 clock slew 125.98 ps, IR drop 0.051%, 43,868 placed cells (release 1.5:
 42,989), workload power 45.49 mW. record failed on three figures against
 runs/signoff.csv as the release run wrote it: bench throughput 14.31
-against 15.07 (the bench cases added after release 1.5 give the bench
-workload), power 45.49 against 44.05 mW, and excepted endpoints 39,422
+against 15.07 (the bench has changed since the release run, the RTL
+has not), power 45.49 against 44.05 mW, and excepted endpoints 39,422
 against 39,412. The sign-off's antenna check noted that it does not
 check the inputs of sg13g2_IOPadOut16mA and bondpad_70x70, for want of
 ANTENNAGATEAREA in their LEF; the GDS check above covers those cells'

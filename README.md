@@ -64,8 +64,8 @@ the lockup latches' borrowing; hold +0.226 / +0.134 / +0.056 ns slow /
 typical / fast; DRC, LVS, antenna, routing, electrical, IR, clocks),
 and crossings stands on its tool row. record failed because three main
 figures moved from runs/signoff.csv, which the release run wrote:
-bench throughput 14.31 against 15.07 (the bench cases added after
-release 1.5), workload power 45.49 against 44.05 mW, and excepted
+bench throughput 14.31 against 15.07 (the bench has changed since the
+release run, the RTL has not), workload power 45.49 against 44.05 mW, and excepted
 endpoints 39,422 against 39,412. `signoff run signoff/sre_chip.toml
 --only bench,power,exceptions,constrained --record -j 4` on the same
 database then wrote those figures to runs/signoff.csv (with timed
