@@ -21,7 +21,7 @@ released: it becomes release 1.6 only through a clean run of its own.
 Its status and records are in the README and the run record
 'Functional ECO 1: revision 2 on the released database'.
 
-Since af99a4f the flow puts an antenna diode beside each SRAM pin, so
+Since 3d8e06f the flow puts an antenna diode beside each SRAM pin, so
 the base that the committed files build differs from release 1.5's
 layout. That base has had a scratch sign-off and the GDS antenna check,
 no clean run (run record 'diodes at the SRAM pins, and GDS antennas').

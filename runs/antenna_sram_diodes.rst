@@ -49,7 +49,7 @@ diodes landed up to 715 um from their pins, and both were taken out
 before the run.
 
 In the route stage of this build (``make final THREADS=10`` from 06:19,
-the commits 9e99a11 to af99a4f; this record's clock), the call after
+the commits 9e99a11 to 3d8e06f; this record's clock), the call after
 the repairs at global routing added 846 diodes (477 at SRAM inputs, 369
 at gates that an SRAM drives), and repair_antennas then added 2. The
 routed ECO's late pass put one more beside u_bank_11's A_ADDR[7], whose
@@ -85,8 +85,8 @@ missing marker database. Both paths are now given whole.
 =============================
 
 ``make antenna-strict`` on this build's final GDS (the files of
-af99a4f, with the whole paths of fc4150c) read 0 markers in about 10
-minutes: PASS (its report is runs/antenna_strict_af99a4f.rpt). The
+3d8e06f, with the whole paths of fc4150c) read 0 markers in about 10
+minutes: PASS (its report is runs/antenna_strict_3d8e06f.rpt). The
 base has no gate over the limit, SRAM inputs and the gates that SRAMs
 drive included.
 

@@ -62,7 +62,7 @@ count are empty until the design is routed.
    e4d2ca5  ECO 1 rt.  -1.683 / -27.6      -                   -1.683 / -27.6      +0.002   0         0    -             same record (16)
    e4d2ca5  ECO 1 fi.  -0.366 / -6.8       +0.142 / 0.0        -0.366 / -6.8       +0.069   0         0    -             same record (16)
    8f6728e  ECO 1 tr.  +0.116 / 0.0        +0.142 / 0.0        +0.116 / 0.0        +0.070   0         0    -             same record (17)
-   af99a4f  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.064   0         0    1,854,067     'diodes at the SRAM pins, and GDS antennas' (18)
+   3d8e06f  routed     0.000 / 0.0         0.000 / 0.0         0.000 / 0.0         +0.064   0         0    1,854,067     'diodes at the SRAM pins, and GDS antennas' (18)
    =======  =========  ==================  ==================  ==================  =======  ========  ===  ============  ===========================
 
 (1) Standard-cell area only, as that run's report gave it.
@@ -191,7 +191,7 @@ there, the latch's borrowing); hold at the slow corner (+0.036 ns at the
 fast corner).
 
 (18) Scratch build, not a clean run: the base flow with a diode beside
-each SRAM pin, from the committed files of af99a4f, read by ``signoff
+each SRAM pin, from the committed files of 3d8e06f, read by ``signoff
 run signoff/sre_chip.toml`` on its final database (SIGNOFF FAIL on
 record alone, crossings open on its tool row). Hold is the func mode's
 at the fast corner.

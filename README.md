@@ -33,7 +33,7 @@ the clk_core clock tree among them. `signoff run --release` was not run,
 since an item is open. RTL freeze is declared at commit 4b580cd, and
 rtl/ has not changed since fd66d6b. The commits after a074079 leave the
 released RTL as it is: they add bench cases, records, revision 2
-(below) and, since af99a4f, an antenna diode beside each SRAM pin in the
+(below) and, since 3d8e06f, an antenna diode beside each SRAM pin in the
 flow, so the committed files no longer rebuild release 1.5's layout
 (next section). Earlier releases and later runs are described in
 'Release notes'.
@@ -51,7 +51,7 @@ again after each ECO pass (run record 'diodes at the SRAM pins, and GDS
 antennas').
 
 The base was rebuilt from the committed files in a scratch build (`make
-final THREADS=10`, the files of af99a4f, 06:19 to 08:55 by that run's
+final THREADS=10`, the files of 3d8e06f, 06:19 to 08:55 by that run's
 clock): 846 diodes at the route stage and one in the ECO, 0 router
 violations, and `make antenna-strict` read its GDS with 0 markers
 (PASS). `signoff run signoff/sre_chip.toml -j 3` on that database ended
@@ -147,7 +147,7 @@ runs/sre_chip_eco1_port_slack.rpt.
 **Where revision 2 stands.** The last finished release layout is
 release 1.5 (a074079), which still has the three faults. Revision 2's
 stages now run on the base with the SRAM pin diodes (section above). On
-the base rebuilt from af99a4f's files, `make eco1 THREADS=10` ran its
+the base rebuilt from 3d8e06f's files, `make eco1 THREADS=10` ran its
 edit (1,371 gates copied, 85 flops added, 11 removed, 235 repair cells,
 two diodes beside SRAM pins on the patch's nets; `make eco1-except`
 PASS) and its first routing (168 s global and 4,416 s detailed, to 0
