@@ -114,7 +114,11 @@ $(ECO1)/edit/scan_chains.json: $(ECO1)/edit/$(TOP).odb
 # if the check on its routing reads the worst setup slack no lower than
 # the check that it started from, or at 0 ns or above
 # (scripts/eco_round_guard.py); else its routing is dropped, the rounds
-# end, and the database that the round started from goes on. Two rounds:
+# end, and the database that the round started from goes on. So it is
+# too when the round's routing stops on a router error that a second
+# route (eco1_route) does not get past, or leaves violations after its
+# rip-up rounds, so that no round's routing with violations goes on. The
+# round's undone.rpt names the cause. Two rounds:
 # from the committed files, the third took the worst setup slack from
 # -0.543 to -1.587 ns on its routing (run record 'Functional ECO 1:
 # revision 2 on the released database', section 6.9), so the guard
@@ -133,6 +137,34 @@ ECO1_CLOSE_ROUNDS := 2
 # 21 and 29 passes to 0 from about 25,000 violations.
 ECO1_CLOSE_ROUTE_ITERATIONS := 8
 ECO1_RIPUP_ROUNDS := 3
+
+# $(call eco1_route,TIMER,LOG): a closing round's route of unrouted.odb
+# into rerouted.odb, logged in LOG.log. An ECO's detailed route can stop
+# with DRT-1231 (a pin without an access point) on a net that it did not
+# touch: the second rip-up round of closing round 1 did so on a warp
+# table SRAM pin in a run on the base with the SRAM pin diodes. The nets
+# of the pins that the log names then lose their wires too
+# (scripts/eco_ripup.py), and the route runs once more (LOG_again.log).
+# If it stops again, or stops on another error, the shell variable
+# stopped names the cause and the round is undone (below).
+define eco1_route
+	if ! STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow \
+	  VIA1_SPACING=$(ECO_VIA1_SPACING) ECO_ANTENNA_ROUNDS=0 ROUTE_ITERATIONS=$(ECO1_CLOSE_ROUTE_ITERATIONS) \
+	  $(call timed,$(1)) $(OPENROAD) -log $(2).log flow/eco_route.tcl > /dev/null; then \
+	  if grep -q '^\[ERROR DRT-1231\]' $(2).log && \
+	     $(call timed,$(1)) $(ODBPY) scripts/eco_ripup.py $(@D)/unrouted.odb /dev/null $(@D)/unrouted_pins.odb \
+	       $(2)_pins.rpt $(2).log > $(2)_pins.log 2>&1 && \
+	     mv $(@D)/unrouted_pins.odb $(@D)/unrouted.odb && \
+	     STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow \
+	       VIA1_SPACING=$(ECO_VIA1_SPACING) ECO_ANTENNA_ROUNDS=0 ROUTE_ITERATIONS=$(ECO1_CLOSE_ROUTE_ITERATIONS) \
+	       $(call timed,$(1)) $(OPENROAD) -log $(2)_again.log flow/eco_route.tcl > /dev/null; then \
+	    echo "$(2): DRT-1231, the pins' nets unrouted and routed again"; \
+	  else \
+	    stopped="the router stopped ($(2).log): $$(grep -h -m 1 '^\[ERROR' $(2).log $(2)_again.log 2>/dev/null | tail -1 || true)"; \
+	  fi; \
+	fi; \
+	rm -f $(@D)/unrouted.odb $(@D)/unrouted_pins.odb
+endef
 
 # $(call eco1_close_rounds,TIMER,ROUNDS,BUFFER_SLEW,PREFIX): the rounds of
 # the target's folder, timed under TIMER; with BUFFER_SLEW set the setup
@@ -202,20 +234,24 @@ define eco1_close_rounds
 	  if ! awk '/^cells (added|removed)/ {n += $$NF} END {exit n == 0}' $$dir/eco_nets.rpt; then \
 	    echo "closing round $$round changed no cell"; rm -f $(@D)/unrouted.odb; break; \
 	  fi; \
-	  STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow \
-	    VIA1_SPACING=$(ECO_VIA1_SPACING) ECO_ANTENNA_ROUNDS=0 ROUTE_ITERATIONS=$(ECO1_CLOSE_ROUTE_ITERATIONS) \
-	    $(call timed,$(1)) $(OPENROAD) -log $$dir/route.log flow/eco_route.tcl > /dev/null; \
-	  rm -f $(@D)/unrouted.odb; \
-	  ripup=0; while [ -s $(@D)/drc.rpt ] && [ $$ripup -lt $(ECO1_RIPUP_ROUNDS) ]; do \
+	  stopped=; \
+	  $(call eco1_route,$(1),$$dir/route); \
+	  ripup=0; while [ -z "$$stopped" ] && [ -s $(@D)/drc.rpt ] && [ $$ripup -lt $(ECO1_RIPUP_ROUNDS) ]; do \
 	    ripup=$$((ripup + 1)); cp $(@D)/drc.rpt $$dir/drc_before_ripup_$$ripup.rpt; \
 	    $(call timed,$(1)) $(ODBPY) scripts/eco_ripup.py $(@D)/rerouted.odb $(@D)/drc.rpt \
 	      $(@D)/unrouted.odb $$dir/ripup_$$ripup.rpt > $$dir/ripup_$$ripup.log 2>&1 || \
 	      { cat $$dir/ripup_$$ripup.log; exit 1; }; \
-	    STAGE_DIR=$(@D) INPUT_DB=$(@D)/unrouted.odb OUTPUT_DB=$(@D)/rerouted.odb CORNERS=slow \
-	      VIA1_SPACING=$(ECO_VIA1_SPACING) ECO_ANTENNA_ROUNDS=0 ROUTE_ITERATIONS=$(ECO1_CLOSE_ROUTE_ITERATIONS) \
-	      $(call timed,$(1)) $(OPENROAD) -log $$dir/route_ripup_$$ripup.log flow/eco_route.tcl > /dev/null; \
-	    rm -f $(@D)/unrouted.odb; \
+	    $(call eco1_route,$(1),$$dir/route_ripup_$${ripup}); \
 	  done; \
+	  if [ -z "$$stopped" ] && [ -s $(@D)/drc.rpt ]; then \
+	    stopped="$$(grep -c 'violation type' $(@D)/drc.rpt) router violations left after $$ripup rip-up rounds"; \
+	  fi; \
+	  if [ -n "$$stopped" ]; then \
+	    [ -f $(@D)/drc.rpt ] && cp $(@D)/drc.rpt $$dir/drc_left.rpt; \
+	    mv $(@D)/previous.odb $(@D)/rerouted.odb; rm -f $(@D)/drc.rpt; \
+	    echo "closing round $$round undone, $$stopped; the database that it started from goes on" | tee $$dir/undone.rpt; \
+	    break; \
+	  fi; \
 	done
 endef
 
