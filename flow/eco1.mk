@@ -106,8 +106,9 @@ $(ECO1)/edit/scan_chains.json: $(ECO1)/edit/$(TOP).odb
 
 # Closing rounds as in the release's ECO (eco_check.tcl, eco_close.py),
 # with the released cells still locked: a delay cell ahead of each hold
-# endpoint, a diode beside each antenna gate and a buffer for each load
-# over its limit, placed in free sites, and setup repaired on the ECO's
+# endpoint (beside the driver of its net where the endpoint is an SRAM
+# pin, eco1_hold_place.tcl), a diode beside each antenna gate and a
+# buffer for each load over its limit, placed in free sites, and setup repaired on the ECO's
 # own nets by sizing, pin swaps and buffers, with released gates sized
 # in place where the wider cell fits (eco1_size.tcl), then the changed
 # nets routed again. close.rpt names what is left. A round is kept only
@@ -228,6 +229,10 @@ define eco1_close_rounds
 	      SPEF_FILE=$$dir/slow.spef CLOSE_ROUND=$(4)_$$round CLOSE_DIR=$$dir $(call timed,$(1)) \
 	      $(OPENROAD) -log $$dir/fix.log flow/eco_close_fix.tcl > /dev/null; \
 	  fi; \
+	  if [ -s $$dir/hold_pins.txt ]; then \
+	    INPUT_DB=$(@D)/repair.odb CLOSE_ROUND=$(4)_$$round CLOSE_DIR=$$dir $(call timed,$(1)) \
+	      $(OPENROAD) -log $$dir/hold_place.log flow/eco1_hold_place.tcl > /dev/null; \
+	  fi; \
 	  $(call timed,$(1)) $(ODBPY) scripts/eco_nets.py unroute $(@D)/rerouted.odb $(@D)/repair.odb \
 	    $(@D)/unrouted.odb $$dir/eco_nets.rpt >> $(@D)/eco_nets.log 2>&1; \
 	  rm -f $(@D)/repair.odb; \
@@ -278,7 +283,7 @@ $(ECO1)/route/routed.odb: $(ECO1)/edit/$(TOP).odb $(BUILD)/final/$(TOP).odb flow
 
 $(ECO1)/route/$(TOP).odb: $(ECO1)/route/routed.odb flow/eco_route.tcl scripts/eco_nets.py \
                           flow/eco1_release.tcl flow/eco_check.tcl scripts/eco_close.py \
-                          flow/eco_close_fix.tcl flow/eco_session.tcl flow/macro_diodes.tcl flow/eco_electrical.tcl \
+                          flow/eco_close_fix.tcl flow/eco1_hold_place.tcl flow/eco_session.tcl flow/macro_diodes.tcl flow/eco_electrical.tcl \
                           flow/eco1_size.tcl scripts/via_pairs.py \
                           scripts/eco_ripup.py scripts/eco_round_guard.py
 	cp $< $(@D)/rerouted.odb
@@ -315,7 +320,7 @@ ECO1_TRIM_BUFFER_SLEW := 0.6
 
 $(ECO1)/trim/$(TOP).odb: $(ECO1)/route/$(TOP).odb $(BUILD)/final/$(TOP).odb scripts/eco_relock.py \
                          flow/eco1_buffer.tcl flow/eco_session.tcl flow/macro_diodes.tcl flow/eco_route.tcl scripts/eco_nets.py \
-                         flow/eco1_release.tcl flow/eco_check.tcl scripts/eco_close.py flow/eco_close_fix.tcl \
+                         flow/eco1_release.tcl flow/eco_check.tcl scripts/eco_close.py flow/eco_close_fix.tcl flow/eco1_hold_place.tcl \
                          flow/eco_electrical.tcl scripts/via_pairs.py scripts/eco_ripup.py scripts/eco_round_guard.py
 	@mkdir -p $(@D)
 	@rm -f $(@D)/time.txt
