@@ -135,8 +135,13 @@ ECO1_CLOSE_ROUNDS := 2
 # (run record 'Functional ECO 1: revision 2 on the released database',
 # section 6.5), and in the second layout run's first round at 558 after
 # six passes, in the same strip (section 6.7). The first routings took
-# 21 and 29 passes to 0 from about 25,000 violations.
-ECO1_CLOSE_ROUTE_ITERATIONS := 8
+# 21 and 29 passes to 0 from about 25,000 violations, and 19 on the base
+# with the SRAM pin diodes, where passes 9 to 19 took the last 30 or so
+# to 0; closing round 1 on that base stood at 201 after eight passes,
+# in the corner of the warp table SRAM that the patch's tap nets run
+# round, and the rip-up rounds did not clear it (section 6.12). So a
+# round's route gets 20 passes before its rip-up rounds.
+ECO1_CLOSE_ROUTE_ITERATIONS := 20
 ECO1_RIPUP_ROUNDS := 3
 
 # $(call eco1_route,TIMER,LOG): a closing round's route of unrouted.odb
