@@ -13,9 +13,12 @@ are kept here too, since the flow changes between releases were decided
 by them. Each run is cited by the title of its run record, and each flow
 change by its commit.
 
-Revision 2, the first functional ECO on release 1.5's database, with
-the mends of the three faults listed in section 1, has a trimmed final
-database whose sign-off ends SIGNOFF OPEN, with the scan_en crossing
+Revision 2, the first functional ECO, with the mends of the three
+faults listed in section 1, is built on the final database of the base
+that the committed files build (since 3d8e06f, with the SRAM pin
+diodes), not on release 1.5's. Its last signed-off database, a trimmed
+final database on a base without those diodes, has a sign-off that ends
+SIGNOFF OPEN, with the scan_en crossing
 and the ECO's nets-rerouted goal open on their pending rows. It is not
 released: it becomes release 1.6 only through a clean run of its own.
 Its status and records are in the README and the run record
@@ -69,8 +72,15 @@ off.
 
 Release 1.5 was laid out with no diode at the SRAM pins, whose nets the
 sign-off's antenna check reads only through the SRAMs' abstracts. Its
-GDS has not been read by the project's GDS antenna check (``make
-antenna-strict``), which came later.
+own GDS has not been read by the project's GDS antenna check (``make
+antenna-strict``), which came later. The layout that its flow builds
+(from 097cbf2, whose base flow files are release 1.5's) breaks the
+kit's antenna rule in the GDS on one net: the host FIFO's A_ADDR[0]
+(net2185) reads 238 on Metal3 against the limit of 200, when a diode or
+driver counts only from the metal that joins it. That is a fault of
+release 1.5's layout; the base flow since 3d8e06f has a diode beside
+each SRAM pin, and its rebuilt GDS reads 0 markers (run record 'diodes
+at the SRAM pins, and GDS antennas').
 
 Three faults of the RTL, found at the chip's ports after this run, are
 present in release 1.5. They are mended in revision 2 ('Starflower-SRE

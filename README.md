@@ -42,8 +42,12 @@ flow, so the committed files no longer rebuild release 1.5's layout
 
 Release 1.5 was laid out with no diode at the SRAM pins, whose nets the
 sign-off's antenna check reads only through the SRAMs' abstracts. Its
-GDS has not been read by the project's GDS antenna check
-(`make antenna-strict`), since no build here holds it. The committed
+own GDS has not been read by the project's GDS antenna check
+(`make antenna-strict`), since no build here holds it. The layout that
+its flow builds (from 097cbf2, whose base flow files are release 1.5's)
+breaks the kit's antenna rule in the GDS on one net: the host FIFO's
+A_ADDR[0] (net2185) reads 238 on Metal3 against 200, when a diode or
+driver counts only from the metal that joins it. The committed
 flow puts an sg13g2_antennanp beside each SRAM input that no tie cell
 holds and beside each gate that an SRAM output drives
 (flow/macro_diodes.tcl), before the router's own antenna repair and
@@ -69,8 +73,22 @@ release run, the RTL has not), workload power 45.49 against 44.05 mW, and except
 endpoints 39,422 against 39,412. `signoff run signoff/sre_chip.toml
 --only bench,power,exceptions,constrained --record -j 4` on the same
 database then wrote those figures to runs/signoff.csv (with timed
-endpoints 65,870 against 65,865); the record check has not been run
-against the renewed file. This base has had no clean `make signoff` run, and it is not a release.
+endpoints 65,870 against 65,865). A second full sign-off of the same
+database (`-j 1`, 12:21 to 15:06 by its clock, beside a `make eco1
+THREADS=14` in the same build; runs/signoff_base_3d8e06f.rpt) read
+record 16 of 16 against the renewed file and every design check as
+before, and ended
+
+    SIGNOFF FAIL sre_chip (not signed off): 28 passed; failed: rtl;
+    open: crossings; not applicable: frozen, rebuilt, levels, faults
+
+Its rtl check read 1,323 of 6,438 registers and 46 macro inputs as
+different from the RTL. The same check alone on the same database
+passed 6 of 6 twice (`--only rtl`, `-j 3` and `-j 1`, about a minute
+each), as it had in the first sign-off; the full run's check held a
+second read of the RTL that the runs alone did not. Why the loaded run
+read differently was not found, so the rtl item of that run stands as a
+miss. This base has had no clean `make signoff` run, and it is not a release.
 
 ### Revision 2 (functional ECO 1, not released)
 
@@ -81,10 +99,12 @@ STATUS bit 42 and records them in STROKE bit 3 (REFUSED), and reads ID
 while IN_RESET is set, the modulator transmitter frames lines by the
 output FIFO's first and last marks, and PERF_CYCLES leaves out only the
 cycles that the FIFO threshold alone holds ('Starflower-SRE interface',
-section 6). It is built as an ECO on release 1.5's final database:
+section 6). It is built as an ECO on the final database of the base
+that `make` builds from the committed files, which since 3d8e06f has a
+diode beside each SRAM pin (section above), not on release 1.5's:
 eco/rtl.patch and eco/tb.patch patch a copy of the RTL and bench, and
-`make eco1` applies the synthesized difference with every released cell
-in place (run record 'Functional ECO 1: revision 2 on the released
+`make eco1` applies the synthesized difference with every cell of that
+base in place (run record 'Functional ECO 1: revision 2 on the released
 database'). Its configuration is signoff/sre_chip_eco1.toml, with a
 frozen table and goals on the cells added, removed and moved and the
 nets rerouted, derived from the patch's difference (run record, section
@@ -145,29 +165,38 @@ runs/sre_chip_eco1_second_route.png. The port groups' slack is in
 runs/sre_chip_eco1_port_slack.rpt.
 
 **Where revision 2 stands.** The last finished release layout is
-release 1.5 (a074079), which still has the three faults. Revision 2's
-stages now run on the base with the SRAM pin diodes (section above). On
-the base rebuilt from 3d8e06f's files, `make eco1 THREADS=10` ran its
-edit (1,371 gates copied, 85 flops added, 11 removed, 235 repair cells,
-two diodes beside SRAM pins on the patch's nets; `make eco1-except`
-PASS) and its first routing (168 s global and 4,416 s detailed, to 0
-violations), whose check read 196 items: 49 setup endpoints under the
-closing margin, all in capture, 42 of them below 0 ns (worst -0.670 ns
-at image_height[4], slow corner), 4 hold (warp table data inputs, fast
-corner), 124 antenna gates, 11 loads and 8 slews. Its first closing round (124 diodes, 4 delay cells, 5
-released cells sized) was still routing at 11:38 by that run's clock,
-with 141 violations left in its second rip-up round, and was stopped
-there. Its
-trimming stage, final database and sign-off have not run on these
-files. The trimming stage's stop in a clean `make signoff` of 097cbf2
-(a net name escaped twice) is mended at 9e99a11 and 769012e, and `make
-eco1-buffer-trial` ran the buffer pass through on the base's final
-database (19 buffers, three of them behind flops with bracketed names),
-but the stage itself has not run since (run record 'Functional ECO 1:
-revision 2 on the released database', section 6.11). The last revision
-2 database with a full sign-off is the trimmed third-run database
-described above, on a base without the SRAM pin diodes, which the
-committed files do not rebuild.
+release 1.5 (a074079). It has the three faults, no diode at the SRAM
+pins, and the antenna fault of section 1 in the GDS that its flow
+builds. The last finished layout of the committed base flow is the
+scratch rebuild from 3d8e06f's files (section above), whose flow files
+have not changed since apart from comments. Revision 2's stages now run
+on that base. Its edit (1,371 gates copied, 85 flops added, 11 removed,
+235 repair cells, two diodes beside SRAM pins on the patch's nets;
+`make eco1-except` PASS) and first routing (0 violations) read 196
+items: 49 setup endpoints under the closing margin at the slow corner,
+42 of them below 0 ns in func and capture alike (worst -0.670 ns at
+image_height[4]), 4 hold items (warp table data inputs, fast corner),
+124 antenna gates, 11 loads and 8 slews. The first closing round then
+stopped three times, on causes that are mended: a rip-up round's route
+stopped with DRT-1231 on a warp table SRAM pin (638915b routes again
+with that pin's net unrouted, and undoes a round whose routing still
+stops or leaves violations), a delay cell ahead of an SRAM pin was
+legalized into the SRAM's corner, where the patch's tap nets run round
+it (dad4035 puts it beside the pin's driver), and the round's route had
+eight passes where the first routing had needed 19 (a4bdb89 gives it
+20). With those mends (`make eco1 THREADS=14`, from 13:38 by that
+run's clock) closing round 1 routed to 0 violations and took the worst
+setup from -0.670 to -0.402 ns (7 endpoints below 0 ns, worst
+u_mod_tx.threshold_met_reg; 14 antenna gates; no hold item), and the
+guard kept it (run record 'Functional ECO 1: revision 2 on the released
+database', section 6.12). ROUND2_TEXT The trimming stage, the final
+database and revision 2's sign-off had not run when this was written:
+no final database of revision 2 has been built from the committed
+files, and the committed flow has not run through `make signoff`. The
+last revision 2 database with a full sign-off is the trimmed third-run
+database described above (`make eco1` at e4d2ca5, trimming stage of
+8f6728e), on a base without the SRAM pin diodes, which the committed
+files do not rebuild.
 
 **Revision 2 is not signed off, and it is not released.** Its verdict is
 OPEN, not PASS, and no clean `make signoff` run of it (release 1.6) has
@@ -205,7 +234,7 @@ number.
 | Output budgets (mod_*), slow / fast    | >= 0             | +0.300 / +3.523 ns                     | +0.181 / +3.521 ns                       | §3                         | `signoff` slack            |
 | Hold WNS, slow / typical / fast        | >= 0             | +0.233 / +0.128 / +0.060 ns            | +0.070 / +0.069 / +0.036 ns              | §3, hold_slack_ns          | `signoff` slack            |
 | Recovery / removal                     | >= 0             | +4.228 / +0.485 ns                     | +3.299 / +0.490 ns                       | §3                         | `signoff` slack            |
-| Router violations, DRC, LVS, antenna   | 0, 0, clean, 0   | 0, 0 markers, clean, 0 nets            | 0, 0 markers, clean, 0 nets              | §3                         | `signoff` routing, drc, lvs, antenna |
+| Router violations, DRC, LVS, antenna   | 0, 0, clean, 0   | 0, 0 markers, clean, 0 nets; in the GDS that its flow builds, host FIFO A_ADDR[0] 238 on Metal3 against 200 (fail, section 1) | 0, 0 markers, clean, 0 nets              | §3                         | `signoff` routing, drc, lvs, antenna |
 | Slew / load / fanout                   | 0 pins over      | 0 / 0 / 0                              | 0 / 0 / 0                                | §3                         | `signoff` electrical       |
 | Port skew, clk_in / clk_scan in shift  | 0.6 / 1.2 ns     | 0.160 / 0.140 ns                       | 0.157 / 0.170 ns                         | §3                         | `signoff` clocks           |
 | Clock slew                             | 150 ps           | 126.7 ps                               | 125.76 ps                                | §3                         | `signoff` clocks           |
@@ -252,9 +281,18 @@ attempts. **The design is not signed off.**
   not been read by that check; the base rebuilt from the committed
   files passes it (section 1).
 - No `make signoff` of the committed files has run through in one
-  piece. The base with the SRAM pin diodes has its scratch sign-off
-  (section 1); revision 2 on that base had not finished its stages when
-  this was written (section 1, 'Where revision 2 stands').
+  piece. The base with the SRAM pin diodes has two scratch sign-offs
+  (section 1; the second failed on its rtl item, which passes alone on
+  the same database); revision 2 on that base had not finished its
+  closing rounds when this was written (section 1, 'Where revision 2
+  stands'), so its trimming stage, final database, GDS antenna check and
+  sign-off have not run on the committed files.
+- Revision 2's patch still crosses the warp table SRAM: the tap nets of
+  its compare and counter logic run round the SRAM's top-left corner,
+  where its closing rounds' routes jam, and its worst paths (the WARP_HI
+  compare of the write protection into the refusal's fan-out, the cycle
+  counter's carry) are the ones that miss setup after routing. No change
+  of the patch for timing has been made.
 - A simultaneous-switching simulation of the right-edge pads and ATPG
   were not run.
 - The throughput target 13.6 is above what the 16-bit, 100 MHz port
@@ -262,7 +300,11 @@ attempts. **The design is not signed off.**
 - Release 1.5 has three faults at its ports (START accepted while
   IN_RESET is set, modulator lines framed by LINE_WORDS, a PERF_CYCLES
   count that reads high), listed in 'Release notes', section 1. Revision
-  2 mends them.
+  2 mends them, and has no finished layout from the committed files.
+- Release 1.5's layout has an antenna fault that its sign-off does not
+  show: in the GDS that its flow builds, the host FIFO's A_ADDR[0] reads
+  238 on Metal3 against 200 (section 1). The committed base flow mends
+  it with a diode at each SRAM pin; no release has that flow yet.
 - Three scripts stand outside the build and CI: scripts/clock_spef_trace.py,
   scripts/rule_wire_compare.py and scripts/rule_wire_neighbours.tcl, the
   diagnostic scripts of the run record 'clock tree rebuilt for global
