@@ -189,7 +189,12 @@ run's clock) closing round 1 routed to 0 violations and took the worst
 setup from -0.670 to -0.402 ns (7 endpoints below 0 ns, worst
 u_mod_tx.threshold_met_reg; 14 antenna gates; no hold item), and the
 guard kept it (run record 'Functional ECO 1: revision 2 on the released
-database', section 6.12). ROUND2_TEXT The trimming stage, the final
+database', section 6.12). Closing round 2 (sizing for those 8 endpoints and 14
+diodes) read 928 / 187 / 113 / 65 violations in its first four passes,
+again in the SRAM's corner, and its fifth pass then ran on one core
+for 38 minutes; it was stopped by hand, the flow undid the round as it
+undoes a route that stops, and the route stage ended with round 1's
+routing. The trimming stage, the final
 database and revision 2's sign-off had not run when this was written:
 no final database of revision 2 has been built from the committed
 files, and the committed flow has not run through `make signoff`. The
