@@ -35,8 +35,9 @@ puts "cells locked: $locked"
 # Legal placement of the new cells
 # --------------------------------------------------------------------
 
-# A pin across an SRAM's or pad's edge that the patch put on a new net
-# gets its diode (macro_diodes.tcl), placed with the new cells.
+# An SRAM pin that the patch put on a new net, and a gate that an SRAM
+# output newly drives, gets its diode (macro_diodes.tcl; SRAMs alone, no
+# pad), placed with the new cells.
 source flow/macro_diodes.tcl
 file delete $stage_dir/macro_diodes.rpt
 macro_diodes eco1_diode $stage_dir/macro_diodes.rpt

@@ -33,9 +33,10 @@ foreach inst [$block getInsts] {
 }
 
 # Cells present before the pass stay where they are: only new and
-# resized cells move in legalization (as in repair.tcl). A pin across an
-# SRAM's or pad's edge that the pass has put on a new net gets its diode
-# first (macro_diodes.tcl).
+# resized cells move in legalization (as in repair.tcl). An SRAM pin
+# that the pass has put on a new net, and a gate that an SRAM output
+# newly drives, gets its diode first (macro_diodes.tcl; SRAMs alone, no
+# pad).
 source flow/macro_diodes.tcl
 proc legalize {} {
   global block masters

@@ -1,5 +1,5 @@
 # ====================================================================
-# macro_diodes.tcl   a diode beside each pin across a macro's edge
+# macro_diodes.tcl   a diode beside each SRAM pin
 # ====================================================================
 
 # The SRAMs' abstracts give the router's antenna check the gate area of

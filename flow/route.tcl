@@ -148,8 +148,9 @@ report_checks -path_delay min -group_path_count 10 -format summary >> $report
 # Antennas
 # --------------------------------------------------------------------
 
-# A diode beside each pin across an SRAM's or pad's edge (macro_diodes.tcl),
-# where check_antennas sees only the abstract; then the router's own repair.
+# A diode beside each SRAM input and each gate that an SRAM output drives
+# (macro_diodes.tcl; SRAMs alone, no pad), where check_antennas sees only
+# the SRAM's abstract; then the router's own repair.
 source flow/macro_diodes.tcl
 file delete $stage_dir/macro_diodes.rpt
 global_route -start_incremental
