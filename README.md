@@ -176,9 +176,10 @@ on that base. Its edit (1,371 gates copied, 85 flops added, 11 removed,
 items: 49 setup endpoints under the closing margin at the slow corner,
 42 of them below 0 ns in func and capture alike (worst -0.670 ns at
 image_height[4]), 4 hold items (warp table data inputs, fast corner),
-124 antenna gates, 11 loads and 8 slews. The first closing round then
-stopped three times, on causes that are mended: a rip-up round's route
-stopped with DRT-1231 on a warp table SRAM pin (638915b routes again
+124 antenna gates, 11 loads and 8 slews. Three faults of the first
+closing round were read off its routing and mended, the run being
+started again after each: a rip-up round's route stopped with DRT-1231
+on a warp table SRAM pin (638915b routes again
 with that pin's net unrouted, and undoes a round whose routing still
 stops or leaves violations), a delay cell ahead of an SRAM pin was
 legalized into the SRAM's corner, where the patch's tap nets run round
@@ -194,10 +195,36 @@ diodes) read 928 / 187 / 113 / 65 violations in its first four passes,
 again in the SRAM's corner, and its fifth pass then ran on one core
 for 38 minutes; it was stopped by hand, the flow undid the round as it
 undoes a route that stops, and the route stage ended with round 1's
-routing. The trimming stage, the final
-database and revision 2's sign-off had not run when this was written:
-no final database of revision 2 has been built from the committed
-files, and the committed flow has not run through `make signoff`. The
+routing. The trimming stage's first round (9 buffers behind slow
+drivers, 14 diodes) stalled the same way and was stopped by hand and
+undone at 16:00, and `make eco1` then wrote the final database and GDS
+(exit 0; runs/eco1_diode_base_close.rpt). That database is not closed:
+7 setup endpoints below 0 ns in func and capture at the slow corner
+(worst -0.402 ns at u_mod_tx.threshold_met_reg, closing check), and 14
+gates on 10 nets over the antenna rule, which `make antenna-strict`
+reads in its GDS as 36 failing gate polygons, up to 614.5 on Metal3
+against 200 (runs/antenna_strict_eco1_a4bdb89.rpt). `make eco1-signoff
+THREADS=8` on it (16:03 to 16:38; runs/signoff_eco1_a4bdb89.rpt) ended
+
+    SIGNOFF FAIL sre_chip_eco1 (not signed off): 26 passed; failed:
+    antenna, slack; open: crossings, goals; not applicable: rebuilt,
+    levels, faults, record
+
+with setup -0.426 ns in func and capture at the slow corner (7
+endpoints, 1.259 ns in all, capture_valid_reg to threshold_met_reg in
+u_mod_tx), 10 nets over the antenna rule (up to 525.2 on Metal3), hold
++0.033 ns, nets rerouted 6,283 against 3,998 (its pending row) and the
+scan_en crossing on its tool row; every other check passed, bench 19 of
+19, rtl, equiv, gatesim, mutants, frozen, DRC and LVS among them. The
+run wrote its figures to runs/signoff.csv, and they were not committed:
+the revision 2 rows there stand for the trimmed third-run database
+named below. Its layout picture, with the ECO's cells marked, is
+runs/sre_chip_eco1_diode_base.png: the patch's cells lie in two groups,
+above the warp table SRAM and to its left, joined through the SRAM's
+top-left corner where the routes jammed. So the
+committed files built revision 2's final database only with two routes
+stopped by hand, the database misses setup and the antenna rule, and
+the committed flow has not run through `make signoff` unattended. The
 last revision 2 database with a full sign-off is the trimmed third-run
 database described above (`make eco1` at e4d2ca5, trimming stage of
 8f6728e), on a base without the SRAM pin diodes, which the committed
@@ -288,16 +315,20 @@ attempts. **The design is not signed off.**
 - No `make signoff` of the committed files has run through in one
   piece. The base with the SRAM pin diodes has two scratch sign-offs
   (section 1; the second failed on its rtl item, which passes alone on
-  the same database); revision 2 on that base had not finished its
-  closing rounds when this was written (section 1, 'Where revision 2
-  stands'), so its trimming stage, final database, GDS antenna check and
-  sign-off have not run on the committed files.
+  the same database) and its own checks passed
+  (runs/own_checks_base_3d8e06f.rpt). Revision 2 on that base reached
+  its final database only with two closing routes stopped by hand, and
+  that database fails setup (-0.426 ns) and the antenna rule (10 nets;
+  36 gate polygons in the GDS check) in its sign-off (section 1, 'Where
+  revision 2 stands'). Revision 2's own checks (`make eco1-checks`) were
+  not run on it.
 - Revision 2's patch still crosses the warp table SRAM: the tap nets of
   its compare and counter logic run round the SRAM's top-left corner,
-  where its closing rounds' routes jam, and its worst paths (the WARP_HI
-  compare of the write protection into the refusal's fan-out, the cycle
-  counter's carry) are the ones that miss setup after routing. No change
-  of the patch for timing has been made.
+  where its closing rounds' routes jam, and the paths that miss setup
+  after routing are the patch's (at the first routing worst the WARP_HI
+  compare of the write protection into the refusal's fan-out, in the
+  final database the transmitter's threshold compare). No change of the
+  patch or of its placement for timing has been made.
 - A simultaneous-switching simulation of the right-edge pads and ATPG
   were not run.
 - The throughput target 13.6 is above what the 16-bit, 100 MHz port
